@@ -26,16 +26,15 @@ proc um {dbu} {
 # Metal2 to Metal5, and TopMetal1 and TopMetal2 carry only the grid.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Capacity kept back from the router on each layer. The vertical layers
-# carry every wire that crosses a macro row, and only through the row ends,
-# the macro gaps and the channels, so they keep most of their tracks: with
-# 0.65, 0.50, 0.15 and 0.15 the route overflowed by 10,500, mostly where
-# those crossings spilled over macros, and with 0.35, 0.35, 0.10 and 0.15
-# it had not converged after 18 extra iterations.
+# Capacity kept back from the router on each layer. Metal2 is kept light,
+# since the detailed router fails among the cell pins where global route
+# crowds it: run 14, at 0.20 on Metal2, stopped with 12,523 violations,
+# 95% of them on Metal2. On the frozen outline these settings reach zero
+# overflow after 13 extra iterations (run 16).
 set layer_adjustments {
-  Metal2 0.20
-  Metal3 0.30
-  Metal4 0.05
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
   Metal5 0.15
 }
 foreach {layer adjustment} $layer_adjustments {
@@ -48,6 +47,41 @@ foreach {layer adjustment} $layer_adjustments {
 
 global_route -congestion_iterations 50 \
   -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair with global-route parasitics
+# ----------------------------------------------------------------------------
+
+# Placement's wire estimates ignore the macro rows, which wires between
+# channels must go round: in run 16 the clk group went from -0.51 ns after
+# repair to -5.31 ns at global route, on nets of 0.3 to 0.4 pF driven by
+# single-strength cells. Those nets are buffered and the paths repaired
+# here, before the detailed router fixes the wires. Hold is left to the
+# ECO stage, on extracted parasitics.
+proc clk_slack {} {
+  set paths [find_timing_paths -path_group clk -path_delay max -sort_by_slack -group_path_count 1]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+}
+
+estimate_parasitics -global_routing
+set grt_before [format "%-28s %10.3f ns" "clk WNS before repair" [clk_slack]]
+
+# The overlay outputs are left out as in the repair stage, since their
+# forwarded clock mixes the loaded corners. So is the flow's own scan_en
+# bound, which sign-off never times: it holds scan_en in every mode.
+set overlay_outputs [get_ports {ovl_data* ovl_valid ovl_line_start}]
+global_route -start_incremental
+set_false_path -setup -to $overlay_outputs
+set_false_path -setup -from [get_ports scan_en]
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10 -max_utilization 75
+unset_path_exceptions -setup -to $overlay_outputs
+unset_path_exceptions -setup -from [get_ports scan_en]
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -64,6 +98,8 @@ check_antennas -report_file $report_dir/grt_antennas.txt
 estimate_parasitics -global_routing
 
 set report [open $report_dir/grt_summary.txt w]
+puts $report $grt_before
+puts $report [format "%-28s %10.3f ns" "clk WNS after repair" [clk_slack]]
 puts $report [format "%-28s %10.3f ns" "setup WNS ($slow_corner)" [sta::worst_slack -corner $slow_corner -max]]
 puts $report [format "%-28s %10.1f ns" "setup TNS ($slow_corner)" [sta::total_negative_slack -corner $slow_corner -max]]
 puts $report [format "%-28s %10.3f ns" "hold WNS ($fast_corner)" [sta::worst_slack -corner $fast_corner -min]]

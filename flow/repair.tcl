@@ -80,12 +80,13 @@ if {$repair_setup} {
 # at the fast one (the slow one too, where the SRAM inputs need it). A hold
 # margin of 0.03 ns left nothing at sign-off on this kit; 0.1 ns is kept.
 # Setup is repaired only where the register paths of clk miss by less than
-# 2 ns, within reach of sizing and buffering. A netlist that missed by 19 ns
-# had not finished the first pass after six minutes; it needs its RTL
-# pipelined.
+# 3 ns, within reach of sizing and buffering; run 16's repair took the worst
+# path from -4.61 to -0.25 ns at placement parasitics. A netlist that missed
+# by 19 ns had not finished the first pass after six minutes; it needs its
+# RTL pipelined.
 set hold_margin  0.10
 set setup_passes 6
-set setup_floor  -2.0
+set setup_floor  -3.0
 
 # The overlay outputs are timed against the forwarded clock, whose latency
 # mixes the loaded corners in one session; sign-off judges them one corner
