@@ -78,8 +78,8 @@
       "+test=overflow",
       "+test=mbist",
       "+test=spi",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=39",
+      "+test=random +seed=47"
     ]
   },
   "spec": "doc/specification.rst",

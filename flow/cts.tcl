@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock trees from the clock pads, SRAM clock taps
+# cts.tcl : clock trees, their repair and balancing, clock taps
 # ============================================================================
 
 source flow/tech.tcl
@@ -62,10 +62,11 @@ utl::report "SRAM clock pins off the tree: [llength $sram_clock_pins]"
 set cluster_size     8
 set cluster_diameter 80
 set buffer_distance  300
+set tree_buffers     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list $tree_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter \
@@ -86,11 +87,127 @@ legalize
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# Arrivals here are taken as built, without the derates, as the skew check
+# takes them.
+unset_timing_derate
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Clock tree queries
+# ----------------------------------------------------------------------------
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[string match sg13g2_*df* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc is_gate_clock {iterm} {
+  return [expr {[string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]] &&
+                [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
 
 # ----------------------------------------------------------------------------
-# Pad buffer
+# Fanout repair
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves the first net of some gated subtrees with 16 or 32
+# loads, and synthesis an inverter with 10 falling-edge overlay registers,
+# over the Liberty limit of 8. Their loads are split along the net's longer
+# side into groups. Each group of a buffer gets a buffer of its own. An
+# inverter keeps its first group and gets a copy of itself for each other
+# group, so that all its registers see the same edge.
+set max_fanout      8
+set split_count     0
+set inverter_groups {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set source [$driver getInst]
+  set master [[$source getMaster] getName]
+  if {[string match sg13g2_buf_* $master] && [$net getSigType] eq "CLOCK"} {
+    set copies 0
+  } elseif {[string match sg13g2_inv_* $master] && [[$source findITerm A] getNet] ne "NULL" &&
+            [[[$source findITerm A] getNet] getSigType] eq "CLOCK"} {
+    set copies 1
+  } else {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $max_fanout} {
+    continue
+  }
+
+  set box    [$net getTermBBox]
+  set axis   [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+  set loads  [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+  set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+    if {$copies} {
+      if {$first > 0} {
+        lappend inverter_groups [list $source $group $x $y]
+      }
+      continue
+    }
+    set pins [lmap entry $group {get_pins [pin_name [lindex $entry 0]]}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_split_$split_count -net_name clock_split_net_$split_count
+    incr split_count
+  }
+}
+
+# The copies are made after the buffers: with insert_buffer after a hand edit
+# of the netlist and no estimate between them, estimate_parasitics stopped
+# with EST-0104.
+foreach entry $inverter_groups {
+  lassign $entry source group x y
+  set copy [odb::dbInst_create $block [$source getMaster] clock_split_$split_count]
+  set copy_net [odb::dbNet_create $block clock_split_net_$split_count]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$source findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load $group {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  incr split_count
+}
+utl::report "Clock fanout splits: $split_count cells"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Pad and mux buffers
 # ----------------------------------------------------------------------------
 
 # The pad's input cell is weak: driving the roots' wires directly it gave
@@ -111,6 +228,168 @@ lassign [$clock_pad_pin getAvgXY] found pad_x pad_y
 insert_buffer -net [[$clock_pad_pin getNet] getName] -buffer_cell sg13g2_buf_16 \
   -location [list [ord::dbu_to_microns $pad_x] [ord::dbu_to_microns $pad_y]] \
   -buffer_name clock_pad_buffer -net_name clock_pad_buffered
+estimate_parasitics -placement
+
+# The test clock muxes of det_clk and spi_sclk drive their two roots with a
+# mux2_1, det_clk over 590 um with 0.76 ns of slew. Each mux gets a buffer
+# at its output as well.
+foreach mux_name {u_det_clk_mux u_spi_sclk_mux} {
+  set mux [$block findInst u_core/u_clock_reset/$mux_name/u_cell]
+  lassign [centre $mux] mux_x mux_y
+  insert_buffer -net [[output_net $mux] getName] -buffer_cell sg13g2_buf_16 \
+    -location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]] \
+    -buffer_name clock_mux_buffer -net_name clock_mux_buffered
+}
+estimate_parasitics -placement
+
+foreach iterm [[$clock_pad_pin getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set pad_buffer [$iterm getInst]
+  }
+}
+set balance_root [[output_net $pad_buffer] getName]
+
+# ----------------------------------------------------------------------------
+# Branch re-parenting
+# ----------------------------------------------------------------------------
+
+# The tree builder joins each branch to a driver of the level above by its
+# place in the H-tree, not by distance. In the gated subtrees that span a
+# channel this hung clusters next to their gate on drivers up to 1 mm away,
+# and those clusters made the late tail (0.5 ns after the rest). Each buffer
+# or register whose driver is further than reparent_distance moves to the
+# nearest buffer of the same tree and level that has a free load and is no
+# later.
+set reparent_distance 150
+set reparent_gain     100
+set reparent_slack    0.05
+
+proc output_arrival {inst} {
+  return [get_property [get_pins "[$inst getName]/X"] arrival_max_rise]
+}
+
+proc load_count {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+
+proc distance {first second} {
+  lassign [centre $first] first_x first_y
+  lassign [centre $second] second_x second_y
+  return [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
+}
+
+# Level of every tree buffer below a net, counted from the net's root or from
+# the clock gate that starts its subtree. Dummy loads have no output net.
+proc tree_levels {net depth root} {
+  global tree_level tree_root
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set load_net [output_net $inst]
+    if {$load_net eq "NULL"} {
+      continue
+    }
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set tree_level($inst) $depth
+      set tree_root($inst)  $root
+      tree_levels $load_net [expr {$depth + 1}] $root
+    } elseif {[is_gate_clock $iterm]} {
+      tree_levels $load_net 0 [$inst getName]
+    }
+  }
+}
+
+# A buffer left with dummy loads alone is removed with them, and so on up.
+proc remove_unloaded {inst} {
+  set net [output_net $inst]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [output_net [$iterm getInst]] ne "NULL"} {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  set input_net [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  set removed 1
+  set driver [driver_of $input_net]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    incr removed [remove_unloaded [$driver getInst]]
+  }
+  return $removed
+}
+
+array unset tree_level
+array unset tree_root
+tree_levels [$block findNet $balance_root] 0 root
+
+set level_members [dict create]
+foreach inst [array names tree_level] {
+  dict lappend level_members "$tree_root($inst) $tree_level($inst)" $inst
+  set buffer_arrival($inst) [output_arrival $inst]
+}
+
+# Branches to move, as {input parent span}: tree buffers by their input, and
+# the registers on tree buffers by their clock pin
+set moves {}
+foreach inst [array names tree_level] {
+  set inputs [list [$inst findITerm A]]
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+      lappend inputs $iterm
+    }
+  }
+  foreach input $inputs {
+    set parent [[driver_of [$input getNet]] getInst]
+    if {![info exists tree_level($parent)]} {
+      continue
+    }
+    set span [distance $parent [$input getInst]]
+    if {$span > [ord::microns_to_dbu $reparent_distance]} {
+      lappend moves [list $input $parent $span]
+    }
+  }
+}
+
+set moved        0
+set removed      0
+set left_parents {}
+foreach move [lsort -integer -decreasing -index 2 $moves] {
+  lassign $move input parent span
+  set best ""
+  set best_span [expr {$span - [ord::microns_to_dbu $reparent_gain]}]
+  foreach candidate [dict get $level_members "$tree_root($parent) $tree_level($parent)"] {
+    if {$candidate eq $parent || [load_count [output_net $candidate]] >= $max_fanout ||
+        $buffer_arrival($candidate) > $buffer_arrival($parent) + $reparent_slack} {
+      continue
+    }
+    set candidate_span [distance $candidate [$input getInst]]
+    if {$candidate_span < $best_span} {
+      set best $candidate
+      set best_span $candidate_span
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  $input disconnect
+  $input connect [output_net $best]
+  lappend left_parents [$parent getName]
+  incr moved
+}
+foreach name [lsort -unique $left_parents] {
+  set parent [$block findInst $name]
+  if {$parent ne "NULL"} {
+    incr removed [remove_unloaded $parent]
+  }
+}
+utl::report "Clock branches re-parented: $moved, buffers removed: $removed"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -138,30 +417,6 @@ set delay_cells {
   sg13g2_dlygate4sd2_1 0.50
   sg13g2_dlygate4sd1_1 0.30
   sg13g2_buf_2         0.10
-}
-
-proc is_register_clock {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[string match sg13g2_*df* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
-}
-
-proc is_gate_clock {iterm} {
-  return [expr {[string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]] &&
-                [[$iterm getMTerm] getName] eq "CLK"}]
-}
-
-proc pin_arrival {iterm} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  return [get_property $pin arrival_max_rise]
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
 }
 
 # Arrival range {min max} of the rising-edge registers below each load pin
@@ -215,12 +470,6 @@ proc balance_units {net} {
   return $units
 }
 
-foreach iterm [[$clock_pad_pin getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    set pad_buffer [$iterm getInst]
-  }
-}
-set balance_root [[output_net $pad_buffer] getName]
 
 set delay_count 0
 for {set round 0} {$round <= $balance_rounds} {incr round} {
@@ -262,27 +511,32 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
 utl::report "Clock delay cells: $delay_count"
 
 # ----------------------------------------------------------------------------
-# SRAM clock taps
+# Clock taps
 # ----------------------------------------------------------------------------
 
 # Each SRAM gets its own buffer, fed from the tree net whose arrival comes
-# nearest the middle of the registers' arrivals less the advance. The advance gives
-# the SRAM inputs hold margin; it stays under 0.3 ns to keep the skew with
-# SRAM pins within 0.6 ns.
-set sram_advance 0.25
-set sram_buffer_delay 0.15
+# nearest the middle of the registers' arrivals less the advance. The advance
+# gives the SRAM inputs hold margin and must stay under 0.3 ns. It is judged
+# against the registers around each SRAM, whose mean lay up to 0.07 ns after
+# the middle, and the taps land within about 0.07 ns of their target, so
+# 0.15 ns is aimed for.
+set sram_advance 0.15
+set tap_delay    0.15
 
 array unset ranges
 lassign [subtree_range [$block findNet $balance_root]] register_low register_high
-set sram_target [expr {($register_low + $register_high) / 2 - $sram_advance - $sram_buffer_delay}]
+set register_middle [expr {($register_low + $register_high) / 2}]
 
-# Candidates are the buffers reached from the root through buffers and
-# delay cells alone, whatever made them (the tree builder, balancing, or a
-# repair's wire buffer at the root). A buffer behind a clock gate carries a
-# gated clock, which an SRAM must never take (run 14 hung lb3 on a labeler
-# entry's gated clock, and the equivalence check found 36 SRAM clock pins
-# changed).
-set tree_drivers {}
+# Candidates are the strong buffers reached from the root through buffers
+# and delay cells alone, whatever made them (the tree builder, the repairs
+# above, or a repair's wire buffer at the root). A weak one that took a
+# tap's 1 mm wire gave a 0.5 ns edge and clocked a labeler gate 0.35 ns late.
+# A buffer behind a clock gate carries a gated clock, which an SRAM must
+# never take (run 14 hung lb3 on a labeler entry's gated clock, and the
+# equivalence check found 36 SRAM clock pins changed).
+set tap_buffers     {sg13g2_buf_8 sg13g2_buf_16}
+set tree_drivers    {}
+set clock_inverters {}
 set pending_nets [list [$block findNet $balance_root]]
 while {[llength $pending_nets] > 0} {
   set net [lindex $pending_nets 0]
@@ -293,6 +547,10 @@ while {[llength $pending_nets] > 0} {
     }
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      lappend clock_inverters $inst
+      continue
+    }
     set is_buffer [string match sg13g2_buf_* $master]
     if {!($is_buffer || [string match sg13g2_dlygate* $master])} {
       continue
@@ -302,22 +560,81 @@ while {[llength $pending_nets] > 0} {
       continue
     }
     lappend pending_nets $load_net
-    if {$is_buffer && [llength [$load_net getITerms]] < 8} {
+    if {[lsearch -exact $tap_buffers $master] >= 0 && [llength [$load_net getITerms]] < 8} {
       lappend tree_drivers $inst
     }
   }
 }
 if {[llength $tree_drivers] == 0} {
-  utl::error FLW 60 "No ungated clock tree buffer found below $balance_root for the SRAM taps."
+  utl::error FLW 60 "No ungated clock tree buffer found below $balance_root for the clock taps."
 }
 
+# A tap buffer at {x y} drives the pins. Its driver is the candidate whose
+# arrival, with the wire to the tap, comes nearest the target, each mm of
+# distance counting as 0.1 ns of miss, and it serves no other tap. The wire
+# takes about 0.2 ns a square mm, slow input edge included: taken as free,
+# a 1 mm wire put lb2 and ll 0.25 ns later than planned.
+# A driver further than feed_span gets a feed buffer beside it for the
+# wire: a 1.2 mm tap wire hung on a trunk buffer made 0.29 ns edges there
+# and put 300 registers 0.1 ns late.
+set tap_wire_delay 0.2
+set feed_span      0.25
+set feed_delay     0.1
+
+proc place_buffer {name x y} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm X] connect $net
+  return $buffer
+}
+
+proc tap {name pins x y target} {
+  global tree_drivers tap_wire_delay feed_span feed_delay
+  set best ""
+  foreach driver $tree_drivers {
+    lassign [centre $driver] driver_x driver_y
+    set span    [expr {[ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] / 1000.0}]
+    set arrival [expr {[output_arrival $driver] + $tap_wire_delay * $span * $span}]
+    if {$span > $feed_span} {
+      set arrival [expr {$arrival + $feed_delay}]
+    }
+    set score [expr {abs($arrival - $target) + 0.1 * $span}]
+    if {$best eq "" || $score < $best_score} {
+      set best $driver
+      set best_span $span
+      set best_score $score
+    }
+  }
+
+  set source [output_net $best]
+  if {$best_span > $feed_span} {
+    lassign [centre $best] feed_x feed_y
+    set feed [place_buffer ${name}_feed $feed_x $feed_y]
+    [$feed findITerm A] connect $source
+    set source [output_net $feed]
+  }
+  set buffer [place_buffer $name $x $y]
+  [$buffer findITerm A] connect $source
+  foreach pin $pins {
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect [output_net $buffer]
+  }
+  set tree_drivers [lsearch -all -inline -not -exact $tree_drivers $best]
+}
+
+# SRAM clock pins
 set sram_groups [dict create]
 foreach entry $sram_clock_pins {
   lassign $entry inst pin
   dict lappend sram_groups $inst $pin
 }
 
-set tap_report {}
 dict for {inst pins} $sram_groups {
   set x 0
   set y 0
@@ -338,34 +655,37 @@ dict for {inst pins} $sram_groups {
     set y [expr {[$box yMax] + $clearance}]
   }
 
-  # Nearest driver among those within 0.1 ns of the target, else the
-  # driver nearest the target in time
-  set best ""
-  foreach driver $tree_drivers {
-    set arrival [get_property [get_pins [$driver getName]/X] arrival_max_rise]
-    lassign [centre $driver] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    set miss [expr {abs($arrival - $sram_target)}]
-    set score [expr {$distance + ($miss > 0.05 ? $miss * 1e7 : 0)}]
-    if {$best eq "" || $score < $best_score} {
-      set best $driver
-      set best_score $score
+  set macro_name [lindex [split [$inst getName] /] end-1]
+  tap clock_sram_$macro_name $pins $x $y [expr {$register_middle - $sram_advance - $tap_delay}]
+}
+
+# The pad passes the falling edge of clk about 0.6 ns later than the rising
+# edge at the slow corner, so the falling-edge registers of the overlay
+# divider, behind an inverter, trailed the rest by 0.77 ns. Each such
+# inverter is tapped earlier by the offset measured at its registers.
+set half_period [expr {[get_property [get_clocks clk] period] / 2}]
+set fall_count  0
+foreach inverter $clock_inverters {
+  set registers {}
+  set inverted_net [output_net $inverter]
+  if {$inverted_net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inverted_net getITerms] {
+    if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+      lappend registers $iterm
     }
   }
-
-  set macro_name [lindex [split [$inst getName] /] end-1]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_sram_$macro_name]
-  set tap_net [odb::dbNet_create $block clock_sram_${macro_name}_net]
-  $tap_net setSigType CLOCK
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [output_net $best]
-  [$buffer findITerm X] connect $tap_net
-  foreach pin $pins {
-    $pin connect $tap_net
+  if {[llength $registers] == 0} {
+    continue
   }
-  set tree_drivers [lsearch -all -inline -not -exact $tree_drivers $best]
+  set input  [$inverter findITerm A]
+  set offset [expr {[pin_arrival [lindex $registers 0]] - $half_period - [pin_arrival $input]}]
+  lassign [centre $inverter] x y
+  tap clock_fall_$fall_count [list $input] $x $y [expr {$register_middle - $offset - $tap_delay}]
+  incr fall_count
 }
+utl::report "Clock taps: [dict size $sram_groups] SRAMs, $fall_count falling-edge inverters"
 
 # ----------------------------------------------------------------------------
 # Legalization
@@ -380,20 +700,24 @@ write_db $build_dir/4_1_cts.odb
 # Clock figures
 # ----------------------------------------------------------------------------
 
-# Arrivals from the clk pad at the slow corner, rising-edge registers of each
-# clock (the falling-edge ones of the divider and the overlay aside), and
-# each SRAM clock pin against the clk registers' mean.
-proc register_arrivals {clock_name} {
+# Arrivals from the clk pad at the slow corner, by clock and edge, and each
+# SRAM clock pin against the clk registers' mean. A falling-edge register's
+# arrival counts from its clock's falling edge.
+proc register_arrivals {clock_name edge} {
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
     set cell [get_cells -of_objects $pin]
     if {![string match sg13g2_*df* [get_property [get_lib_cells -of_objects $cell] name]] ||
-        [regexp {\$_S?DFFE?_N} [get_full_name $cell]]} {
+        [regexp {\$_S?DFFE?_N} [get_full_name $cell]] != ($edge eq "fall")} {
       continue
     }
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq $clock_name} {
-      lappend arrivals [get_property $pin arrival_max_rise]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$edge eq "fall"} {
+        set arrival [expr {$arrival - [get_property [lindex $clocks 0] period] / 2}]
+      }
+      lappend arrivals $arrival
     }
   }
   return $arrivals
@@ -406,29 +730,35 @@ proc mean {values} {
 set report [open $report_dir/cts_clocks.txt w]
 puts $report [format "%-44s %6s %8s %8s %8s %8s" clock sinks min mean max spread]
 foreach clock {clk det_clk spi_sclk ovl_div} {
-  set arrivals [register_arrivals $clock]
-  if {[llength $arrivals] == 0} {
-    continue
+  foreach edge {rise fall} {
+    set arrivals [register_arrivals $clock $edge]
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set low  [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set average [mean $arrivals]
+    set label [expr {$edge eq "rise" ? $clock : "$clock, falling edge"}]
+    puts $report [format "%-44s %6d %8.3f %8.3f %8.3f %8.3f" $label [llength $arrivals] $low $average $high [expr {$high - $low}]]
+    set register_mean($clock,$edge) $average
+    set register_span($clock,$edge) [list $low $high]
   }
-  set low  [tcl::mathfunc::min {*}$arrivals]
-  set high [tcl::mathfunc::max {*}$arrivals]
-  set average [mean $arrivals]
-  puts $report [format "%-44s %6d %8.3f %8.3f %8.3f %8.3f" $clock [llength $arrivals] $low $average $high [expr {$high - $low}]]
-  set register_mean($clock) $average
-  set register_span($clock) [list $low $high]
 }
 
 puts $report ""
 puts $report [format "%-44s %8s %8s" "SRAM clock pin" arrival advance]
-set all_low  [lindex $register_span(clk) 0]
-set all_high [lindex $register_span(clk) 1]
+lassign $register_span(clk,rise) all_low all_high
+if {[info exists register_span(clk,fall)]} {
+  set all_low  [expr {min($all_low, [lindex $register_span(clk,fall) 0])}]
+  set all_high [expr {max($all_high, [lindex $register_span(clk,fall) 1])}]
+}
 foreach entry $sram_clock_pins {
   lassign $entry inst pin
   set name "[$inst getName]/[[$pin getMTerm] getName]"
   set arrival [get_property [get_pins $name] arrival_max_rise]
   set all_low  [expr {min($all_low, $arrival)}]
   set all_high [expr {max($all_high, $arrival)}]
-  puts $report [format "%-44s %8.3f %8.3f" $name $arrival [expr {$register_mean(clk) - $arrival}]]
+  puts $report [format "%-44s %8.3f %8.3f" $name $arrival [expr {$register_mean(clk,rise) - $arrival}]]
 }
 puts $report ""
 puts $report [format "%-44s %8.3f ns" "clk insertion, latest" $all_high]

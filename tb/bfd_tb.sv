@@ -106,17 +106,38 @@ module bfd_tb;
     end
   end
 
-  // det_clk at 13.333 ns from a phase that the seed chooses
+  // det_clk at 13.333 ns from a phase that the seed chooses. It falls
+  // DET_HIGH after it rises, where the testbench launches the next beat, so
+  // that the pins change within the board's 1 to 6 ns without a time step of
+  // their own.
   initial begin : detector_clock
     wait (clocks_ready);
     #(env.det_offset);
     forever begin
       det_clk = 1;
-      #(6.666);
+      #(DET_HIGH);
       det_clk = 0;
-      #(6.667);
+      #(DET_PERIOD - DET_HIGH);
     end
   end
+
+  // pin events into the testbench
+  always @(posedge det_clk)
+    env.det_capture(pins.det_valid, pins.det_line_start, pins.det_pixel);
+
+  always @(negedge det_clk)
+    env.det_launch();
+
+  always @(posedge clk)
+    env.core_monitor();
+
+  always @(ovl_clk)
+    if (clocks_ready)
+      env.overlay_clock(ovl_clk);
+
+  always @(ovl_data or ovl_valid or ovl_line_start)
+    if (clocks_ready)
+      env.overlay_change();
 
   initial begin : main
     env = new(pins);

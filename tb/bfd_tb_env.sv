@@ -16,7 +16,7 @@ import bfd_tb_images_pkg::*;
 localparam int  LAT_MIN          = 30;
 localparam int  LAT_SPREAD       = 3;
 localparam real DET_PERIOD       = 13.333;
-localparam real DET_LAUNCH       = 3.0;
+localparam real DET_HIGH         = 5.0;
 localparam int  FRAME_WAITING    = 0;
 localparam int  FRAME_IN_LINE    = 1;
 localparam int  FRAME_DONE       = 2;
@@ -134,6 +134,11 @@ class bfd_tb_env;
   bfd_image    image;
   bfd_random   random;
 
+  // Filler and junk beats draw from a generator of their own, so that the
+  // images and settings of a run follow from its seed alone and not from
+  // how long the detector port happens to idle
+  bfd_random   pin_random;
+
   // register shadows
   bit   [15:0] ctrl_shadow         = 0;
   int          cfg_line_length     = 2048;
@@ -222,32 +227,25 @@ class bfd_tb_env;
   int          gap_lines        = 0;
   bit          gap_known        = 1;
 
-  task detector_port();
-    forever begin
-      @(posedge pins.det_clk);
-      det_capture(pins.det_valid, pins.det_line_start, pins.det_pixel);
-      #(DET_LAUNCH);
-      det_launch();
-    end
-  endtask
-
-  task det_launch();
+  // The top module calls det_capture on each rising edge of det_clk and
+  // det_launch on each falling edge, DET_HIGH after it
+  function void det_launch();
     beat_t beat;
     beat = '0;
     if (beats.size() > 0 && !(beats[0].line_start && hold_line_start))
       beat = beats.pop_front();
     else if (hold_line_start && filler_enable) begin
       beat.valid = 1;
-      beat.pixel = 12'(random.range(0, 4095));
+      beat.pixel = 12'(pin_random.range(0, 4095));
     end
     else if (junk_when_idle) begin
-      beat.line_start = random.chance(30);
-      beat.pixel      = 12'(random.range(0, 4095));
+      beat.line_start = pin_random.chance(30);
+      beat.pixel      = 12'(pin_random.range(0, 4095));
     end
     pins.det_valid      = beat.valid;
     pins.det_line_start = beat.line_start;
     pins.det_pixel      = beat.pixel;
-  endtask
+  endfunction
 
   function void det_capture(bit valid, bit line_start, bit [11:0] pixel);
     real now;
@@ -361,22 +359,18 @@ class bfd_tb_env;
   real ovl_rise_ns      = -1.0;
   bit  ovl_timing_check = 0;
 
-  task overlay_outputs();
-    forever begin
-      @(pins.ovl_data or pins.ovl_valid or pins.ovl_line_start);
-      if (monitors_on && ovl_timing_check && $realtime - ovl_edge_ns < OVL_HOLD_MIN)
-        fail($sformatf("overlay outputs changed %0.3f ns after an ovl_clk edge", $realtime - ovl_edge_ns));
-      ovl_change_ns = $realtime;
-    end
-  endtask
+  // A change of the overlay data pins, from the top module
+  function void overlay_change();
+    if (monitors_on && ovl_timing_check && $realtime - ovl_edge_ns < OVL_HOLD_MIN)
+      fail($sformatf("overlay outputs changed %0.3f ns after an ovl_clk edge", $realtime - ovl_edge_ns));
+    ovl_change_ns = $realtime;
+  endfunction
 
-  task overlay_clock();
-    forever begin
-      @(pins.ovl_clk);
-      if (monitors_on)
-        overlay_edge(pins.ovl_clk);
-    end
-  endtask
+  // An ovl_clk edge, from the top module
+  function void overlay_clock(bit rising);
+    if (monitors_on)
+      overlay_edge(rising);
+  endfunction
 
   function void overlay_edge(bit rising);
     real now;
@@ -451,24 +445,19 @@ class bfd_tb_env;
       latency_max = latency;
   endfunction
 
-  // Missing overlay values, and pin rules outside transfers
-  task core_monitor();
-    bit  cs_was_high;
-    real cs_high_ns;
-    real bist_low_ns;
-    cs_was_high = 1;
-    cs_high_ns  = 0;
-    bist_low_ns = 0;
-    forever begin
-      @(posedge pins.clk);
-      if (pins.spi_cs_n && !cs_was_high)
-        cs_high_ns = $realtime;
-      cs_was_high = pins.spi_cs_n;
-      if (pins.bist_en)
-        bist_low_ns = $realtime;
-      if (!monitors_on)
-        continue;
+  // Missing overlay values, and pin rules outside transfers, on every rising
+  // edge of clk from the top module
+  bit  cs_was_high = 1;
+  real cs_high_ns  = 0;
+  real bist_low_ns = 0;
 
+  function void core_monitor();
+    if (pins.spi_cs_n && !cs_was_high)
+      cs_high_ns = $realtime;
+    cs_was_high = pins.spi_cs_n;
+    if (pins.bist_en)
+      bist_low_ns = $realtime;
+    if (monitors_on) begin
       if (overlay_expected.size() > 0 &&
           overlay_expected[0].deadline_ns < overlay_cut_ns &&
           $realtime > overlay_expected[0].deadline_ns + 0.5 * clk_period) begin
@@ -484,7 +473,7 @@ class bfd_tb_env;
       if (!pins.bist_en && $realtime - bist_low_ns > 10 * clk_period && (pins.bist_done || pins.bist_fail))
         fail($sformatf("bist_done %0b bist_fail %0b with bist_en low", pins.bist_done, pins.bist_fail));
     end
-  endtask
+  endfunction
 
   bit  pipeline_held   = 1;
 
@@ -495,9 +484,10 @@ class bfd_tb_env;
   real spi_edge32_ns  = 0;
   real spi_cs_gap_ns  = SPI_CS_HIGH;
 
-  // One frame of `edges` rising edges. spi_miso is sampled 1 ns before each
-  // rising edge, and again 5 ns before the falling edge before it, so that
-  // a value that moves on the falling edge is caught.
+  // One frame of `edges` rising edges. spi_miso is sampled at each rising
+  // edge before the chip sees it, and again at the falling edge before it,
+  // so that a value that moves on the falling edge is caught. Sampling on
+  // the edges themselves adds no time steps to the simulation.
   task spi_frame(input bit write, input bit [6:0] address, input bit [15:0] data,
                            output bit [15:0] read_data,
                            input int edges = 32, input real cs_rise_ns = -1.0);
@@ -510,32 +500,29 @@ class bfd_tb_env;
 
     pins.spi_mosi = frame[31];
     pins.spi_cs_n = 0;
-    #(SPI_HALF - 1.0);
+    #(SPI_HALF);
     for (int edge_index = 1; edge_index <= edges; edge_index++) begin
       if (edge_index >= 17) begin
         shifted = {shifted[14:0], pins.spi_miso};
         if (edge_index >= 17 && pins.spi_miso !== early)
           fail($sformatf("spi_miso moved between the falling edge and rising edge %0d", edge_index));
       end
-      #(1.0);
       pins.spi_sclk = 1;
       if (edge_index == 32)
         spi_edge32_ns = $realtime;
       if (edge_index == edges && cs_rise_ns >= 0 && cs_rise_ns < 20.0) begin
         #(cs_rise_ns);
         pins.spi_cs_n = 1;
-        #(20.0 - cs_rise_ns);
+        #(SPI_HALF - cs_rise_ns);
       end
       else
-        #(20.0);
+        #(SPI_HALF);
       early = pins.spi_miso;
-      #(5.0);
       pins.spi_sclk = 0;
       if (edge_index < 32)
         pins.spi_mosi = frame[31 - edge_index];
-      #(SPI_HALF - 1.0);
+      #(SPI_HALF);
     end
-    #(1.0);
     pins.spi_cs_n = 1;
     pins.spi_mosi = 0;
     read_data = shifted;
@@ -1635,8 +1622,10 @@ class bfd_tb_env;
       reg_read(REG_QUEUE_LEVEL, value);
       if (value == 0)
         break;
-      read_record(record);
-      queued.push_back(record);
+      repeat (value) begin
+        read_record(record);
+        queued.push_back(record);
+      end
     end
     reg_read(REG_QUEUE_DROP, dropped);
     reg_read(REG_CLOSE_DROP, close_dropped);
@@ -2035,6 +2024,7 @@ class bfd_tb_env;
     clk_high = half;
     clk_low  = clk_period - half;
     random.set_seed(seed * 7919 + test_name.len() * 131 + test_name.getc(0));
+    pin_random = new(seed * 7919 + test_name.len() * 131 + test_name.getc(0) + 1);
     det_offset = 0.42 + 0.833 * random.range(0, 9);
     model = new(bfd_pkg::ORIENTATIONS);
   endfunction
@@ -2061,10 +2051,6 @@ class bfd_tb_env;
     watchdog_ns = watchdog_for(test_name);
     fork
       watchdog();
-      detector_port();
-      overlay_outputs();
-      overlay_clock();
-      core_monitor();
       spi_master();
       record_poller();
     join_none
