@@ -15,7 +15,7 @@ SCAN_CHAINS    ?= $(FLOW_BUILD)/reports/scan_chains.rpt
 CLOCK_IR_DIR   ?= build/signoff/ir
 
 CHECK_OPENROAD  = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
-CHECK_NAMES    := scan_shift reset_xprop clock_skew hold_share utilization clock_ir
+CHECK_NAMES    := scan_shift reset_xprop clock_skew hold_share utilization clock_ir route_layers
 
 export CHECK_DIR CHECK_THREADS
 
@@ -64,6 +64,9 @@ check-utilization:
 check-clock_ir:
 	$(call run_check,clock_ir,CHECK_ODB=$(CHECK_ODB) CLOCK_IR_DIR=$(CLOCK_IR_DIR) $(CHECK_OPENROAD) checks/clock_ir.tcl)
 
+check-route_layers:
+	$(call run_check,route_layers,CHECK_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) checks/route_layers.tcl)
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
@@ -77,6 +80,7 @@ BAD_MESSAGE_clock_skew  := ^FAIL clock_skew: .*insertion [0-9.]+ ns at u_core/u_
 BAD_MESSAGE_hold_share  := ^FAIL hold_share: [5-9][0-9]\.[0-9]+% of standard-cell area
 BAD_MESSAGE_utilization := ^FAIL utilization: [0-9]{3,}\.[0-9]% \(cells
 BAD_MESSAGE_clock_ir    := ^FAIL clock_ir: VDD 20.00 mV at [^ ]+
+BAD_MESSAGE_route_layers := ^FAIL route_layers: .*first: case_wire_on_topmetal on TopMetal1
 
 checks-bad:
 	@failed=0; \
@@ -100,6 +104,8 @@ CASE_BUILD_utilization  = CASE_ODB=$(CASE_DIR)/case.odb $(CHECK_OPENROAD) tests/
 CASE_CHECK_utilization  = CHECK_ODB=$(CASE_DIR)/case.odb $(CHECK_OPENROAD) checks/utilization.tcl
 CASE_BUILD_clock_ir     = CASE_IR_DIR=$(CASE_DIR)/ir $(CHECK_OPENROAD) tests/cases/clock_ir_buffer_drop.tcl
 CASE_CHECK_clock_ir     = CLOCK_IR_DIR=$(CASE_DIR)/ir $(CHECK_OPENROAD) checks/clock_ir.tcl
+CASE_BUILD_route_layers = CASE_ODB=$(CASE_DIR)/case.odb $(CHECK_OPENROAD) tests/cases/route_layers_wire_on_topmetal.tcl
+CASE_CHECK_route_layers = CHECK_ODB=$(CASE_DIR)/case.odb $(CHECK_OPENROAD) checks/route_layers.tcl
 
 # The case is built from the real input, and the check must then fail on it
 # with the message above.

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : hold and electrical repair on the routed database
+# eco.tcl : forwarded overlay clock delay, hold and electrical repair
 # ============================================================================
 
 source flow/tech.tcl
@@ -14,6 +14,17 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set slow_corner slow_1p08V_125C
 set fast_corner fast_1p32V_m40C
+
+# The overlay outputs are timed against the forwarded clock, whose latency
+# mixes the loaded corners in this session, so its figures here are wrong
+# both ways. They are judged in sessions of one corner each below, as
+# sign-off does, and kept out of this session's reports and repair.
+set_false_path -to [get_ports {ovl_data* ovl_valid ovl_line_start}]
+
+# Registers on ovl_div get the slow corner's clock latency up to the divider
+# at the fast corner too, which shows hold misses of about 2 ns there that a
+# session of one corner does not have. Their hold is left to sign-off.
+set_false_path -hold -to [get_clocks ovl_div]
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -38,58 +49,417 @@ proc slack_line {label} {
     [sta::worst_slack -corner $fast_corner -min] [sta::total_negative_slack -corner $fast_corner -min]]
 }
 
+# The fanout count is read from the report, since the timer's own counter
+# crashes on this design.
+proc design_miss_count {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set fanout_misses [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $fanout_misses}]
+}
+
 extract_and_load 5_3_eco_before
 set before [slack_line "before"]
 utl::report $before
 
 # ----------------------------------------------------------------------------
+# Forwarded clock delay
+# ----------------------------------------------------------------------------
+
+# The overlay data pads rise into the 5 pF board load about 1.5 ns slower
+# than the ovl_clk pad falls, and the divided clock launches the data about
+# 2 ns after clk reaches the forward registers. Delay cells after the
+# forwarded clock's gate move both ovl_clk edges later. They sit behind a
+# mux on test_mode, because in the test modes ovl_clk is plain data against
+# the tester clock and must not get slower. The mux, not the gate, then
+# drives the long wire to the pad.
+set delay_cell sg13g2_dlygate4sd3_1
+set mux_cell   sg13g2_mux2_2
+
+proc insert_clock_delay {count delay_cell mux_cell} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+
+  # Gate ahead of the buffers that repair put before the pad
+  set output [[[[$block findInst u_pad_ovl_clk] findITerm c2p] getNet] getFirstOutput]
+  while {[string match sg13g2_buf_* [[[$output getInst] getMaster] getName]]} {
+    set output [[[[$output getInst] findITerm A] getNet] getFirstOutput]
+  }
+  set gate [$output getInst]
+  if {![string match u_core/u_clock_reset/* [$gate getName]]} {
+    utl::error FLW 61 "The ovl_clk pad is driven from [$gate getName], not from the clock block."
+  }
+  set forwarded [$output getNet]
+  set select [[[$block findInst u_core/u_clock_reset/u_ovl_div_mux/u_cell] findITerm S] getNet]
+  lassign [$gate getLocation] x y
+
+  set undelayed [odb::dbNet_create $block ovl_clk_undelayed]
+  $output disconnect
+  $output connect $undelayed
+
+  set mux [odb::dbInst_create $block [$db findMaster $mux_cell] ovl_clk_delay_mux]
+  $mux setLocation $x $y
+  $mux setPlacementStatus PLACED
+  [$mux findITerm S]  connect $select
+  [$mux findITerm A1] connect $undelayed
+  [$mux findITerm X]  connect $forwarded
+
+  set added [list $mux]
+  set previous $undelayed
+  for {set index 0} {$index < $count} {incr index} {
+    set cell [odb::dbInst_create $block [$db findMaster $delay_cell] ovl_clk_delay_$index]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $previous
+    set previous [odb::dbNet_create $block ovl_clk_delayed_$index]
+    [$cell findITerm X] connect $previous
+    lappend added $cell
+  }
+  [$mux findITerm A0] connect $previous
+  return [list [$gate getName] $added]
+}
+
+# Session with one corner loaded. The extracted slack is read first. A
+# reconnected net loses its extracted parasitics, so the delay is then
+# inserted with its longest chain, each length is tapped at the mux, and the
+# change in slack under placement estimates is what counts.
+set overlay_session {
+  foreach library $::env(OVERLAY_LIBRARIES) {
+    read_liberty $library
+  }
+  read_db $::env(OVERLAY_DATABASE)
+  read_spef $::env(OVERLAY_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(OVERLAY_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  proc report_overlay {label} {
+    set ports [get_ports {ovl_clk ovl_data* ovl_valid ovl_line_start}]
+    foreach side {max min} {
+      set worst ""
+      foreach path [find_timing_paths -to $ports -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set port  [get_full_name [get_property $path endpoint]]
+        }
+      }
+      if {$worst ne ""} {
+        puts "OVERLAY $label $side $worst $port"
+      }
+    }
+  }
+
+  report_overlay extracted
+
+  if {[llength $::env(OVERLAY_COUNTS)] > 0} {
+    estimate_parasitics -placement
+    report_overlay estimated
+    insert_clock_delay [lindex $::env(OVERLAY_COUNTS) end] $::env(OVERLAY_DELAY_CELL) $::env(OVERLAY_MUX_CELL)
+    set block [ord::get_db_block]
+    set mux_input [[$block findInst ovl_clk_delay_mux] findITerm A0]
+    foreach count $::env(OVERLAY_COUNTS) {
+      set tap [expr {$count == 0 ? "ovl_clk_undelayed" : "ovl_clk_delayed_[expr {$count - 1}]"}]
+      $mux_input disconnect
+      $mux_input connect [$block findNet $tap]
+      estimate_parasitics -placement
+      report_overlay $count
+    }
+  }
+  puts "OVERLAY end"
+  exit
+}
+
+# Sessions run side by side, one thread each, as many as the flow's threads.
+# Each job is {mode corner counts}; the result holds, for each mode and
+# corner, {extracted|estimated|COUNT} {max|min} -> {slack port}.
+proc overlay_slack {database spef jobs} {
+  global corners platform_dir io_dir sram_dir sram_masters report_dir overlay_session delay_cell mux_cell
+  set script "[list proc insert_clock_delay {count delay_cell mux_cell} [info body insert_clock_delay]]\n$overlay_session"
+  set results {}
+  while {[llength $jobs] > 0} {
+    set running {}
+    foreach job [lrange $jobs 0 [expr {$::env(NUM_THREADS) - 1}]] {
+      lassign $job mode corner counts
+      foreach {name sram_corner io_corner} $corners {
+        if {$name eq $corner} {
+          break
+        }
+      }
+      set libraries [list $platform_dir/lib/sg13g2_stdcell_$corner.lib $io_dir/lib/sg13g2_io_$io_corner.lib]
+      foreach master $sram_masters {
+        lappend libraries $sram_dir/lib/${master}_$sram_corner.lib
+      }
+      lappend libraries views/bfd_pmon_$corner.lib
+
+      set ::env(OVERLAY_LIBRARIES)  $libraries
+      set ::env(OVERLAY_DATABASE)   $database
+      set ::env(OVERLAY_SPEF)       $spef
+      set ::env(OVERLAY_SDC)        sdc/bfd_chip_$mode.sdc
+      set ::env(OVERLAY_COUNTS)     $counts
+      set ::env(OVERLAY_DELAY_CELL) $delay_cell
+      set ::env(OVERLAY_MUX_CELL)   $mux_cell
+      set command [list [info nameofexecutable] -no_init -no_splash -threads 1 << $script 2>@1]
+      lappend running $mode $corner [open |$command r]
+    }
+    set jobs [lrange $jobs $::env(NUM_THREADS) end]
+
+    foreach {mode corner channel} $running {
+      set log [read $channel]
+      set status [catch {close $channel}]
+      set log_name $report_dir/eco_overlay_[file rootname [file tail $database]]_${mode}_$corner.log
+      set log_file [open $log_name w]
+      puts $log_file $log
+      close $log_file
+
+      set found {}
+      foreach line [split $log "\n"] {
+        if {[regexp {^OVERLAY (\S+) (max|min) (\S+) (\S+)$} $line -> label side slack port]} {
+          dict set found $label $side [list $slack $port]
+        }
+      }
+      if {$status || ![regexp -line {^OVERLAY end$} $log] || ![dict exists $found extracted max]} {
+        utl::error FLW 62 "Overlay timing of $mode at $corner failed, see $log_name."
+      }
+      dict set results $mode $corner $found
+    }
+  }
+  return $results
+}
+
+# Slack with a chain of count cells: the extracted figure plus the change
+# that the estimates give, taken in a straight line between the taps read,
+# since the delay cells are alike.
+proc predicted_slack {found count side longest} {
+  set extracted [lindex [dict get $found extracted $side] 0]
+  set estimated [lindex [dict get $found estimated $side] 0]
+  set first     [lindex [dict get $found 0 $side] 0]
+  set last      [lindex [dict get $found $longest $side] 0]
+  return [expr {$extracted - $estimated + $first + ($last - $first) * $count / double($longest)}]
+}
+
+set overlay_modes   {func capture shift}
+set overlay_corners [lmap {corner sram_corner io_corner} $corners {set corner}]
+set longest_chain   6
+
+# In the test modes the mux bypasses the chain, so the mux alone is tried,
+# and the typical corner, between the other two, is left out.
+set jobs {}
+foreach mode $overlay_modes {
+  foreach corner $overlay_corners {
+    if {$mode eq "func"} {
+      lappend jobs [list $mode $corner [list 0 $longest_chain]]
+    } elseif {$corner ne "typ_1p20V_25C"} {
+      lappend jobs [list $mode $corner 0]
+    }
+  }
+}
+set overlay_before [overlay_slack $build_dir/5_2_route.odb $build_dir/5_3_eco_before.spef $jobs]
+
+# The chain length that leaves the most on the worse side of setup and
+# hold, over every corner of the functional mode. Without the delay the
+# outputs keep their extracted slack.
+set margin_target 0.30
+set best_count    none
+set best_margin   ""
+set candidates    none
+for {set count 0} {$count <= $longest_chain} {incr count} {
+  lappend candidates $count
+}
+foreach count $candidates {
+  set margin ""
+  foreach corner $overlay_corners {
+    set found [dict get $overlay_before func $corner]
+    foreach side {max min} {
+      if {$count eq "none"} {
+        set slack [lindex [dict get $found extracted $side] 0]
+      } else {
+        set slack [predicted_slack $found $count $side $longest_chain]
+      }
+      if {$margin eq "" || $slack < $margin} {
+        set margin $slack
+      }
+    }
+  }
+  utl::report [format "Forwarded clock delay %-4s: worst overlay slack %7.3f ns (predicted)" $count $margin]
+  if {$best_margin eq "" || $margin > $best_margin + 0.001} {
+    set best_count  $count
+    set best_margin $margin
+  }
+}
+if {$best_margin < $margin_target} {
+  utl::warn FLW 63 [format "The best forwarded clock delay leaves %.3f ns, under the %.2f ns aimed at." $best_margin $margin_target]
+}
+
+# ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
 
-# A round runs only for what the routed database still misses: hold at
-# either corner, or slew, capacitance and fanout. Setup misses are left to
-# the RTL, since buffering a routed netlist cannot win back nanoseconds.
+# A round runs for the forwarded clock delay and for what the routed
+# database still misses: hold at either corner, or slew, capacitance and
+# fanout. Setup misses are left to the RTL, since buffering a routed
+# netlist cannot win back nanoseconds.
 set hold_margin 0.05
 set hold_misses [sta::endpoint_violation_count min]
-set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
-                         [sta::max_fanout_violation_count]}]
+set design_misses [design_miss_count]
 utl::report "Hold misses: $hold_misses, slew, capacitance and fanout misses: $design_misses"
 
 set changed 0
-if {$hold_misses > 0 || $design_misses > 0} {
-  set inst_count [llength [$block getInsts]]
+set rerouted {}
+set delay_gate ""
+set delay_cells {}
+set round_run [expr {$best_count ne "none" || $hold_misses > 0 || $design_misses > 0}]
+if {$round_run} {
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
   global_route -start_incremental
   if {$design_misses > 0} {
     repair_design
   }
-  if {$hold_misses > 0} {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  # The buffer cap ends hold repair with an error (RSZ-0060). The cells it
+  # has inserted stay, and what is left shows in the summary.
+  if {$hold_misses > 0 && [catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2} message]} {
+    utl::warn FLW 64 "Hold repair stopped: $message"
+  }
+
+  # The delay goes in last: once the netlist is edited by odb, the repair
+  # commands stop on stale parasitics (EST-0104).
+  if {$best_count ne "none"} {
+    lassign [insert_clock_delay $best_count $delay_cell $mux_cell] delay_gate delay_cells
+  }
+
+  # Cells that the round left alone are locked, so that only new and
+  # resized cells are legalized and every other route stays valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] &&
+        [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
   set_placement_padding -global -left 1 -right 1
   detailed_placement
   set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Wires of every net on a new, resized or moved cell are removed, so that
+  # the router takes them afresh.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] &&
+        [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set rerouted [$net getName] $net
+    }
+  }
+  # Nets on macro and pad pins are taken afresh too: read back from the
+  # database, the router's own short joins to those off-grid pins come out
+  # as non-orthogonal wires and stop it (DRT-1010, on 62 nets in run 16).
+  # The pads' outside pins join their bond pads without wires.
+  foreach inst [$block getInsts] {
+    if {![string match BLOCK* [[$inst getMaster] getType]] && ![string match PAD* [[$inst getMaster] getType]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [[$iterm getMTerm] getName] ne "pad"} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  utl::report "Nets rerouted: [dict size $rerouted]"
+
   global_route -end_incremental
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $report_dir/eco_drc.rpt
-  set changed [expr {[llength [$block getInsts]] - $inst_count}]
+  set route_args [list -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args -output_drc $report_dir/eco_drc.rpt
+  if {[check_antennas -report_file $report_dir/eco_antennas.txt]} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    detailed_route {*}$route_args -output_drc $report_dir/eco_drc.rpt
+    check_antennas -report_file $report_dir/eco_antennas.txt
+  }
+  set changed [expr {[llength [$block getInsts]] - [dict size $placed]}]
   extract_and_load 5_3_eco_after
 }
 
+write_db $build_dir/5_3_eco.odb
+
 # ----------------------------------------------------------------------------
-# Reports and database
+# Overlay timing after the round
+# ----------------------------------------------------------------------------
+
+set after_spef $build_dir/[expr {$round_run ? "5_3_eco_after" : "5_3_eco_before"}].spef
+set overlay_after [overlay_slack $build_dir/5_3_eco.odb $after_spef [lmap job $jobs {lreplace $job 2 2 {}}]]
+
+# ----------------------------------------------------------------------------
+# Reports
 # ----------------------------------------------------------------------------
 
 set after [slack_line "after"]
 set report [open $report_dir/eco_summary.txt w]
+puts $report "Without the overlay outputs, judged below, and hold on ovl_div, left to sign-off"
 puts $report $before
 puts $report $after
 puts $report [format "%-28s %d" "hold misses before" $hold_misses]
 puts $report [format "%-28s %d" "electrical misses before" $design_misses]
+puts $report [format "%-28s %d" "electrical misses after" [design_miss_count]]
 puts $report [format "%-28s %d" "cells added" $changed]
+puts $report ""
+if {$best_count eq "none"} {
+  puts $report "Forwarded clock delay: none inserted"
+} else {
+  puts $report "Forwarded clock delay: after $delay_gate, $best_count x $delay_cell behind $mux_cell on test_mode"
+  puts $report "  [join [lmap inst $delay_cells {$inst getName}] { }]"
+}
+puts $report [format "Predicted worst overlay slack, func, every corner: %.3f ns" $best_margin]
+puts $report ""
+puts $report "Overlay outputs, worst slack in ns, one corner a session, extracted parasitics"
+puts $report [format "%-8s %-18s %9s %9s %9s %9s  %s" mode corner "setup" "setup" "hold" "hold" "worst ports after"]
+puts $report [format "%-8s %-18s %9s %9s %9s %9s" "" "" before after before after]
+foreach mode $overlay_modes {
+  foreach corner $overlay_corners {
+    if {![dict exists $overlay_before $mode $corner]} {
+      continue
+    }
+    set row [list $mode $corner]
+    set ports {}
+    foreach side {max min} {
+      foreach table [list $overlay_before $overlay_after] {
+        set figure {- -}
+        if {[dict exists $table $mode $corner extracted $side]} {
+          set figure [dict get $table $mode $corner extracted $side]
+          lset figure 0 [format %.3f [lindex $figure 0]]
+        }
+        lappend row [lindex $figure 0]
+      }
+      lappend ports [lindex $figure 1]
+    }
+    puts $report [format "%-8s %-18s %9s %9s %9s %9s  %s" {*}$row [join $ports " / "]]
+  }
+}
 close $report
 
 report_checks -path_delay max -corner $slow_corner -group_path_count 3 -fields {slew cap fanout} \
   -digits 3 > $report_dir/eco_paths_setup.txt
 report_checks -path_delay min -corner $fast_corner -group_path_count 3 \
   -digits 3 > $report_dir/eco_paths_hold.txt
-
-write_db $build_dir/5_3_eco.odb
