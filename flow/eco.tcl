@@ -367,11 +367,13 @@ if {$round_run} {
     }
   }
   # Nets on macro and pad pins are taken afresh too: read back from the
-  # database, the router's own short joins to those off-grid pins come out
-  # as non-orthogonal wires and stop it (DRT-1010, on 62 nets in run 16).
-  # The pads' outside pins join their bond pads without wires.
+  # database, the router's own joins to those off-grid pins come out as
+  # non-orthogonal wires and stop it (DRT-1010, on 62 nets in run 16 and
+  # again in run 17 with only the rerouted nets guided). The pads' outside
+  # pins join their bond pads without wires.
   foreach inst [$block getInsts] {
-    if {![string match BLOCK* [[$inst getMaster] getType]] && ![string match PAD* [[$inst getMaster] getType]]} {
+    set type [[$inst getMaster] getType]
+    if {![string match BLOCK* $type] && ![string match PAD* $type]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -391,6 +393,19 @@ if {$round_run} {
   utl::report "Nets rerouted: [dict size $rerouted]"
 
   global_route -end_incremental
+
+  # The global router leaves its guides on every net, and the detailed
+  # router then takes every net afresh over the wires that stay: 668,604
+  # violations after one pass on run 16, and DRT-1010 on the off-grid
+  # joins at macro pins. Guides stay only on the nets to reroute, so the
+  # router keeps every other wire as it is (158 violations after one pass
+  # with 84 nets rerouted).
+  foreach net [$block getNets] {
+    if {![dict exists $rerouted [$net getName]]} {
+      $net clearGuides
+    }
+  }
+
   set route_args [list -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args -output_drc $report_dir/eco_drc.rpt
   if {[check_antennas -report_file $report_dir/eco_antennas.txt]} {

@@ -33,7 +33,8 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 13    full-1              0d077cb (f)  global rt.  -18.63    --         -1.55      0         --       1.353 mm2
 14    full-2              885cd61 (g)  route       (h)       (h)        (h)        0         (h)      1.529 mm2
 15    place-3             b4292e8      placement   -1.782    -20.2      -0.207     --        --       1.311 mm2
-16    full-3              95a85b9 (i)  clock tree  -1.783    -25.3      -0.222     --        --       1.312 mm2
+16    full-3              95a85b9 (i)  final       (j)       (j)        (j)        0         0        1.541 mm2
+17    full-4              bbe80d5 (k)  final       (j)       (j)        (j)        0         0        1.521 mm2
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -66,8 +67,21 @@ candidate because a repair buffer named wire* stood at the tree's root;
 the search now follows every buffer from the root. The rerun of the
 tree (0868699's cts.tcl) gave clk register arrivals 3.083 to 3.849 ns
 (spread 0.767 ns, 11,347 sinks, 152 delay cells) and SRAM clock pins
-from 0.306 ns after to 0.117 ns before the register mean; its repair
-and global route had not ended when these records were written.
+from 0.306 ns after to 0.117 ns before the register mean. It was then
+repaired, routed and signed off (``routed_chip.rst``).
+
+(j) routed; figures by stage and the whole sign-off run in
+``routed_chip.rst``. DRC is the detailed router's count; the kit deck's
+result on run 16 is in that record. Run 16 at global route: clk group
+-5.37 ns before and -0.515 ns after the repair on global-route
+parasitics; routed and extracted (flow, corners together) setup -1.696,
+hold -0.963 ns. Sign-off on run 16: setup -2.444 ns (slow), hold -0.900
+(slow) and -0.820 ns (fast). Run 17: -0.774 ns at global route after
+repair; routed setup -1.727, hold -0.593 ns. Cell area is that of the
+final stage without fill.
+
+(k) stitched placement of run 16, clock tree of bbe80d5, global route of
+155d26c; no ECO.
 
 In runs 9, 12 and 15 the WNS is that of the overlay outputs against the
 forwarded clock, judged with ideal clocks (about -1.78 ns in every run);
@@ -80,4 +94,4 @@ The bench runs are recorded in the README with their commit.
 Records: runs 1 and 2 in ``synthesis_size.rst``, run 3 in
 ``placement_crash.rst``, run 4 in ``placement_timing.rst``, runs 6 to
 12 in ``placement_timing_2.rst``, runs 13 and 14 in
-``first_full_pass.rst``.
+``first_full_pass.rst``, runs 16 and 17 in ``routed_chip.rst``.

@@ -10,27 +10,29 @@ ridge strength per pixel on a DDR overlay port. The core runs at 120 MHz
 with 14 SRAM macros inside a ring of 72 pads and the monitor of the
 previous part.
 
-![placed chip](runs/bfd_chip_placed.png)
+![routed chip](runs/bfd_chip_routed.png)
 
-The picture is the placed chip of run 4 (`runs/runs.rst`): pad ring,
-SRAM rows with their pins facing the logic channels, and the monitor
-keep-out in the south-west corner. The congestion of the vertical
-channel after run 14's global route is in
+The picture is the routed chip of run 17 (`runs/routed_chip.rst`): pad
+ring, SRAM rows with their pins facing the logic channels, the monitor
+keep-out in the south-west corner, and the routing (Metal3 and Metal5
+horizontal in red, Metal2 and Metal4 vertical in green). The congestion
+of the vertical channel after run 14's global route is in
 `runs/vertical_channel_congestion.png`.
 
 ## State
 
 The design is **not signed off**. The RTL is frozen (section "RTL
-freeze" below). Every unit is pipelined for 120 MHz, and the placed
-register paths meet the placement bar. The flow runs as scripts from
-RTL through scan stitching, clock tree, repair in three modes and
-global route; detailed routing of the full chip has not converged yet
-(run 14 was stopped at 12,523 router violations after three passes), so
-there is no routed database, GDS or full sign-off run yet. The GDS,
-hand-off view and `make signoff` stages are written and were proven
-only on a placed stand-in. Sign-off's checks that need no routes were
-run on run 14's repaired database (`runs/first_full_pass.rst`); every
-miss stands in `signoff/pending`.
+freeze" below). The flow runs as scripts from RTL to a routed, filled
+and sealed GDS: runs 16 and 17 (`runs/routed_chip.rst`) routed the
+whole chip with no router violation and no antenna violation, and the
+whole `signoff run` has run on run 16's GDS. It passes function
+(bench, coverage, gatesim), equivalence, structure, crossings, grid,
+antenna, power, static IR and LVS; timing is open (setup, hold, clock
+pin slew, electrical), as are the mutants' draw, the RTL proof and the
+routing layer item (a tool row); the DRC deck had not finished when
+this README was written. Every miss stands in `signoff/pending`. The
+figures below come from the runs named, on the commits named; this
+README was written at the commit that adds `runs/routed_chip.rst`.
 
 The following table gives the targets against the measured results.
 Each figure names its run (`runs/runs.rst`) or the check and the commit
@@ -41,25 +43,29 @@ that gave it.
 | Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining | runs 2 and 15 | off by 85% (pipelining added 5,070), estimate corrected |
 | Sign-off size limit | at most 96,000 cells, buffers and ties aside | 58,649 cells | `signoff --only size`, run 14 (885cd61) | met |
 | Placed setup WNS, slow corner, OCV and uncertainty | -0.42 ns or better | register paths (clk group) -0.170 ns; overlay outputs against the forwarded clock -1.78 ns with ideal clocks | run 15, b4292e8 | register paths met; overlay outputs open |
-| Overlay outputs with the tree, slow corner alone | met | -0.64 ns (data pad rise 4.9 ns against clock pad fall 3.4 ns) | run 14 after repair, placement parasitics | open |
-| Utilization (cells and SRAMs over core less keep-out) | 52% | 60.5% after hold repair on the 2.47 mm core | run 14, checks utilization | outline reset at freeze (2.658 mm core), not yet run |
-| Clock insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.931 ns, 1.003 ns (slow, placement parasitics) | run 14, checks clock_skew | open |
-| SRAM clock advance | at most 0.3 ns | 0.09 ns | run 14, checks clock_skew | met |
-| Hold buffers | under 10% of cell area | 4.54% | run 14, checks hold_share | met |
+| Overlay outputs, slow corner alone | met | -1.013 ns (sign-off, run 16, routed, no ECO); the ECO stage's delay cells predict +0.53 ns setup, +0.68 ns hold on the routed database | run 16, bbe80d5 / 4dcd584 | open |
+| Routed timing, every mode and corner | no negative slack | setup -2.444 ns (slow), hold -0.900 ns (slow), -0.820 ns (fast) | sign-off on run 16 | open |
+| Utilization (cells and SRAMs over core less keep-out) | 52% | 52.2% | run 16 final, checks utilization | met |
+| Clock insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | run 17 tree: 3.337 ns, 0.390 ns (placement parasitics); run 16 routed and extracted: 4.680 ns, 1.856 ns | runs 16 and 17, checks clock_skew | open (run 17 routed not yet judged) |
+| SRAM clock advance | at most 0.3 ns | 0.101 to 0.258 ns | run 17 tree, checks clock_skew | met at the tree |
+| Hold buffers | under 10% of cell area | 3.88% (run 16), 2.6% after repair (run 17) | checks hold_share | met |
 | Hold after repair, shift and capture SDCs | no violation | +0.100 ns in both | run 14 | met |
-| Scan chains | five, balanced within one flop | 2,316 / 2,315 / 2,315 / 2,315 / 2,315 flops, 4 lockup latches | run 14 | stitched; shift failed on chains 2 and 3, RTL fixed in e6c0a35, not rerun |
-| Reset X check | no control output unknown after reset | 0 of 15 unknown | run 14 synthesis netlist, checks reset_xprop | met |
-| Vertical channel, rows 2 and 3 | no overflow | 128 wires on 131 tracks, zero overflow | run 14 global route | met, full |
+| Scan chains | five, balanced within one flop | five chains flushed on the final netlist, 2,585 shifts at 40 ns | run 16 final, checks scan_shift | met |
+| Reset X check | no control output unknown after reset | 0 of 15 unknown | run 16, checks reset_xprop | met |
+| Vertical channel, rows 2 and 3 | no overflow | zero overflow (global route of runs 16 and 17) | runs 16, 17 | met |
+| Detailed route | no violation | 0 router violations, 0 antenna violations | runs 16 and 17 | met |
+| Signal wires on Metal1 to Metal5 | nothing above Metal5 | 0 nets; 51 ports on bond pads | run 16 final, checks route_layers | met (sign-off item is a tool row) |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench, b4292e8 | met |
 | Overlay latency | N to N+3 cycles, N+3 at most 48 (N = 30) | 30.50 to 32.10 cycles in the workload | bench, b4292e8 | met in the runs |
-| Testbench | every run passes, under 40 s | 11 of 11 runs, 16 of 16 items; 37 s in CI on b4292e8, 43 s on a loaded machine | CI, b4292e8 and 95a85b9 | runs met; time at its limit |
-| Coverage | 90% of lines and branches | 98.0% lines, 96.5% branches | CI, b4292e8 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 24 of 30, 15 of 20 | CI, b4292e8 | all-modules draw open |
+| Testbench | every run passes, under 40 s | 11 of 11 runs, 16 of 16 items; 24.6 s of CPU on an idle machine (was 28.7 s) | bench of bbe80d5 | met |
+| Coverage | 90% of lines and branches | 98.8% lines, 97.1% branches | 155d26c with the bench of bbe80d5 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 24 of 30, 15 of 20 | sign-off on run 16, bbe80d5 | all-modules draw open |
 | Early sign-off on the placed database, four modes | nothing failed | sdc 44/44, constrained 33/33, exceptions 2/2 | CI, b4292e8 | met |
 | Crossings, macros, placement | pass | 17/17, 19/19, 3/3 | sign-off on run 14's repaired database | met |
-| Full sign-off, four modes, three corners | SIGNOFF PASS | not run: no routed database | -- | open |
-| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | not run | -- | open |
-| IR at clock buffers and gates | 14.4 mV | not run | -- | open |
+| Full sign-off, four modes, three corners | SIGNOFF PASS | run whole on run 16's GDS: open items above and in `signoff/pending` | run 16, bbe80d5 | open |
+| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | VDD 0.86% (10.3 mV), VSS 0.73% (8.7 mV) | sign-off on run 16 | met |
+| IR at clock buffers and gates | 14.4 mV | 10.26 mV (VDD), 8.72 mV (VSS) | run 16, checks clock_ir | met |
+| LVS, power grid, antenna, gate simulation, equivalence | pass | pass | sign-off on run 16 | met |
 
 ### RTL freeze
 
@@ -87,27 +93,31 @@ own checks, each seen to fail on its bad input (`make checks-bad`);
 
 ### What is open
 
-- Detailed routing: run 14 (pipelined RTL, 2.47 mm core) stopped at
-  12,523 violations after three passes, about 95% on Metal2. Global
-  route reached zero overflow only with Metal2 at 0.20 of its capacity
-  in the adjustments, which put 2.05 m of wire on Metal2 among the
-  cell pins against 0.54 m on Metal4. The next run is on the frozen
-  outline (190 um more core, wider gaps between the rows), with the
-  Metal2 adjustment raised.
-- Therefore no routed, filled and sealed GDS, no hand-off views of it,
-  and no full `signoff run` (every item in `signoff/pending`).
-- Timing: the overlay outputs against the forwarded clock (-0.64 ns at
-  the slow corner alone after the tree); clock insertion 3.93 ns and
-  skew 1.0 ns against 3.5 and 0.6 (gated subtrees span up to 1 mm and
-  their gates sit about 1 ns ahead of their registers); setup repair
-  after the tree was skipped in run 14 (clk group -2.16 ns after the
-  tree, below the repair script's floor of -2.0 ns); the flow's own
-  scan_en bound of one core period over 11,000 loads (-5.6 ns).
-- Utilization on run 14 (60.5%): the outline is now set for 52%. Run 16
-  placed on it at 48.6% before the tree, and its clock tree gave clk
-  insertion 3.849 ns and a register spread of 0.767 ns (run 14: 4.057
-  and 0.975); its repair and global route had not ended when this
-  README was written.
+- Timing on the routed chip (sign-off on run 16, no ECO): setup -2.444
+  ns at the slow corner (labeler record translate products), the
+  overlay outputs -1.013 ns, hold -0.900 ns (slow) and -0.820 ns (fast)
+  on scan-data pins behind late gated clock subtrees, clock pin slew up
+  to 1.12 ns at the typical corner against 150 ps, electrical slew and
+  capacitance on 351 and 135 pins. Placement's estimates hid detours
+  round the SRAM rows: the clk group read -5.37 ns at global route,
+  repaired to -0.515 ns there; the labeler's run builder is split across
+  rows 2 and 3 and should be held in channel B by a placement region.
+- Clock tree: run 17's tree meets insertion, skew and SRAM advance with
+  placement parasitics (3.337 / 0.390 / 0.258 ns); routed and extracted,
+  run 16's tree read 4.680 / 1.856 ns. Run 17's routed figure and its
+  sign-off timing were not finished at this README.
+- ECO stage: not yet working on a routed database (the router took
+  every net afresh, then stopped on off-grid joins at macro pins; see
+  `runs/routed_chip.rst`). The committed stage reroutes macro and pad
+  nets and guides only rerouted nets; its first run had not ended. Until
+  it works, the final stage takes the routed database unchanged, and
+  `make final` from a clean tree runs this unproven stage.
+- Sign-off's routing top_layer item counts the bond pads' TopMetal2
+  openings as signal routing (tool row; `checks/route_layers.tcl`
+  stands in). The RTL proof (`rtl`) reports 1,773 registers whose next
+  state differs, while equivalence to the synthesized netlist and gate
+  simulation pass; not diagnosed. DRC of the routed GDS had not
+  finished.
 - The mutants' all-modules draw: 24 of 30 against 26. The six survivors
   and why no short test reaches them are in `signoff/pending`.
 
@@ -127,6 +137,10 @@ Known weaknesses, from probes, checks and reading:
 - Bursts of 35 one-pixel lines ended early at THRESHOLD 64 overflow the
   same buffer, with no status bit (F3).
 - The bench cannot reach six of the drawn mutants (see `signoff/pending`).
+  The random runs use seeds 39 and 47, which catch mutant 14 (labeler
+  forward address) by their images; no directed test covers that
+  bypass. Some random images overflow the record queue, which the random
+  run treats as an error though the chip may do so legally.
 - Two assertions in `bfd_line_buffer.sv` fire at time 4 ns
   when registers start at all ones or random values (bench on RTL only).
 - Timing-driven global placement stops on an OpenROAD assertion
@@ -134,8 +148,9 @@ Known weaknesses, from probes, checks and reading:
   repaired afterwards.
 - The analog pad has only the kit's dummy Liberty, so the constraints
   derate the pads by 10%.
-- The power grid's TopVia2 arrays overlap near (2663, 2830) um on the
-  2.47 mm core (seen by the kit deck on a placed stand-in GDS).
+- The power grid's TopVia2 arrays overlapped near (2663, 2830) um on the
+  2.47 mm core (kit deck on a placed stand-in GDS); the deck on the
+  frozen outline's GDS had not finished.
 
 ## Layout of the repository
 
