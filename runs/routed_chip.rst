@@ -99,9 +99,11 @@ stage with the routed database unchanged. In order:
   stopped with DRT-1010 (non-orthogonal wires) on nets at macro pins,
   which the router had joined off grid and now read back from the
   database.
-* The committed stage reroutes the macro and pad pin nets and guides
-  only the rerouted nets; its run on run 17 had not ended when this
-  record was written.
+* With both (macro and pad pin nets rerouted, guides on the 5,527
+  rerouted nets only: 39,356 guides against about 500,000), the stage on
+  run 17 again reported 666,108 violations after one pass and was
+  stopped. The 84-net trial without the macro nets had 158, so the cause
+  lies with the macro pin nets or the repaired cells; not yet found.
 
 Before its round, the stage measured run 17's routed database (flow
 extraction, corners together): setup WNS -1.727 ns, hold WNS -0.593 ns,
@@ -124,9 +126,44 @@ passes the falling edge 0.6 ns later than the rising one; bbe80d5
 splits loads over eight, moves sinks and buffers to the nearest buffer
 of their level, and picks SRAM and falling-edge taps with wire delay.
 
-On run 16's routed and extracted final database the check reads
-insertion 4.680 ns and skew 1.856 ns (90% of registers by 3.55 ns; the
-tail is the scorer queue's gated subtrees and the labeler run builder).
+Routed and extracted, the check reads:
+
+.. code-block:: text
+
+   run 16   insertion 4.680 ns   skew 1.856 ns   (fast skew 1.595)
+   run 17   insertion 3.981 ns   skew 1.159 ns   SRAM advance 0.436 ns (rec0)
+            fast skew 0.895 ns, fast SRAM advance 0.348 ns
+
+The late sinks are in the labeler's run builder (split across rows 2
+and 3) and, in run 16, the scorer queue's gated subtrees. The tree
+meets its limits with placement parasitics but not with the routed
+wires, which go round the SRAM rows; the tree stage needs route-aware
+estimates (or the placement region above) before it closes.
+
+Sign-off timing and layout checks on run 17
+===========================================
+
+``signoff run --only corners,parasitics,slack,clocks,electrical,
+routing,antenna,grid,placement,equiv,structure`` on run 17's final
+database (no ECO), against run 16:
+
+.. code-block:: text
+
+                                      run 16        run 17
+   setup, func, slow                  -2.444        -2.555  (record translate products)
+   overlay outputs, func, slow        -1.013        -0.801
+   hold, func, slow                   -0.900 (312)  -0.575 (86 endpoints)
+   hold, func, fast                   -0.820 (1,366) -0.515 (351)
+   removal, capture, fast             met           -0.128  (rst_n to u_fall_reset, 4 endpoints)
+   clock pin slew, typical            1,124.7 ps    725.0 ps (254 pins; limit 150)
+   electrical items passed            1 of 37       13 of 37 (clock fanout fixed)
+   placement, equiv, structure, antenna, grid, corners, parasitics: pass
+
+The setup miss is a register-to-register path inside the record
+translate unit (offset to inner product, 256 endpoints at the slow
+corner). The record unit's cells spread over channels A, B and C in
+run 16's placement; whether a placement region or one more pipeline
+stage closes it has not been tried.
 
 Sign-off on run 16
 ==================

@@ -44,10 +44,10 @@ that gave it.
 | Sign-off size limit | at most 96,000 cells, buffers and ties aside | 58,649 cells | `signoff --only size`, run 14 (885cd61) | met |
 | Placed setup WNS, slow corner, OCV and uncertainty | -0.42 ns or better | register paths (clk group) -0.170 ns; overlay outputs against the forwarded clock -1.78 ns with ideal clocks | run 15, b4292e8 | register paths met; overlay outputs open |
 | Overlay outputs, slow corner alone | met | -1.013 ns (sign-off, run 16, routed, no ECO); the ECO stage's delay cells predict +0.53 ns setup, +0.68 ns hold on the routed database | run 16, bbe80d5 / 4dcd584 | open |
-| Routed timing, every mode and corner | no negative slack | setup -2.444 ns (slow), hold -0.900 ns (slow), -0.820 ns (fast) | sign-off on run 16 | open |
+| Routed timing, every mode and corner | no negative slack | run 17: setup -2.555 ns (slow), hold -0.575 ns (slow), -0.515 ns (fast); run 16: -2.444, -0.900, -0.820 | sign-off on runs 16 and 17 | open |
 | Utilization (cells and SRAMs over core less keep-out) | 52% | 52.2% | run 16 final, checks utilization | met |
-| Clock insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | run 17 tree: 3.337 ns, 0.390 ns (placement parasitics); run 16 routed and extracted: 4.680 ns, 1.856 ns | runs 16 and 17, checks clock_skew | open (run 17 routed not yet judged) |
-| SRAM clock advance | at most 0.3 ns | 0.101 to 0.258 ns | run 17 tree, checks clock_skew | met at the tree |
+| Clock insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | run 17: 3.337 ns, 0.390 ns after the tree (placement parasitics), 3.981 ns, 1.159 ns routed and extracted (run 16: 4.680, 1.856) | runs 16 and 17, checks clock_skew | open |
+| SRAM clock advance | at most 0.3 ns | 0.101 to 0.258 ns after the tree; 0.436 ns routed (rec0) | run 17, checks clock_skew | open |
 | Hold buffers | under 10% of cell area | 3.88% (run 16), 2.6% after repair (run 17) | checks hold_share | met |
 | Hold after repair, shift and capture SDCs | no violation | +0.100 ns in both | run 14 | met |
 | Scan chains | five, balanced within one flop | five chains flushed on the final netlist, 2,585 shifts at 40 ns | run 16 final, checks scan_shift | met |
@@ -104,14 +104,17 @@ own checks, each seen to fail on its bad input (`make checks-bad`);
   rows 2 and 3 and should be held in channel B by a placement region.
 - Clock tree: run 17's tree meets insertion, skew and SRAM advance with
   placement parasitics (3.337 / 0.390 / 0.258 ns); routed and extracted,
-  run 16's tree read 4.680 / 1.856 ns. Run 17's routed figure and its
-  sign-off timing were not finished at this README.
+  run 16's tree read 4.680 / 1.856 ns and run 17's 3.981 / 1.159 ns
+  (SRAM advance 0.436 ns). Sign-off on run 17: setup -2.555 ns, overlay
+  -0.801 ns, hold -0.575 ns (slow, 86 endpoints) and -0.515 ns (fast,
+  351), clock pin slew 725 ps, removal -0.128 ns on rst_n to the
+  falling-edge reset synchronizer (capture, fast).
 - ECO stage: not yet working on a routed database (the router took
   every net afresh, then stopped on off-grid joins at macro pins; see
-  `runs/routed_chip.rst`). The committed stage reroutes macro and pad
-  nets and guides only rerouted nets; its first run had not ended. Until
-  it works, the final stage takes the routed database unchanged, and
-  `make final` from a clean tree runs this unproven stage.
+  `runs/routed_chip.rst`; run 17's trial of the committed stage again
+  had 666,108 violations after one pass). Runs 16 and 17 took the
+  routed database to the final stage unchanged; `make final` from a
+  clean tree runs this stage, which does not yet finish.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in). The RTL proof (`rtl`) reports 1,773 registers whose next
