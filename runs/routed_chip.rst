@@ -186,7 +186,15 @@ bbe80d5:
    OPEN  rtl          4 of 6    1,773 registers differ in the proof
    OPEN  mutants      1 of 2    24 of 30
    N/A   frozen
-   drc, faults, record: not ended when this record was written
+   drc          decks that finished: 1,272 items (below); one deck
+                still running after about three hours
+   faults, record: not reached when this record was written
+
+DRC items of the decks that finished: Pad.fR_M2 541, Pad.fR_TM2 105,
+Pad.fR_M3, _M4, _M5 and _TM1 72 each (metal beside the pads), TV2.a 171
+and TV2.b 131 (TopVia2 in the power grid), M2Fil.h 17, M3Fil.h 6, M2.j 1
+(fill), Slt.c.TM2 9 and Slt.c.TM1 3 (slots in wide TopMetal). Not yet
+diagnosed.
 
 IR at 1.0 times the workload's power: VDD worst 10.3 mV (0.86%), VSS
 8.7 mV (0.73%), against 1.6%. The project's clock_ir check on the same

@@ -29,8 +29,10 @@ whole `signoff run` has run on run 16's GDS. It passes function
 (bench, coverage, gatesim), equivalence, structure, crossings, grid,
 antenna, power, static IR and LVS; timing is open (setup, hold, clock
 pin slew, electrical), as are the mutants' draw, the RTL proof and the
-routing layer item (a tool row); the DRC deck had not finished when
-this README was written. Every miss stands in `signoff/pending`. The
+routing layer item (a tool row) and DRC: the decks that finished on
+run 16's GDS found 1,272 items (pad rules beside the pads, the power
+grid's TopVia2 arrays, Metal2 and Metal3 fill, TopMetal slots), and one
+deck had not finished when this README was written. Every miss stands in `signoff/pending`. The
 figures below come from the runs named, on the commits named; this
 README was written at the commit that adds `runs/routed_chip.rst`.
 
@@ -119,8 +121,12 @@ own checks, each seen to fail on its bad input (`make checks-bad`);
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in). The RTL proof (`rtl`) reports 1,773 registers whose next
   state differs, while equivalence to the synthesized netlist and gate
-  simulation pass; not diagnosed. DRC of the routed GDS had not
-  finished.
+  simulation pass; not diagnosed.
+- DRC on run 16's GDS (decks that finished): Pad.fR on Metal2 to
+  TopMetal2 beside the pads 934, TopVia2 TV2.a and TV2.b 302 (power
+  grid, as first seen on the stand-in GDS), fill M2Fil.h, M3Fil.h and
+  M2.j 24, TopMetal slots Slt.c 12; one deck had not finished
+  after about three hours. None of these has been diagnosed yet.
 - The mutants' all-modules draw: 24 of 30 against 26. The six survivors
   and why no short test reaches them are in `signoff/pending`.
 
