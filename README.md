@@ -25,16 +25,18 @@ The design is **not signed off**. The RTL is frozen (section "RTL
 freeze" below). The flow runs as scripts from RTL to a routed, filled
 and sealed GDS: runs 16 and 17 (`runs/routed_chip.rst`) routed the
 whole chip with no router violation and no antenna violation, and the
-whole `signoff run` has run on run 16's GDS. It passes function
+whole `signoff run` was started on run 16's GDS; every check but drc,
+faults and record had ended when this README was written. It passes function
 (bench, coverage, gatesim), equivalence, structure, crossings, grid,
 antenna, power, static IR and LVS; timing is open (setup, hold, clock
 pin slew, electrical), as are the mutants' draw, the RTL proof and the
 routing layer item (a tool row) and DRC: the decks that finished on
 run 16's GDS found 1,272 items (pad rules beside the pads, the power
 grid's TopVia2 arrays, Metal2 and Metal3 fill, TopMetal slots), and one
-deck had not finished when this README was written. Every miss stands in `signoff/pending`. The
-figures below come from the runs named, on the commits named; this
-README was written at the commit that adds `runs/routed_chip.rst`.
+deck had not finished when this README was written. Every miss stands
+in `signoff/pending`. The figures below come from the runs and commits
+named; the README was last brought up to date at the commit that
+records run 16's DRC items (the commit after ba7f3be).
 
 The following table gives the targets against the measured results.
 Each figure names its run (`runs/runs.rst`) or the check and the commit
