@@ -133,8 +133,43 @@ proc output_net {inst} {
 # side into groups. Each group of a buffer gets a buffer of its own. An
 # inverter keeps its first group and gets a copy of itself for each other
 # group, so that all its registers see the same edge.
+#
+# Leaf nets, whose loads are all registers and clock gates, are also cut
+# where those spread over more than max_leaf_span along the net's longer
+# side. In run 17 the tree builder hung registers strung along the vertical
+# channel, from both sides of the row 2 and 3 macros, on one leaf buffer,
+# and routed, those leaves reached 725 ps of slew at the typical corner
+# against sign-off's 150 ps.
 set max_fanout      8
+set max_leaf_span   200
 set split_count     0
+
+# Loads sorted along the longer side are cut into runs no longer than span
+# (none for a span of 0), and each run into equal groups of max_fanout at
+# most.
+proc load_groups {loads axis span} {
+  global max_fanout
+  set span_limit [ord::microns_to_dbu $span]
+  set runs {}
+  set run  {}
+  foreach load $loads {
+    if {$span > 0 && [llength $run] && [lindex $load $axis] - [lindex $run 0 $axis] > $span_limit} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $load
+  }
+  lappend runs $run
+  set groups {}
+  foreach run $runs {
+    set count [expr {([llength $run] + $max_fanout - 1) / $max_fanout}]
+    set size  [expr {([llength $run] + $count - 1) / $count}]
+    for {set first 0} {$first < [llength $run]} {incr first $size} {
+      lappend groups [lrange $run $first [expr {$first + $size - 1}]]
+    }
+  }
+  return $groups
+}
 set inverter_groups {}
 foreach net [$block getNets] {
   set driver [driver_of $net]
@@ -152,29 +187,33 @@ foreach net [$block getNets] {
     continue
   }
   set loads {}
+  set span  $max_leaf_span
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
       lappend loads [list $iterm $x $y]
+      if {![is_register_clock $iterm] && ![is_gate_clock $iterm]} {
+        set span 0
+      }
     }
   }
-  if {[llength $loads] <= $max_fanout} {
-    continue
-  }
-
   set box    [$net getTermBBox]
   set axis   [expr {[$box dx] >= [$box dy] ? 1 : 2}]
   set loads  [lsort -integer -index $axis $loads]
-  set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
-  set size   [expr {([llength $loads] + $groups - 1) / $groups}]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
+  set groups [load_groups $loads $axis $span]
+  if {[llength $groups] < 2} {
+    continue
+  }
+
+  set first 1
+  foreach group $groups {
     set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
     if {$copies} {
-      if {$first > 0} {
+      if {!$first} {
         lappend inverter_groups [list $source $group $x $y]
       }
+      set first 0
       continue
     }
     set pins [lmap entry $group {get_pins [pin_name [lindex $entry 0]]}]

@@ -56,8 +56,7 @@ global_route -congestion_iterations 50 \
 # channels must go round: in run 16 the clk group went from -0.51 ns after
 # repair to -5.31 ns at global route, on nets of 0.3 to 0.4 pF driven by
 # single-strength cells. Those nets are buffered and the paths repaired
-# here, before the detailed router fixes the wires. Hold is left to the
-# ECO stage, on extracted parasitics.
+# here, before the detailed router fixes the wires.
 proc clk_slack {} {
   set paths [find_timing_paths -path_group clk -path_delay max -sort_by_slack -group_path_count 1]
   return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
@@ -69,14 +68,39 @@ set grt_before [format "%-28s %10.3f ns" "clk WNS before repair" [clk_slack]]
 # The overlay outputs are left out as in the repair stage, since their
 # forwarded clock mixes the loaded corners. So is the flow's own scan_en
 # bound, which sign-off never times: it holds scan_en in every mode.
+#
+# Extracted and routed, run 17 still had nets of 450 to 730 um on
+# single-strength cells (286 to 550 fF, slews up to 4.4 ns at the slow
+# corner) that looked fine here, and sign-off's setup came out 1.8 ns worse
+# than this stage's. Wires over max_wire_length are therefore buffered
+# whatever their estimate, slew and capacitance keep a margin, and setup is
+# repaired with one.
+#
+# Hold is repaired here too, on the same parasitics, so that the detailed
+# router takes the hold cells in its one run. Registers on ovl_div get the
+# slow corner's latency up to the divider at the fast corner as well, which
+# shows hold misses that sign-off, one corner at a time, does not have;
+# they are left out, as are the overlay outputs.
+set max_wire_length 300
+set electrical_margin 20
+set setup_margin    0.20
+set hold_margin     0.10
+
 set overlay_outputs [get_ports {ovl_data* ovl_valid ovl_line_start}]
 global_route -start_incremental
 set_false_path -setup -to $overlay_outputs
 set_false_path -setup -from [get_ports scan_en]
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10 -max_utilization 75
+repair_design -max_wire_length $max_wire_length \
+  -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -max_utilization 75
 unset_path_exceptions -setup -to $overlay_outputs
 unset_path_exceptions -setup -from [get_ports scan_en]
+
+set_false_path -hold -to $overlay_outputs
+set_false_path -hold -to [get_clocks ovl_div]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4 -max_utilization 75
+unset_path_exceptions -hold -to $overlay_outputs
+unset_path_exceptions -hold -to [get_clocks ovl_div]
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

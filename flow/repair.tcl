@@ -68,8 +68,10 @@ utl::report $before
 
 # Only the functional run changes drive strengths; the test modes hold
 # test_mode at 1 and would leave its own net alone anyway.
+# Long wires are buffered whatever their estimate, as in the global-route
+# stage, where the reason is given.
 if {$repair_setup} {
-  repair_design
+  repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 20
 }
 
 # ----------------------------------------------------------------------------

@@ -29,7 +29,7 @@ whole `signoff run` was started on run 16's GDS; every check but drc,
 faults and record had ended when this README was written. It passes function
 (bench, coverage, gatesim), equivalence, structure, crossings, grid,
 antenna, power, static IR and LVS; timing is open (setup, hold, clock
-pin slew, electrical), as are the mutants' draw, the RTL proof and the
+pin slew, electrical), as are the mutants' draw and the
 routing layer item (a tool row) and DRC: the decks that finished on
 run 16's GDS found 1,272 items (pad rules beside the pads, the power
 grid's TopVia2 arrays, Metal2 and Metal3 fill, TopMetal slots), and one
@@ -121,9 +121,10 @@ own checks, each seen to fail on its bad input (`make checks-bad`);
   clean tree runs this stage, which does not yet finish.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
-  stands in). The RTL proof (`rtl`) reports 1,773 registers whose next
-  state differs, while equivalence to the synthesized netlist and gate
-  simulation pass; not diagnosed.
+  stands in). The RTL proof (`rtl`), which reported 1,773 differing
+  registers with the earlier sign-off on run 16, passes with sign-off 1.6d on
+  run 17 (8 of 8 items; 50 of 39,685 compare points rest on 20,000
+  random cycles rather than a proof, in the filter bank's gyy_s2).
 - DRC on run 16's GDS (decks that finished): Pad.fR on Metal2 to
   TopMetal2 beside the pads 934, TopVia2 TV2.a and TV2.b 302 (power
   grid, as first seen on the stand-in GDS), fill M2Fil.h, M3Fil.h and
