@@ -147,22 +147,33 @@ front_rules = [{
 }]
 
 # Metal squares of 3 um at a 4.2 um pitch stay under the 5 um width limit
-# and the 60% global limit. Metal2 takes squares of 3.5 um: with the monitor
-# a black box, the 800 um window at the south-west corner otherwise holds
-# 24.3% Metal2 against the 25% minimum. Metal5 may cross the SRAMs, which use
-# Metal1 to Metal4 only.
+# and the 60% global limit. Metal5 may cross the SRAMs, which use Metal1 to
+# Metal4 only.
+#
+# Metal2 and Metal3 carry short signal wires every few microns over the
+# logic, and squares left those areas at 12 to 15% (M2Fil.h, M3Fil.h, and
+# M2.j over the die). There the fill is the free space itself, 0.42 um from
+# drawn metal (MFil.c), cut into cells at a 5 um pitch (MFil.a2, MFil.b),
+# less any part under 1 um wide (MFil.a1). Metal3 cells are 3.5 um, since
+# its wires already cover 30% of the die and 4.5 um cells took it to 59%,
+# against the 60% global limit.
 metal_rules = []
-for name, number, side in (("Metal1", 8, 3.0), ("Metal2", 10, 3.5), ("Metal3", 30, 3.0),
-                           ("Metal4", 50, 3.0), ("Metal5", 67, 3.0)):
-    metal_rules.append({
+free_cells = {10: 4.5, 30: 3.5}
+for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
+    free = number in free_cells
+    side, pitch, clearance = (free_cells[number], 5.0, 0.42) if free else (3.0, 4.2, 0.6)
+    rule = {
         "name":     name,
         "fill":     [((number, 22), (0.0, 0.0, side, side))],
-        "pitch":    (4.2, 4.2),
-        "clear":    [((number, 0), 0.6), ((number, 2), 0.6), ((number, 23), 0.0),
+        "pitch":    (pitch, pitch),
+        "clear":    [((number, 0), clearance), ((number, 2), clearance), ((number, 23), 0.0),
                      ((160, 0), 0.0), ((26, 0), 1.0)],
         "crosses":  ("RM_IHPSG13_",) if number == 67 else (),
         "cell_gap": 1.0,
-    })
+    }
+    if free:
+        rule["free"] = {"width": 1.0, "space": 0.42}
+    metal_rules.append(rule)
 
 # Those squares never fit between the Metal1 rails, and rows of sparse logic
 # and filler cells then leave 800 um windows under the 25% minimum. Bars of
@@ -241,6 +252,17 @@ tile_pitches = 60
 halo = um(6.0)
 fill_counts = {}
 
+
+# Free-space fill: an opening drops parts narrower than the minimum width,
+# but can leave two parts of one cell closer than the minimum space where it
+# cut a short neck, so pieces that break either rule are dropped.
+def free_fill(space, cells, limits):
+    half_width = um(limits["width"] / 2)
+    pieces = (space & cells).sized(-half_width).sized(half_width) & cells
+    faults = pieces.space_check(um(limits["space"])).polygons(1)
+    faults += pieces.width_check(um(limits["width"])).polygons(1)
+    return pieces - pieces.interacting(faults)
+
 for rule in rules:
     holder = layout.create_cell("bfd_fill_" + rule["name"].lower().replace(" ", "_"))
     top.insert(db.CellInstArray(holder.cell_index(), db.Trans()))
@@ -254,6 +276,7 @@ for rule in rules:
     origin_x, origin_y = (um(value) for value in rule.get("origin", (0.0, 0.0)))
     tile_x, tile_y = step_x * tile_pitches, step_y * tile_pitches
     count = 0
+    area = 0
     for y in range(die.bottom + origin_y - step_y, die.top, tile_y):
         for x in range(die.left + origin_x - step_x, die.right, tile_x):
             tile = db.Box(x, y, min(x + tile_x, die.right), min(y + tile_y, die.top))
@@ -277,13 +300,20 @@ for rule in rules:
             for row in range(tile_pitches):
                 for column in range(tile_pitches):
                     candidates.insert(footprint.moved(x + column * step_x, y + row * step_y))
+            if "free" in rule:
+                pieces = free_fill(space, candidates, rule["free"])
+                holder.shapes(pattern[0][0]).insert(pieces)
+                count += pieces.count()
+                area += pieces.area()
+                continue
             for polygon in candidates.inside(space).each():
                 corner = polygon.bbox().p1 - footprint.p1
                 for layer, box in pattern:
                     holder.shapes(layer).insert(box.moved(corner))
                 count += 1
+                area += pattern[0][1].area()
 
-    fill_counts[rule["name"]] = (count, count * pattern[0][1].area())
+    fill_counts[rule["name"]] = (count, area)
     log(f"{rule['name']}: {count} fill shapes")
 
 # ----------------------------------------------------------------------------

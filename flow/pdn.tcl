@@ -136,17 +136,25 @@ pdngen -failed_via_report $report_dir/pdn_failed_vias.txt
 # Pad connections
 # ----------------------------------------------------------------------------
 
-# Each core supply pad is joined to its ring rail by a 60 um strap; the
+# Each core supply pad is joined to its ring rail by a pair of straps; the
 # stock pad connection joins every pad's bus and none on the north and south.
 # VDD has the outer rail and starts on the VDD pad's TopMetal2 pin. VSS has
 # the inner rail and starts on the VSS pad's inner TopMetal1 bus, so it
 # crosses the VDD rail on the top layer that the rail does not use. A strap
 # is cut where an opposite-net shape of the grid runs on its layer, and
 # TopVia2 arrays join it to same-net shapes on the other top layer.
-set pad_strap_width 60.0
-set strap_clearance 2.5
+#
+# Two 29 um straps 5 um apart take the place of one 60 um strap: TopMetal
+# wider than 30 um needs slits (Slt.c), and TopMetal2 lines over 5 um wide
+# want 5 um of space on a run of 50 um (TM2.bR), to each other and to the
+# other net. The pair spans 63 um, inside the VDD pad's 65 um TopMetal2 pin.
+set pad_strap_width 29.0
+set pad_strap_gap   5.0
+set strap_clearance {TopMetal1 2.5 TopMetal2 5.0}
 set via_pitch       2.0
 set via_margin      1.0
+set via_size        0.9
+set via_spacing     1.06
 
 proc box_rect {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -192,21 +200,61 @@ proc pad_contact {pad pin layer_name} {
   return $best
 }
 
-proc add_via_array {wire rect} {
-  global via_pitch via_margin
+proc grid_vias {net_name} {
+  set vias {}
+  foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+        lappend vias [box_rect $box]
+      }
+    }
+  }
+  return $vias
+}
+
+# A cut is left out where the grid already joins the two top layers, as at
+# the ends of the core straps on the ring: two arrays on different pitches
+# overlap there and break the TopVia2 size and space rules (TV2.a, TV2.b).
+proc add_via_array {wire rect existing} {
+  global via_pitch via_margin via_size via_spacing
   set via [[ord::get_db_tech] findVia TopVia2EWNS]
   set pitch  [ord::microns_to_dbu $via_pitch]
   set margin [ord::microns_to_dbu $via_margin]
+  set reach  [ord::microns_to_dbu [expr {$via_size / 2 + $via_spacing}]]
+  set nearby {}
+  foreach other $existing {
+    if {[overlap $other [list [expr {[lindex $rect 0] - $reach}] [expr {[lindex $rect 1] - $reach}] \
+                              [expr {[lindex $rect 2] + $reach}] [expr {[lindex $rect 3] + $reach}]]] ne ""} {
+      lappend nearby $other
+    }
+  }
   lassign $rect x0 y0 x1 y1
   for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
     for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
-      odb::dbSBox_create $wire $via $x $y STRIPE
+      set keep_out [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+      set clear 1
+      foreach other $nearby {
+        if {[overlap $other $keep_out] ne ""} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        odb::dbSBox_create $wire $via $x $y STRIPE
+      }
     }
   }
 }
 
 proc connect_supply_pad {pad net_name other_net} {
-  global pad_strap_width strap_clearance
+  global pad_strap_width pad_strap_gap strap_clearance
   set block [ord::get_db_block]
   lassign [box_rect [$pad getBBox]] px0 py0 px1 py1
   lassign [box_rect [$block getCoreArea]] cx0 cy0 cx1 cy1
@@ -240,21 +288,23 @@ proc connect_supply_pad {pad net_name other_net} {
     }
   }
 
-  # Strap outline, from the contact across the rail
-  set half [ord::microns_to_dbu [expr {$pad_strap_width / 2}]]
+  # Strap outlines, from the contact across the rail
   lassign $contact kx0 ky0 kx1 ky1
   lassign $rail rx0 ry0 rx1 ry1
   if {$vertical} {
-    set across [list [expr {($px0 + $px1) / 2 - $half}] [expr {($px0 + $px1) / 2 + $half}]]
+    set centre [expr {($px0 + $px1) / 2}]
     set along  [list [expr {min($ky0, $ry0)}] [expr {max($ky1, $ry1)}]]
   } else {
-    set across [list [expr {($py0 + $py1) / 2 - $half}] [expr {($py0 + $py1) / 2 + $half}]]
+    set centre [expr {($py0 + $py1) / 2}]
     set along  [list [expr {min($kx0, $rx0)}] [expr {max($kx1, $rx1)}]]
   }
+  set width [ord::microns_to_dbu $pad_strap_width]
+  set inner [expr {[ord::microns_to_dbu $pad_strap_gap] / 2}]
+  set pieces [list [list [expr {$centre - $inner - $width}] [expr {$centre - $inner}]] \
+                   [list [expr {$centre + $inner}] [expr {$centre + $inner + $width}]]]
 
-  # Cut the strap around opposite-net shapes on its layer
-  set clearance [ord::microns_to_dbu $strap_clearance]
-  set pieces [list $across]
+  # Cut the straps around opposite-net shapes on their layer
+  set clearance [ord::microns_to_dbu [dict get $strap_clearance $strap_layer]]
   foreach shape [supply_shapes $other_net $strap_layer] {
     lassign [lindex $shape 1] sx0 sy0 sx1 sy1
     if {$vertical} {
@@ -286,6 +336,7 @@ proc connect_supply_pad {pad net_name other_net} {
   }
 
   # Straps and vias
+  set existing [grid_vias $net_name]
   set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   set layer [[ord::get_db_tech] findLayer $strap_layer]
   set joints {}
@@ -311,7 +362,7 @@ proc connect_supply_pad {pad net_name other_net} {
     foreach joint $joints {
       set shared [overlap $rect $joint]
       if {$shared ne ""} {
-        add_via_array $wire $shared
+        add_via_array $wire $shared $existing
       }
     }
   }
