@@ -30,15 +30,40 @@ set_false_path -hold -to [get_clocks ovl_div]
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# One extraction with the kit's rules serves every corner here; sign-off
-# extracts each corner with its own RC.
-proc extract_and_load {name} {
-  global build_dir platform_dir corners
+# Extraction runs in a session of its own, on the database file, because
+# extract_parasitics rewrites every net's wire as one path, and the
+# detailed router reads such paths back with diagonal segments. On run 17
+# the stage then stopped with DRT-1010 on macro pin nets, or, with those
+# nets taken afresh, had 666,108 violations after one pass; without the
+# extraction the same reroute had 133. One extraction with the kit's rules
+# serves every corner here; sign-off extracts each corner with its own RC.
+set extract_session {
+  read_db $::env(EXTRACT_DATABASE)
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $build_dir/$name.spef
+  extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+  write_spef $::env(EXTRACT_SPEF)
+  exit
+}
+
+proc extract_and_load {database name} {
+  global build_dir platform_dir report_dir corners extract_session
+  set spef $build_dir/$name.spef
+  file delete $spef
+  set ::env(EXTRACT_DATABASE) $database
+  set ::env(EXTRACT_RULES)    $platform_dir/IHP_rcx_patterns.rules
+  set ::env(EXTRACT_SPEF)     $spef
+  set command [list [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_THREADS) << $extract_session 2>@1]
+  set channel [open |$command r]
+  set log [read $channel]
+  set status [catch {close $channel}]
+  set log_file [open $report_dir/eco_extract_$name.log w]
+  puts $log_file $log
+  close $log_file
+  if {$status || ![file exists $spef]} {
+    utl::error FLW 65 "Extraction of $database failed, see $report_dir/eco_extract_$name.log."
+  }
   foreach {corner sram_corner io_corner} $corners {
-    read_spef -corner $corner $build_dir/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -58,7 +83,7 @@ proc design_miss_count {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $fanout_misses}]
 }
 
-extract_and_load 5_3_eco_before
+extract_and_load $build_dir/5_2_route.odb 5_3_eco_before
 set before [slack_line "before"]
 utl::report $before
 
@@ -306,6 +331,10 @@ utl::report "Hold misses: $hold_misses, slew, capacitance and fanout misses: $de
 
 set changed 0
 set rerouted {}
+set markers 0
+set antenna_nets 0
+set largest_move 0.0
+set largest_mover none
 set delay_gate ""
 set delay_cells {}
 set round_run [expr {$best_count ne "none" || $hold_misses > 0 || $design_misses > 0}]
@@ -342,6 +371,12 @@ if {$round_run} {
       lappend locked $inst
     }
   }
+  set unplaced {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set unplaced [$inst getName] [$inst getLocation]
+    }
+  }
   set_placement_padding -global -left 1 -right 1
   detailed_placement
   set_placement_padding -global -left 0 -right 0
@@ -349,6 +384,16 @@ if {$round_run} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  dict for {name location} $unplaced {
+    lassign $location x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    set move [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$move > $largest_move} {
+      set largest_move  $move
+      set largest_mover $name
+    }
+  }
 
   # Wires of every net on a new, resized or moved cell are removed, so that
   # the router takes them afresh.
@@ -366,24 +411,6 @@ if {$round_run} {
       dict set rerouted [$net getName] $net
     }
   }
-  # Nets on macro and pad pins are taken afresh too: read back from the
-  # database, the router's own joins to those off-grid pins come out as
-  # non-orthogonal wires and stop it (DRT-1010, on 62 nets in run 16 and
-  # again in run 17 with only the rerouted nets guided). The pads' outside
-  # pins join their bond pads without wires.
-  foreach inst [$block getInsts] {
-    set type [[$inst getMaster] getType]
-    if {![string match BLOCK* $type] && ![string match PAD* $type]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [[$iterm getMTerm] getName] ne "pad"} {
-        dict set rerouted [$net getName] $net
-      }
-    }
-  }
-
   dict for {name net} $rerouted {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -394,30 +421,36 @@ if {$round_run} {
 
   global_route -end_incremental
 
-  # The global router leaves its guides on every net, and the detailed
-  # router then takes every net afresh over the wires that stay: 668,604
-  # violations after one pass on run 16, and DRT-1010 on the off-grid
-  # joins at macro pins. Guides stay only on the nets to reroute, so the
-  # router keeps every other wire as it is (158 violations after one pass
-  # with 84 nets rerouted).
-  foreach net [$block getNets] {
-    if {![dict exists $rerouted [$net getName]]} {
-      $net clearGuides
-    }
-  }
+  # Every net keeps its guides. The router's first three passes leave nets
+  # that still have wires alone, and the later ones need the guides to move
+  # a net that crosses a new cell's pins: with guides on the rerouted nets
+  # only, run 17 stayed at about 390 Metal2 shorts from the fourth pass on.
 
   set route_args [list -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args -output_drc $report_dir/eco_drc.rpt
-  if {[check_antennas -report_file $report_dir/eco_antennas.txt]} {
+  set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
+  if {$antenna_nets > 0} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     detailed_route {*}$route_args -output_drc $report_dir/eco_drc.rpt
-    check_antennas -report_file $report_dir/eco_antennas.txt
+    set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
   }
   set changed [expr {[llength [$block getInsts]] - [dict size $placed]}]
-  extract_and_load 5_3_eco_after
+
+  set markers 0
+  set drc_file [open $report_dir/eco_drc.rpt]
+  foreach line [split [read $drc_file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $drc_file
+  utl::report "Router violations left: $markers, antenna nets: $antenna_nets"
 }
 
 write_db $build_dir/5_3_eco.odb
+if {$round_run} {
+  extract_and_load $build_dir/5_3_eco.odb 5_3_eco_after
+}
 
 # ----------------------------------------------------------------------------
 # Overlay timing after the round
@@ -439,6 +472,10 @@ puts $report [format "%-28s %d" "hold misses before" $hold_misses]
 puts $report [format "%-28s %d" "electrical misses before" $design_misses]
 puts $report [format "%-28s %d" "electrical misses after" [design_miss_count]]
 puts $report [format "%-28s %d" "cells added" $changed]
+puts $report [format "%-28s %.1f um (%s)" "largest legalization move" $largest_move $largest_mover]
+puts $report [format "%-28s %d" "nets rerouted" [dict size $rerouted]]
+puts $report [format "%-28s %d" "router violations left" $markers]
+puts $report [format "%-28s %d" "antenna nets left" $antenna_nets]
 puts $report ""
 if {$best_count eq "none"} {
   puts $report "Forwarded clock delay: none inserted"
