@@ -74,14 +74,15 @@ set grt_before [format "%-28s %10.3f ns" "clk WNS before repair" [clk_slack]]
 # corner) that looked fine here, and sign-off's setup came out 1.8 ns worse
 # than this stage's. Wires over max_wire_length are therefore buffered
 # whatever their estimate, slew and capacitance keep a margin, and setup is
-# repaired with one.
+# repaired with one. The resizer's own best repeater spacing is 1,471 um;
+# a limit of 300 um buffered 2,433 wires and overflowed global route.
 #
 # Hold is repaired here too, on the same parasitics, so that the detailed
 # router takes the hold cells in its one run. Registers on ovl_div get the
 # slow corner's latency up to the divider at the fast corner as well, which
 # shows hold misses that sign-off, one corner at a time, does not have;
 # they are left out, as are the overlay outputs.
-set max_wire_length 300
+set max_wire_length 600
 set electrical_margin 20
 set setup_margin    0.20
 set hold_margin     0.10
