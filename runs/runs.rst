@@ -35,6 +35,7 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 15    place-3             b4292e8      placement   -1.782    -20.2      -0.207     --        --       1.311 mm2
 16    full-3              95a85b9 (i)  final       (j)       (j)        (j)        0         0        1.541 mm2
 17    full-4              bbe80d5 (k)  final       (j)       (j)        (j)        0         0        1.521 mm2
+18    full-5              51cc60c (l)  final       (m)       (m)        (m)        0         0        1.597 mm2
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -83,6 +84,17 @@ final stage without fill.
 (k) stitched placement of run 16, clock tree of bbe80d5, global route of
 155d26c; no ECO.
 
+(l) stitched placement of run 16 (power grid before f6d58c2), clock
+tree of d8e66dc, repair and global route of 51cc60c, ECO stage of
+8fbe924, fill of f6d58c2; record in ``routed_chip_2.rst``.
+
+(m) global route: clk group -2.294 ns before and -1.378 ns after its
+repair, first route without overflow after 14 extra iterations. ECO on
+the routed database (flow extraction, corners together): setup -1.136
+ns, hold -0.320 to +0.050 ns, 158 cells added, 0 router and 0 antenna
+violations after. Sign-off on run 18: setup -1.525 ns (slow, func),
+func hold met at every corner, overlay outputs met in func.
+
 In runs 9, 12 and 15 the WNS is that of the overlay outputs against the
 forwarded clock, judged with ideal clocks (about -1.78 ns in every run);
 the worst register path of the clk group is -0.87, -0.10 and -0.17 ns.
@@ -94,4 +106,5 @@ The bench runs are recorded in the README with their commit.
 Records: runs 1 and 2 in ``synthesis_size.rst``, run 3 in
 ``placement_crash.rst``, run 4 in ``placement_timing.rst``, runs 6 to
 12 in ``placement_timing_2.rst``, runs 13 and 14 in
-``first_full_pass.rst``, runs 16 and 17 in ``routed_chip.rst``.
+``first_full_pass.rst``, runs 16 and 17 in ``routed_chip.rst``, run 18
+in ``routed_chip_2.rst``.

@@ -12,7 +12,7 @@ previous part.
 
 ![routed chip](runs/bfd_chip_routed.png)
 
-The picture is the routed chip of run 17 (`runs/routed_chip.rst`): pad
+The picture is the routed chip of run 18 (`runs/routed_chip_2.rst`): pad
 ring, SRAM rows with their pins facing the logic channels, the monitor
 keep-out in the south-west corner, and the routing (Metal3 and Metal5
 horizontal in red, Metal2 and Metal4 vertical in green). The congestion
@@ -23,20 +23,26 @@ of the vertical channel after run 14's global route is in
 
 The design is **not signed off**. The RTL is frozen (section "RTL
 freeze" below). The flow runs as scripts from RTL to a routed, filled
-and sealed GDS: runs 16 and 17 (`runs/routed_chip.rst`) routed the
-whole chip with no router violation and no antenna violation, and the
-whole `signoff run` was started on run 16's GDS; every check but drc,
-faults and record had ended when this README was written. It passes function
-(bench, coverage, gatesim), equivalence, structure, crossings, grid,
-antenna, power, static IR and LVS; timing is open (setup, hold, clock
-pin slew, electrical), as are the mutants' draw and the
-routing layer item (a tool row) and DRC: the decks that finished on
-run 16's GDS found 1,272 items (pad rules beside the pads, the power
-grid's TopVia2 arrays, Metal2 and Metal3 fill, TopMetal slots), and one
-deck had not finished when this README was written. Every miss stands
-in `signoff/pending`. The figures below come from the runs and commits
-named; the README was last brought up to date at the commit that
-records run 16's DRC items (the commit after ba7f3be).
+and sealed GDS with its hand-off views. Run 18 (`runs/routed_chip_2.rst`)
+routed the whole chip with no router or antenna violation and took it
+through the ECO stage, which now finishes clean (0 router and 0 antenna
+violations after its round). Sign-off on run 18 (timing and layout
+groups, no decks) passes placement, macros, grid, routing rules,
+antenna, power, static IR, equivalence, structure, corners,
+parasitics, sdc, constrained and exceptions; functional hold and the
+overlay outputs in `func` now meet at every corner. Open on run 18:
+setup -1.525 ns (slow corner, labeler run builder), the overlay outputs
+in `capture` and `shift` (-0.949 ns), removal on `rst_n` in the test
+modes (-0.214 ns), three scan-data hold misses in the test modes (-0.114
+ns), clock pin slew (712 ps against 150), four electrical pins, the
+clock tree's routed skew, and the routing layer item (a tool row). The
+whole `signoff run` was started on run 17's GDS; every check but drc,
+faults and record had ended when this README was written (below). The
+power-grid and fill fixes for the DRC items (f6d58c2) were shown clean
+on cropped windows only, and no full-chip run has used the new grid
+yet. Every miss stands in `signoff/pending`. The figures below come
+from the runs and commits named; the README was last brought up to date
+at the commit that records run 18.
 
 The following table gives the targets against the measured results.
 Each figure names its run (`runs/runs.rst`) or the check and the commit
@@ -47,18 +53,18 @@ that gave it.
 | Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining | runs 2 and 15 | off by 85% (pipelining added 5,070), estimate corrected |
 | Sign-off size limit | at most 96,000 cells, buffers and ties aside | 58,649 cells | `signoff --only size`, run 14 (885cd61) | met |
 | Placed setup WNS, slow corner, OCV and uncertainty | -0.42 ns or better | register paths (clk group) -0.170 ns; overlay outputs against the forwarded clock -1.78 ns with ideal clocks | run 15, b4292e8 | register paths met; overlay outputs open |
-| Overlay outputs, slow corner alone | met | -1.013 ns (sign-off, run 16, routed, no ECO); the ECO stage's delay cells predict +0.53 ns setup, +0.68 ns hold on the routed database | run 16, bbe80d5 / 4dcd584 | open |
-| Routed timing, every mode and corner | no negative slack | run 17: setup -2.555 ns (slow), hold -0.575 ns (slow), -0.515 ns (fast); run 16: -2.444, -0.900, -0.820 | sign-off on runs 16 and 17 | open |
-| Utilization (cells and SRAMs over core less keep-out) | 52% | 52.2% | run 16 final, checks utilization | met |
-| Clock insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | run 17: 3.337 ns, 0.390 ns after the tree (placement parasitics), 3.981 ns, 1.159 ns routed and extracted (run 16: 4.680, 1.856) | runs 16 and 17, checks clock_skew | open |
-| SRAM clock advance | at most 0.3 ns | 0.101 to 0.258 ns after the tree; 0.436 ns routed (rec0) | run 17, checks clock_skew | open |
-| Hold buffers | under 10% of cell area | 3.88% (run 16), 2.6% after repair (run 17) | checks hold_share | met |
+| Overlay outputs, slow corner alone | met | func: met at every corner (ECO delay cells, +0.911 ns setup slow, +1.344 ns hold in the stage's one-corner sessions); capture and shift: -0.949 ns (sign-off) | run 18, 8fbe924 | open in the test modes |
+| Routed timing, every mode and corner | no negative slack | run 18: setup -1.525 ns (slow; 120 endpoints), func hold met, test-mode hold -0.114 ns (3 endpoints), removal -0.214 ns (rst_n, test modes); run 17: -2.555, hold -0.575 (slow), -0.515 (fast) | sign-off on runs 17 and 18 | open |
+| Utilization (cells and SRAMs over core less keep-out) | 52% | 53.0% (run 18), 52.2% (run 16) | final databases, checks utilization | met (within 2) |
+| Clock insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | run 18: 3.587 ns, 0.583 ns after the tree (placement parasitics), 4.022 ns, 1.151 ns routed and extracted; run 17: 3.981, 1.159 | runs 17 and 18, checks clock_skew | open |
+| SRAM clock advance | at most 0.3 ns | run 18: 0.542 ns routed (rec0); run 17: 0.436 ns | runs 17 and 18, checks clock_skew | open |
+| Hold buffers | under 10% of cell area | 4.19% (run 18 final), 3.88% (run 16) | checks hold_share | met |
 | Hold after repair, shift and capture SDCs | no violation | +0.100 ns in both | run 14 | met |
 | Scan chains | five, balanced within one flop | five chains flushed on the final netlist, 2,585 shifts at 40 ns | run 16 final, checks scan_shift | met |
 | Reset X check | no control output unknown after reset | 0 of 15 unknown | run 16, checks reset_xprop | met |
 | Vertical channel, rows 2 and 3 | no overflow | zero overflow (global route of runs 16 and 17) | runs 16, 17 | met |
-| Detailed route | no violation | 0 router violations, 0 antenna violations | runs 16 and 17 | met |
-| Signal wires on Metal1 to Metal5 | nothing above Metal5 | 0 nets; 51 ports on bond pads | run 16 final, checks route_layers | met (sign-off item is a tool row) |
+| Detailed route and ECO | no violation | 0 router violations, 0 antenna violations after detailed route and after the ECO round | runs 16 to 18 | met |
+| Signal wires on Metal1 to Metal5 | nothing above Metal5 | 0 nets; 51 ports on bond pads | runs 16 and 18 final, checks route_layers | met (sign-off item is a tool row) |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench, b4292e8 | met |
 | Overlay latency | N to N+3 cycles, N+3 at most 48 (N = 30) | 30.50 to 32.10 cycles in the workload | bench, b4292e8 | met in the runs |
 | Testbench | every run passes, under 40 s | 11 of 11 runs, 16 of 16 items; 24.6 s of CPU on an idle machine (was 28.7 s) | bench of bbe80d5 | met |
@@ -66,9 +72,9 @@ that gave it.
 | Mutants | 26 of 30, and 14 of 20 in control | 24 of 30, 15 of 20 | sign-off on run 16, bbe80d5 | all-modules draw open |
 | Early sign-off on the placed database, four modes | nothing failed | sdc 44/44, constrained 33/33, exceptions 2/2 | CI, b4292e8 | met |
 | Crossings, macros, placement | pass | 17/17, 19/19, 3/3 | sign-off on run 14's repaired database | met |
-| Full sign-off, four modes, three corners | SIGNOFF PASS | run whole on run 16's GDS: open items above and in `signoff/pending` | run 16, bbe80d5 | open |
-| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | VDD 0.86% (10.3 mV), VSS 0.73% (8.7 mV) | sign-off on run 16 | met |
-| IR at clock buffers and gates | 14.4 mV | 10.26 mV (VDD), 8.72 mV (VSS) | run 16, checks clock_ir | met |
+| Full sign-off, four modes, three corners | SIGNOFF PASS | run whole on run 17's GDS (879e753's bench and configuration) and on run 16's; timing and layout groups on run 18: open items above and in `signoff/pending` | runs 16 to 18 | open |
+| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 18: VDD 0.82% (9.84 mV), VSS 0.72% (8.65 mV); run 16: 0.86%, 0.73% | sign-off on runs 16 and 18 | met |
+| IR at clock buffers and gates | 14.4 mV | run 18: 9.84 mV (VDD), 8.65 mV (VSS) at 4,326 clock cells | run 18, checks clock_ir | met |
 | LVS, power grid, antenna, gate simulation, equivalence | pass | pass | sign-off on run 16 | met |
 
 ### RTL freeze
@@ -90,46 +96,52 @@ The specification, the interface description and the review table; the
 full RTL with all 14 SRAMs at their planned sizes, pipelined, with
 register paths within the placement bar; the reference model; the bench
 (every run passes, coverage above its bar); the constraints for the four
-modes and the flow; the flow stages from synthesis through global route,
-each a script with a saved database and content stamps; the project's
+modes and the flow; the flow stages from synthesis through detailed
+route, ECO, final database, GDS and hand-off views, each a script with a
+saved database and content stamps; the project's
 own checks, each seen to fail on its bad input (`make checks-bad`);
 `signoff run --early` and the floorplan check in CI.
 
 ### What is open
 
-- Timing on the routed chip (sign-off on run 16, no ECO): setup -2.444
-  ns at the slow corner (labeler record translate products), the
-  overlay outputs -1.013 ns, hold -0.900 ns (slow) and -0.820 ns (fast)
-  on scan-data pins behind late gated clock subtrees, clock pin slew up
-  to 1.12 ns at the typical corner against 150 ps, electrical slew and
-  capacitance on 351 and 135 pins. Placement's estimates hid detours
-  round the SRAM rows: the clk group read -5.37 ns at global route,
-  repaired to -0.515 ns there; the labeler's run builder is split across
-  rows 2 and 3 and should be held in channel B by a placement region.
-- Clock tree: run 17's tree meets insertion, skew and SRAM advance with
-  placement parasitics (3.337 / 0.390 / 0.258 ns); routed and extracted,
-  run 16's tree read 4.680 / 1.856 ns and run 17's 3.981 / 1.159 ns
-  (SRAM advance 0.436 ns). Sign-off on run 17: setup -2.555 ns, overlay
-  -0.801 ns, hold -0.575 ns (slow, 86 endpoints) and -0.515 ns (fast,
-  351), clock pin slew 725 ps, removal -0.128 ns on rst_n to the
-  falling-edge reset synchronizer (capture, fast).
-- ECO stage: not yet working on a routed database (the router took
-  every net afresh, then stopped on off-grid joins at macro pins; see
-  `runs/routed_chip.rst`; run 17's trial of the committed stage again
-  had 666,108 violations after one pass). Runs 16 and 17 took the
-  routed database to the final stage unchanged; `make final` from a
-  clean tree runs this stage, which does not yet finish.
+- Setup on the routed chip: -1.525 ns at the slow corner in run 18
+  (120 endpoints, 83.5 ns in all), in the labeler's run builder (read
+  pointer to head_pixel_first), a path that carries three hold cells
+  of the repair stage. Run 17's worst, the record translate products
+  (-2.555 ns), came from nets of 450 to 730 um on single-strength cells;
+  run 18 buffers long wires at global route and that path no longer
+  leads. The run builder is split across rows 2 and 3 by placement; a
+  placement region that keeps it in channel B has been tried at global
+  placement only (`runs/routed_chip_2.rst`).
+- Test modes: the overlay outputs miss by 0.949 ns in `capture` and
+  `shift` (the ECO's delay cells sit behind the test_mode mux on the
+  functional path only), removal on `rst_n` to the reset synchronizers
+  misses by up to 0.214 ns, and three scan-data hold paths from
+  `scan_in[0]` by 0.114 ns.
+- Clock tree: clock pin slew up to 712 ps at the typical corner (190
+  pins, from 254 in run 17); routed insertion 4.022 ns and skew 1.151
+  ns against 3.5 and 0.6, SRAM advance 0.542 ns against 0.3. The tree
+  meets skew with placement parasitics; routed wires round the SRAM
+  rows and leaves whose registers spread along the vertical channel
+  make the rest.
+- Electrical: four pins at the slow corner (rec4 B_ADDR[1] slew 0.70 ns
+  against 0.60, cs0 A_DOUT load 75 fF against 64, one translate pin
+  2.555 ns against 2.507).
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
-  openings as signal routing (tool row; `checks/route_layers.tcl`
-  stands in). The RTL proof (`rtl`), which reported 1,773 differing
-  registers with the earlier sign-off on run 16, passes with sign-off 1.6d on
-  run 17 (8 of 8 items; 50 of 39,685 compare points rest on 20,000
-  random cycles rather than a proof, in the filter bank's gyy_s2).
-- DRC on run 16's GDS (decks that finished): Pad.fR on Metal2 to
-  TopMetal2 beside the pads 934, TopVia2 TV2.a and TV2.b 302 (power
-  grid, as first seen on the stand-in GDS), fill M2Fil.h, M3Fil.h and
-  M2.j 24, TopMetal slots Slt.c 12; one deck had not finished
-  after about three hours. None of these has been diagnosed yet.
+  openings as signal routing (tool row, seen again with sign-off 1.6d;
+  `checks/route_layers.tcl` stands in). The RTL proof (`rtl`), which
+  reported 1,773 differing registers in the whole run on run 16, passes
+  in the whole run on run 17 and alone on run 16's database (all its
+  items; 50 of 39,685 compare points rest on 20,000 random cycles rather
+  than a proof, in the filter bank's gyy_s2). The failing run 16 verdict
+  is taken to come from the check's fixed 30-minute search on a loaded
+  machine; that was not reproduced.
+- DRC: the decks that finished on run 16's GDS found 1,272 items. Pad.fR
+  (934) lies between the kit's bond pad and its own I/O cell. TV2.a and
+  TV2.b (302) and Slt.c (12) are fixed in the power grid, and M2Fil.h,
+  M3Fil.h and M2.j (24) in the fill (f6d58c2), each shown clean by the
+  kit's decks on cropped windows; no full-chip GDS with the new grid has
+  been checked. The whole-run decks on run 17's GDS are below.
 - The mutants' all-modules draw: 24 of 30 against 26. The six survivors
   and why no short test reaches them are in `signoff/pending`.
 
@@ -160,9 +172,8 @@ Known weaknesses, from probes, checks and reading:
   repaired afterwards.
 - The analog pad has only the kit's dummy Liberty, so the constraints
   derate the pads by 10%.
-- The power grid's TopVia2 arrays overlapped near (2663, 2830) um on the
-  2.47 mm core (kit deck on a placed stand-in GDS); the deck on the
-  frozen outline's GDS had not finished.
+- The whole sign-off run's rtl verdict depended on the machine's load
+  once (above).
 
 ## Layout of the repository
 
