@@ -36,8 +36,10 @@ in `capture` and `shift` (-0.949 ns), removal on `rst_n` in the test
 modes (-0.214 ns), three scan-data hold misses in the test modes (-0.114
 ns), clock pin slew (712 ps against 150), four electrical pins, the
 clock tree's routed skew, and the routing layer item (a tool row). The
-whole `signoff run` was started on run 17's GDS; every check but drc,
-faults and record had ended when this README was written (below). The
+whole `signoff run --record` on run 17's GDS ended (5 hours; SIGNOFF
+FAIL, 22 passed, rtl, faults and record failing only on stale pending
+rows, now removed; drc 7 rules, all in the power grid's pad straps and
+the Metal2/Metal3 fill); `runs/signoff.csv` is its record. The
 power-grid and fill fixes for the DRC items (f6d58c2) were shown clean
 on cropped windows only, and no full-chip run has used the new grid
 yet. Every miss stands in `signoff/pending`. The figures below come
@@ -141,7 +143,8 @@ own checks, each seen to fail on its bad input (`make checks-bad`);
   TV2.b (302) and Slt.c (12) are fixed in the power grid, and M2Fil.h,
   M3Fil.h and M2.j (24) in the fill (f6d58c2), each shown clean by the
   kit's decks on cropped windows; no full-chip GDS with the new grid has
-  been checked. The whole-run decks on run 17's GDS are below.
+  been checked. The whole run's decks on run 17's GDS found the same
+rules (TV2.a 95, TV2.b 126, Slt.c 12, M2Fil.h 18, M3Fil.h 6, M2.j 1).
 - The mutants' all-modules draw: 24 of 30 against 26. The six survivors
   and why no short test reaches them are in `signoff/pending`.
 
