@@ -9,7 +9,9 @@
 FLOW_BUILD    ?= build/flow
 RTL_LIST      ?= flow/rtl_files.f
 SDC_FILE      ?= sdc/bfd_chip_flow.sdc
-NUM_THREADS   ?= 4
+# Placement and routing repeat exactly only at one thread count, and every
+# recorded run uses eight.
+NUM_THREADS   ?= 8
 ABC_PERIOD_PS ?= 8333
 PLACE_TIMING  ?= 0
 PLACE_REPAIR  ?= 1

@@ -134,15 +134,18 @@ proc output_net {inst} {
 # inverter keeps its first group and gets a copy of itself for each other
 # group, so that all its registers see the same edge.
 #
-# Leaf nets, whose loads are all registers and clock gates, are also cut
-# where those spread over more than max_leaf_span along the net's longer
-# side. In run 17 the tree builder hung registers strung along the vertical
-# channel, from both sides of the row 2 and 3 macros, on one leaf buffer,
-# and routed, those leaves reached 725 ps of slew at the typical corner
-# against sign-off's 150 ps.
+# Leaf nets, whose loads are registers and clock gates, are also cut where
+# those spread over more than max_leaf_span along the net's longer side. In
+# run 17 the tree builder hung registers strung along the vertical channel,
+# from both sides of the row 2 and 3 macros, on one leaf buffer, and routed,
+# those leaves reached 725 ps of slew at the typical corner against
+# sign-off's 150 ps. Nets that drive tree buffers and registers together
+# are cut as well: in run 18, the scorer divider's level-3 buffers, left
+# whole, still gave 712 ps. Nets of buffers alone, the trunks, stay whole.
 set max_fanout      8
 set max_leaf_span   200
 set split_count     0
+set mixed_count     0
 
 # Loads sorted along the longer side are cut into runs no longer than span
 # (none for a span of 0), and each run into equal groups of max_fanout at
@@ -186,17 +189,22 @@ foreach net [$block getNets] {
   } else {
     continue
   }
-  set loads {}
-  set span  $max_leaf_span
+  set loads  {}
+  set leaves 0
+  set others 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
       lappend loads [list $iterm $x $y]
-      if {![is_register_clock $iterm] && ![is_gate_clock $iterm]} {
-        set span 0
+      if {[is_register_clock $iterm] || [is_gate_clock $iterm]} {
+        incr leaves
+      } elseif {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        incr others
       }
     }
   }
+  set span [expr {$leaves > 0 && $others == 0 ? $max_leaf_span : 0}]
+  set mixed [expr {$span > 0 && $leaves < [llength $loads]}]
   set box    [$net getTermBBox]
   set axis   [expr {[$box dx] >= [$box dy] ? 1 : 2}]
   set loads  [lsort -integer -index $axis $loads]
@@ -204,6 +212,7 @@ foreach net [$block getNets] {
   if {[llength $groups] < 2} {
     continue
   }
+  incr mixed_count $mixed
 
   set first 1
   foreach group $groups {
@@ -242,7 +251,7 @@ foreach entry $inverter_groups {
   }
   incr split_count
 }
-utl::report "Clock fanout splits: $split_count cells"
+utl::report "Clock fanout splits: $split_count cells, $mixed_count nets with buffers and registers cut"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -725,6 +734,27 @@ foreach inverter $clock_inverters {
   incr fall_count
 }
 utl::report "Clock taps: [dict size $sram_groups] SRAMs, $fall_count falling-edge inverters"
+
+# In the test modes the ovl_div registers and the output mux selects take
+# clk through the overlay clock mux's A1 pin. Hung on a leaf there, they
+# ran about 1 ns behind the clk registers, and the overlay outputs, which
+# launch on the falling edge, missed the tester's 10 ns output budget by
+# 0.95 ns in run 18. A1 is tapped so that the overlay registers land
+# test_lead ahead of the clk registers' middle in those modes. The
+# subtree's delay is taken from its functional arrivals behind the mux
+# output, and the mux's own from the slow corner's tables.
+set test_lead 1.0
+set mux_delay 0.2
+set ovl_mux   [$block findInst u_core/u_clock_reset/u_ovl_div_mux/u_cell]
+array unset ranges
+lassign [subtree_range [output_net $ovl_mux]] ovl_low ovl_high
+set mux_arrival [get_property [get_pins u_core/u_clock_reset/u_ovl_div_mux/u_cell/X] arrival_max_rise]
+set ovl_subtree [expr {($ovl_low + $ovl_high) / 2 - $mux_arrival}]
+set ovl_target  [expr {$register_middle - $test_lead - $mux_delay - $ovl_subtree - $tap_delay}]
+utl::report [format "Overlay test clock: mux output %.3f ns, registers %.3f to %.3f ns, tap target %.3f ns" \
+  $mux_arrival $ovl_low $ovl_high $ovl_target]
+lassign [centre $ovl_mux] x y
+tap clock_overlay_test [list [$ovl_mux findITerm A1]] $x $y $ovl_target
 
 # ----------------------------------------------------------------------------
 # Legalization

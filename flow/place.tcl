@@ -36,6 +36,83 @@ global_placement {*}$timing_mode -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding
 
 # ----------------------------------------------------------------------------
+# Overlay output stage at its pads
+# ----------------------------------------------------------------------------
+
+# The overlay's output registers, slot muxes and forwarded-clock registers
+# drive the east pads directly. Where the placer leaves them, beside the
+# overlay about 1.2 mm from the pad column, they drove up to 2.5 mm of wire
+# (0.68 ns in a slot mux and 0.88 ns in a repair buffer at the slow corner),
+# and the overlay outputs missed the tester's output budget in the test
+# modes. The stage moves as one cluster to the core's edge level with the
+# ovl_clk pad, in the middle of the overlay pads, together with the divider
+# and the ovl_div mux, so that its own clock tree stays small. Spread over
+# the pad column instead, each bit at its pad, the inverted ovl_div net and
+# the tree reached 1.5 mm and put 2.4 ns into the divided clock.
+set stage_inset  40
+set stage_ports  {ovl_clk ovl_valid ovl_line_start}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend stage_ports "ovl_data\[$bit\]"
+}
+
+proc pad_input {port_name} {
+  set port [[ord::get_db_block] findBTerm $port_name]
+  foreach iterm [[$port getNet] getITerms] {
+    set pad [$iterm getInst]
+  }
+  return [$pad findITerm c2p]
+}
+
+# Gates at the pads, then what drives their inputs: registers, the OR gates
+# of the divider and the forwarded clock, and the clock inverters of the
+# falling-edge registers. Register data inputs are not followed.
+set ovl_div_mux [$block findInst u_core/u_clock_reset/u_ovl_div_mux/u_cell]
+set stage_cells [list $ovl_div_mux]
+foreach port_name $stage_ports {
+  lappend stage_cells [[[[pad_input $port_name] getNet] getFirstOutput] getInst]
+}
+
+# Every register on ovl_div joins it, the domain's reset synchronizer too:
+# with that left behind, the tree builder cloned the mux for it, 1.1 mm
+# away, and the divider's OR gate then drove both.
+foreach iterm [[[$ovl_div_mux findITerm X] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+    lappend stage_cells [$iterm getInst]
+  }
+}
+for {set depth 0} {$depth < 2} {incr depth} {
+  foreach cell $stage_cells {
+    set is_register [string match sg13g2_*df* [[$cell getMaster] getName]]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
+          ($is_register && [[$iterm getMTerm] getName] ne "CLK")} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[string match sg13g2_*df* [[$source getMaster] getName]] ||
+          [string match sg13g2_or2_* [[$source getMaster] getName]] ||
+          [string match sg13g2_inv_* [[$source getMaster] getName]]} {
+        lappend stage_cells $source
+      }
+    }
+  }
+  set stage_cells [lsort -unique $stage_cells]
+}
+
+set core [$block getCoreArea]
+lassign [[pad_input ovl_clk] getAvgXY] found pad_x stage_y
+set stage_x [expr {[$core xMax] - [ord::microns_to_dbu $stage_inset]}]
+foreach cell $stage_cells {
+  $cell setLocation $stage_x $stage_y
+  $cell setPlacementStatus PLACED
+}
+utl::report "Overlay output stage: [llength $stage_cells] cells moved to the ovl_clk pad"
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 
