@@ -10,7 +10,7 @@ source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 set slow_corner slow_1p08V_125C
 set fast_corner fast_1p32V_m40C
@@ -144,20 +144,48 @@ proc insert_clock_delay {count delay_cell mux_cell} {
   return [list [$gate getName] $added]
 }
 
+# Child sessions with one corner loaded start alike
+set session_start {
+  foreach library $::env(SESSION_LIBRARIES) {
+    read_liberty $library
+  }
+  read_db $::env(SESSION_DATABASE)
+  read_spef $::env(SESSION_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(SESSION_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc corner_libraries {corner} {
+  global corners platform_dir io_dir sram_dir sram_masters
+  foreach {name sram_corner io_corner} $corners {
+    if {$name eq $corner} {
+      break
+    }
+  }
+  set libraries [list $platform_dir/lib/sg13g2_stdcell_$corner.lib $io_dir/lib/sg13g2_io_$io_corner.lib]
+  foreach master $sram_masters {
+    lappend libraries $sram_dir/lib/${master}_$sram_corner.lib
+  }
+  lappend libraries views/bfd_pmon_$corner.lib
+  return $libraries
+}
+
+proc start_session {script database spef sdc} {
+  global session_start
+  set ::env(SESSION_LIBRARIES) [corner_libraries $::env(SESSION_CORNER)]
+  set ::env(SESSION_DATABASE)  $database
+  set ::env(SESSION_SPEF)      $spef
+  set ::env(SESSION_SDC)       $sdc
+  set command [list [info nameofexecutable] -no_init -no_splash -threads 1 << "$session_start\n$script" 2>@1]
+  return [open |$command r]
+}
+
 # Session with one corner loaded. The extracted slack is read first. A
 # reconnected net loses its extracted parasitics, so the delay is then
 # inserted with its longest chain, each length is tapped at the mux, and the
 # change in slack under placement estimates is what counts.
 set overlay_session {
-  foreach library $::env(OVERLAY_LIBRARIES) {
-    read_liberty $library
-  }
-  read_db $::env(OVERLAY_DATABASE)
-  read_spef $::env(OVERLAY_SPEF)
-  set ::clock_tree_built 1
-  read_sdc $::env(OVERLAY_SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-
   proc report_overlay {label} {
     set ports [get_ports {ovl_clk ovl_data* ovl_valid ovl_line_start}]
     foreach side {max min} {
@@ -199,33 +227,18 @@ set overlay_session {
 # Each job is {mode corner counts}; the result holds, for each mode and
 # corner, {extracted|estimated|COUNT} {max|min} -> {slack port}.
 proc overlay_slack {database spef jobs} {
-  global corners platform_dir io_dir sram_dir sram_masters report_dir overlay_session delay_cell mux_cell
+  global report_dir overlay_session delay_cell mux_cell
   set script "[list proc insert_clock_delay {count delay_cell mux_cell} [info body insert_clock_delay]]\n$overlay_session"
   set results {}
   while {[llength $jobs] > 0} {
     set running {}
     foreach job [lrange $jobs 0 [expr {$::env(NUM_THREADS) - 1}]] {
       lassign $job mode corner counts
-      foreach {name sram_corner io_corner} $corners {
-        if {$name eq $corner} {
-          break
-        }
-      }
-      set libraries [list $platform_dir/lib/sg13g2_stdcell_$corner.lib $io_dir/lib/sg13g2_io_$io_corner.lib]
-      foreach master $sram_masters {
-        lappend libraries $sram_dir/lib/${master}_$sram_corner.lib
-      }
-      lappend libraries views/bfd_pmon_$corner.lib
-
-      set ::env(OVERLAY_LIBRARIES)  $libraries
-      set ::env(OVERLAY_DATABASE)   $database
-      set ::env(OVERLAY_SPEF)       $spef
-      set ::env(OVERLAY_SDC)        sdc/bfd_chip_$mode.sdc
+      set ::env(SESSION_CORNER)     $corner
       set ::env(OVERLAY_COUNTS)     $counts
       set ::env(OVERLAY_DELAY_CELL) $delay_cell
       set ::env(OVERLAY_MUX_CELL)   $mux_cell
-      set command [list [info nameofexecutable] -no_init -no_splash -threads 1 << $script 2>@1]
-      lappend running $mode $corner [open |$command r]
+      lappend running $mode $corner [start_session $script $database $spef sdc/bfd_chip_$mode.sdc]
     }
     set jobs [lrange $jobs $::env(NUM_THREADS) end]
 
@@ -317,6 +330,79 @@ if {$best_margin < $margin_target} {
 }
 
 # ----------------------------------------------------------------------------
+# Test-mode hold at the tester inputs
+# ----------------------------------------------------------------------------
+
+# The repair stages take hold under the shift and capture constraints with
+# placement estimates, and this session's repair runs under the functional
+# ones, so misses on the routed pad nets stay: run 18 had removal at -0.214
+# ns from rst_n to the reset synchronizers and hold at -0.114 ns on three
+# scan-data pins from scan_in[0], both at the fast corner. Sessions of one
+# mode and the fast corner list each pin that an input port reaches with
+# less than the margin, and each gets delay cells at its own input. Those
+# pins are reset pins, whose functional paths are asynchronous, and scan
+# data pins, used only in shift. A pin that other paths reach with less
+# setup slack than the cells take is left out.
+set test_session {
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $::env(TEST_MARGIN)] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] eq "input"} {
+      puts "TEST [get_full_name $pin] [get_property $path slack]"
+    }
+  }
+  puts "TEST end"
+  exit
+}
+
+proc test_hold_pins {database spef} {
+  global report_dir test_session test_margin fast_corner
+  set running {}
+  foreach mode {shift capture} {
+    set ::env(SESSION_CORNER) $fast_corner
+    set ::env(TEST_MARGIN)    $test_margin
+    lappend running $mode [start_session $test_session $database $spef sdc/bfd_chip_$mode.sdc]
+  }
+
+  set pins [dict create]
+  foreach {mode channel} $running {
+    set log [read $channel]
+    set status [catch {close $channel}]
+    set log_name $report_dir/eco_test_hold_$mode.log
+    set log_file [open $log_name w]
+    puts $log_file $log
+    close $log_file
+    if {$status || ![regexp -line {^TEST end$} $log]} {
+      utl::error FLW 66 "Test-mode hold of $mode failed, see $log_name."
+    }
+    foreach line [split $log "\n"] {
+      if {[regexp {^TEST (\S+) (\S+)$} $line -> pin slack]} {
+        if {![dict exists $pins $pin] || $slack < [dict get $pins $pin]} {
+          dict set pins $pin $slack
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+set test_margin    0.05
+set test_cell      sg13g2_dlygate4sd3_1
+set test_cell_fast 0.25
+set test_cell_slow 0.90
+set test_pins      {}
+dict for {pin slack} [test_hold_pins $build_dir/5_2_route.odb $build_dir/5_3_eco_before.spef] {
+  set count [expr {int(ceil(($test_margin - $slack) / $test_cell_fast))}]
+  set setup [get_property [get_pins $pin] slack_max]
+  if {$setup ne "INF" && $setup < $count * $test_cell_slow + 0.3} {
+    utl::warn FLW 67 [format "Test-mode hold on %s (%.3f ns) left: setup slack %.3f ns." $pin $slack $setup]
+    continue
+  }
+  lappend test_pins $pin $count
+  utl::report [format "Test-mode hold on %s: %.3f ns, %d delay cells" $pin $slack $count]
+}
+
+# ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
 
@@ -337,21 +423,34 @@ set largest_move 0.0
 set largest_mover none
 set delay_gate ""
 set delay_cells {}
-set round_run [expr {$best_count ne "none" || $hold_misses > 0 || $design_misses > 0}]
+set round_run [expr {$best_count ne "none" || $hold_misses > 0 || $design_misses > 0 || [llength $test_pins] > 0}]
 if {$round_run} {
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  # Slew and capacitance are repaired with a margin whenever the round
+  # runs: sign-off extracts with its own rules, and run 18, with no miss
+  # left here, still had 4 pins over at the slow corner (an SRAM address
+  # slew 0.70 ns against 0.60, an SRAM output load 75 fF against 64).
   global_route -start_incremental
-  if {$design_misses > 0} {
-    repair_design
-  }
+  repair_design -slew_margin 10 -cap_margin 10
   # The buffer cap ends hold repair with an error (RSZ-0060). The cells it
   # has inserted stay, and what is left shows in the summary.
   if {$hold_misses > 0 && [catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2} message]} {
     utl::warn FLW 64 "Hold repair stopped: $message"
+  }
+
+  set test_count 0
+  foreach {pin count} $test_pins {
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $test_cell -load_pins [get_pins $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name test_hold_$test_count -net_name test_hold_net_$test_count
+      incr test_count
+    }
   }
 
   # The delay goes in last: once the netlist is edited by odb, the repair
@@ -471,6 +570,7 @@ puts $report $after
 puts $report [format "%-28s %d" "hold misses before" $hold_misses]
 puts $report [format "%-28s %d" "electrical misses before" $design_misses]
 puts $report [format "%-28s %d" "electrical misses after" [design_miss_count]]
+puts $report [format "%-28s %d" "test-mode hold pins" [expr {[llength $test_pins] / 2}]]
 puts $report [format "%-28s %d" "cells added" $changed]
 puts $report [format "%-28s %.1f um (%s)" "largest legalization move" $largest_move $largest_mover]
 puts $report [format "%-28s %d" "nets rerouted" [dict size $rerouted]]
