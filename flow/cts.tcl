@@ -6,10 +6,12 @@ source flow/tech.tcl
 read_db $build_dir/3_2_stitch.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
+# Clock wires are estimated as Metal4, where global routing puts them
+set_wire_rc -clock -layer Metal4
 
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 set slow_corner slow_1p08V_125C
 set fast_corner fast_1p32V_m40C
@@ -142,6 +144,9 @@ proc output_net {inst} {
 # sign-off's 150 ps. Nets that drive tree buffers and registers together
 # are cut as well: in run 18, the scorer divider's level-3 buffers, left
 # whole, still gave 712 ps. Nets of buffers alone, the trunks, stay whole.
+# The tree builder's dummy loads, inverters with no output, go with their
+# group: counted as other loads, they kept run 19's scorer queue leaves
+# whole, with registers 800 um apart and 532 ps of slew.
 set max_fanout      8
 set max_leaf_span   200
 set split_count     0
@@ -198,7 +203,8 @@ foreach net [$block getNets] {
       lappend loads [list $iterm $x $y]
       if {[is_register_clock $iterm] || [is_gate_clock $iterm]} {
         incr leaves
-      } elseif {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      } elseif {[output_net [$iterm getInst]] ne "NULL" &&
+                ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
         incr others
       }
     }

@@ -83,9 +83,29 @@ proc design_miss_count {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $fanout_misses}]
 }
 
+# Pins over their slew or capacitance limit, with the pads that face the
+# board left out (sign-off holds those to their tables' range)
+proc electrical_miss_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] && ![string match */pad $pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 extract_and_load $build_dir/5_2_route.odb 5_3_eco_before
 set before [slack_line "before"]
 utl::report $before
+
+# Read now, while the extracted parasitics hold: repair_design works from
+# its own estimates, and on run 19 it left an SRAM address pin at 2.55 ns of
+# slew (a sg13g2_buf_1 driving 440 um) and an SRAM output at 77 fF.
+set electrical_pins [electrical_miss_pins]
+utl::report "Pins over their slew or capacitance limit, extracted: [llength $electrical_pins]"
 
 # ----------------------------------------------------------------------------
 # Forwarded clock delay
@@ -423,7 +443,8 @@ set largest_move 0.0
 set largest_mover none
 set delay_gate ""
 set delay_cells {}
-set round_run [expr {$best_count ne "none" || $hold_misses > 0 || $design_misses > 0 || [llength $test_pins] > 0}]
+set round_run [expr {$best_count ne "none" || $hold_misses > 0 || $design_misses > 0 || [llength $test_pins] > 0 ||
+                     [llength $electrical_pins] > 0}]
 if {$round_run} {
   set placed {}
   foreach inst [$block getInsts] {
@@ -441,6 +462,36 @@ if {$round_run} {
   if {$hold_misses > 0 && [catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2} message]} {
     utl::warn FLW 64 "Hold repair stopped: $message"
   }
+
+  # Each such net gets a strong buffer. An output over its capacitance
+  # limit gets it beside itself, and then drives only a stub. An input with
+  # a slow edge gets it halfway along from its driver: beside the driver,
+  # a sg13g2_buf_8 still gave an SRAM address pin 0.63 ns over 440 um.
+  set electrical_count 0
+  set electrical_done  {}
+  foreach pin $electrical_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $electrical_done [$net getName]]} {
+      continue
+    }
+    dict set electrical_done [$net getName] 1
+    lassign [$driver getAvgXY] found x y
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found load_x load_y
+      set x [expr {($x + $load_x) / 2}]
+      set y [expr {($y + $load_y) / 2}]
+    }
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name electrical_$electrical_count -net_name electrical_net_$electrical_count
+    incr electrical_count
+  }
+  utl::report "Electrical buffers: $electrical_count"
 
   set test_count 0
   foreach {pin count} $test_pins {
@@ -570,6 +621,7 @@ puts $report $after
 puts $report [format "%-28s %d" "hold misses before" $hold_misses]
 puts $report [format "%-28s %d" "electrical misses before" $design_misses]
 puts $report [format "%-28s %d" "electrical misses after" [design_miss_count]]
+puts $report [format "%-28s %d" "electrical pins, extracted" [llength $electrical_pins]]
 puts $report [format "%-28s %d" "test-mode hold pins" [expr {[llength $test_pins] / 2}]]
 puts $report [format "%-28s %d" "cells added" $changed]
 puts $report [format "%-28s %.1f um (%s)" "largest legalization move" $largest_move $largest_mover]

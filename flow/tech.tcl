@@ -60,4 +60,7 @@ foreach {corner sram_corner io_corner} $corners {
 # Cells kept out of optimisation
 # ----------------------------------------------------------------------------
 
-set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# The weakest buffer is kept out of repair: run 19's worst routed setup path
+# ran through eight sg13g2_buf_1 fanout buffers in series, 0.3 to 0.7 ns
+# each, that the fanout repair had strung on the run builder's selects.
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
