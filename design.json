@@ -79,7 +79,8 @@
       "+test=mbist",
       "+test=spi",
       "+test=random +seed=39",
-      "+test=random +seed=47"
+      "+test=random +seed=47",
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",

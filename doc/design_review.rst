@@ -23,9 +23,9 @@ No.  Failing case                         Severity Fix                          
      pixels in a 16-entry FIFO                      work overlaps the next line; 32-entry FIFO;  lines back to back); LINE_CYCLES read
                                                     lines 64 to 2,048; LINE_CYCLES               and printed as a figure
 2    A ridge crossing 64 (or 511) older   high     Merge rule of specification 8.3 and its      test=staircase (64 and 511 merges,
-     vertical ridges chains the union               bound in 8.4: aliases point to earlier       compared with the model, no FIFO
-     table; same-address read and write             first runs, resolved in reader order with    overflow)
-     on ut and records                              at most three reads; forwarding on ut and
+     vertical ridges chains the union               bound in 8.4: aliases point to earlier      and nested arches that leave alias
+     table; same-address read and write             first runs, resolved in reader order with   chains seven links long, compared
+     on ut and records                              at most three reads; forwarding on ut and   with the model, no FIFO overflow)
                                                     record macros
 3    SRAMs hold stale data after reset    high     Row-valid count and previous-line length     every run starts from random SRAM
      and past a short line                          cleared by every reset; label entries        contents in gate simulation; test=lines
@@ -90,5 +90,10 @@ F3   Bursts of one-pixel lines ended      bench probe: 35 one-pixel lines a burs
      buffer
 F4   rst_n falling makes an ovl_clk edge  test=resets seeds 1 and 2                    specified in 3.2: the edge carries
      with a stale slot                                                                 no slot
+F5   A record whose count wraps: the      bench probe: a band of 65,536 pixels whose   open: Q agrees there (255, the record
+     core's SY and SYY differ from the    count wraps 32 rows below the anchor gives   being of rank one); the core translates
+     merge formulas of specification      SY 7,308,288 and SYY 2,101,770,240 in the    y sums back with the wrapped count;
+     8.6                                  core, 1,016,832 and 21,395,456 in the model  test=wrap lets the count wrap 256 rows
+                                                                                       below the anchor, where the two agree
 ==== ==================================== ============================================ =====================================
 

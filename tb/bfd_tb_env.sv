@@ -1118,6 +1118,7 @@ class bfd_tb_env;
 
   task test_staircase();
     bit [15:0] status;
+    int        checked_before;
 
     // 64 ridges, one new ridge a row
     write_config(264, 64, 64, 8, 65535, 192);
@@ -1143,6 +1144,27 @@ class bfd_tb_env;
     if (status[0])
       fail("FIFO overflow in the 511-merge staircase");
     report_latency("511-merge staircase");
+
+    // Eight nested arches joined by one bar, with 24 teeth inside. The bar
+    // leaves alias chains seven links long, which the row after it must
+    // resolve in at most three reads a label while its pixels stream in.
+    // ELONG_MIN 0 queues every record, so a pixel that the labeler drops
+    // shows in the one record expected. THRESHOLD 40 keeps the teeth joined
+    // to the top they cross.
+    stop_run();
+    write_config(176, 40, 64, 8, 65535, 0);
+    nested_image(image, 8, 24, 8, 4, 4);
+    start_run(CTRL_IE_REC);
+    poller_enable  = 1;
+    checked_before = records_checked;
+    send_rows(0, 50, 176);
+    settle("nested arches");
+    reg_read(REG_STATUS, status);
+    if (status[0])
+      fail("FIFO overflow in the nested arches");
+    if (records_checked == checked_before)
+      fail("no record compared after the nested arches");
+    report_latency("nested arches");
   endtask
 
   // ==========================================================================
@@ -2006,6 +2028,71 @@ class bfd_tb_env;
   endtask
 
   // ==========================================================================
+  // Test: wrap
+  // ==========================================================================
+
+  // One component of exactly 65,536 pixels: the band's 33 rows, four of them
+  // cut short by the next line start, and the ridge above and below them,
+  // whose 223 pixels lie in columns 0 to 2 from row 2 to row 258. The count
+  // wraps to zero in the last row, 256 rows below the anchor, SX wraps to
+  // -2^20 and SY to 0, so a = -2^40 and b = c = 0. The scorer must then take
+  // its shift from a alone, and Q is 255.
+  task test_wrap();
+    int          lengths [$];
+    longint      pixels;
+    longint      sum_x;
+    longint      sum_y;
+    int          checked_before;
+    logic [63:0] record;
+    bit [15:0]   status;
+
+    repeat (33)
+      lengths.push_back(2048);
+    lengths[14] = 360;
+    lengths[20] = 1580;
+    lengths[27] = 2011;
+    lengths[28] = 1970;
+
+    // Band rows lie 112 to 144 rows below the anchor. The ridge adds 26 to
+    // SX and 28,383 to SY.
+    pixels = 223;
+    sum_x  = 26;
+    sum_y  = 28383;
+    foreach (lengths[row]) begin
+      pixels += lengths[row];
+      sum_x  += longint'(lengths[row]) * (lengths[row] - 1) / 2;
+      sum_y  += longint'(lengths[row]) * (112 + row);
+    end
+    if (pixels != 65536 || (sum_x & 'hFFFFFF) != 'hF00000 || (sum_y & 'h7FFFFF) != 0)
+      fail($sformatf("bench: band and ridge give %0d pixels, SX 0x%0h, SY 0x%0h", pixels,
+                     sum_x & 'hFFFFFF, sum_y & 'h7FFFFF));
+
+    // Centre row y comes with line y + 2, so the band of centre rows 114 to
+    // 146 takes its lengths from lines 116 to 148. The other lines are 64
+    // pixels long, which holds the ridge.
+    write_config(2048, 1, 0, 0, 65535, 0);
+    band_image(image, 112, 4, 256);
+    start_run(CTRL_IE_REC);
+    checked_before = records_checked;
+    for (int line = 0; line < 275; line++)
+      send_row(line, (line >= 116 && line <= 148) ? lengths[line - 116] : 64);
+    wait_stream_done();
+    #(5000.0);
+    reg_expect(REG_QUEUE_LEVEL, 16'd1, "QUEUE_LEVEL after the band");
+    read_record(record);
+    if (record[42:27] != 0)
+      fail($sformatf("band record counts %0d pixels, expected 65,536 wrapped to 0", record[42:27]));
+    check_record(record);
+    if (records_checked != checked_before + 1)
+      fail("band record not compared");
+    settle("wrapped record");
+    reg_read(REG_STATUS, status);
+    if (status[0])
+      fail("FIFO overflow in the band");
+    report_latency("wrap");
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2066,6 +2153,7 @@ class bfd_tb_env;
       "mbist":     test_mbist();
       "spi":       test_spi();
       "random":    test_random();
+      "wrap":      test_wrap();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

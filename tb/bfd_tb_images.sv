@@ -288,6 +288,57 @@ package bfd_tb_images_pkg;
     image.horizontal(bridge_row, first_column - 2, first_column + 4 * ridges - 2, RIDGE);
   endfunction
 
+  // Arches nested depth deep, their legs step columns apart and their tops
+  // four rows apart, with teeth hanging from the innermost top. A bar across
+  // the right legs makes each arch the alias of the next one out, so the
+  // labels of the left legs and of the teeth head chains as deep as the
+  // nesting when the row after the bar reads them.
+  function automatic void nested_image(bfd_image image, int depth, int teeth, int first_column,
+                                       int step, int tooth_step);
+    int inner_left;
+    int inner_right;
+    int bar_row;
+    image.clear();
+    image.background = 600;
+    image.noise      = 0;
+    image.noise_seed = 17;
+    inner_left  = first_column + step * (depth - 1);
+    inner_right = inner_left + tooth_step * (teeth + 1);
+    bar_row     = 4 * depth + 6;
+    for (int arch = 0; arch < depth; arch++) begin
+      int top;
+      int left;
+      int right;
+      top   = 2 + 4 * arch;
+      left  = first_column + step * arch;
+      right = inner_right + step * (depth - 1 - arch);
+      image.horizontal(top, left, right, RIDGE);
+      image.vertical(left, top, bar_row + 4, RIDGE);
+      image.vertical(right, top, bar_row, RIDGE);
+    end
+    for (int tooth = 1; tooth <= teeth; tooth++)
+      image.vertical(inner_left + tooth_step * tooth, 4 * depth - 3, bar_row + 4, RIDGE);
+    image.horizontal(bar_row, inner_right - 2, inner_right + step * (depth - 1) + 2, RIDGE);
+  endfunction
+
+  // Rows constant along their length that follow a parabola across 37
+  // rows from band_row, 324 grey levels high, and a ridge along column 0
+  // from ridge_first down to the band and on below it to ridge_last. The
+  // 33 middle rows are concave, so all their pixels are foreground at
+  // THRESHOLD 1, and the rows around them are not. The parabola keeps the
+  // slope small against the curvature, so the contrast estimate leaves
+  // every band pixel a strength of at least 2.
+  function automatic void band_image(bfd_image image, int band_row, int ridge_first, int ridge_last);
+    image.clear();
+    image.background = 600;
+    image.noise      = 0;
+    image.noise_seed = 5;
+    for (int offset = -18; offset <= 18; offset++)
+      image.horizontal(band_row + 18 + offset, 0, MAX_COLUMNS - 1, 324 - offset * offset);
+    image.vertical(0, ridge_first, band_row + 1, RIDGE);
+    image.vertical(0, band_row + 35, ridge_last, RIDGE);
+  endfunction
+
   // 550 ridges three columns apart, one in 64 taller than the rest,
   // then twenty ridges further down
   function automatic void exhaust_image(bfd_image image);
