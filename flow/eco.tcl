@@ -105,7 +105,36 @@ utl::report $before
 # its own estimates, and on run 19 it left an SRAM address pin at 2.55 ns of
 # slew (a sg13g2_buf_1 driving 440 um) and an SRAM output at 77 fF.
 set electrical_pins [electrical_miss_pins]
-utl::report "Pins over their slew or capacitance limit, extracted: [llength $electrical_pins]"
+
+# Sign-off extracts the slow corner with 12% more capacitance than this
+# session's nominal rules, and run 22 kept two SRAM outputs at 68 and 66 fF
+# against their Liberty limit of 64 fF, both read here under it. SRAM
+# outputs over three quarters of the limit are buffered as well.
+set sram_output_limit 0.064
+set unread_outputs    0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    sta::redirect_string_begin
+    set failed [catch {report_net -digits 4 [[$iterm getNet] getName]}]
+    set net_report [sta::redirect_string_end]
+    if {$failed || ![regexp {Total capacitance: \S+-(\S+)} $net_report -> load]} {
+      incr unread_outputs
+    } elseif {$load > 0.75 * $sram_output_limit} {
+      lappend electrical_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {$unread_outputs > 0} {
+  utl::warn FLW 68 "Load of $unread_outputs SRAM outputs not read."
+}
+set electrical_pins [lsort -unique $electrical_pins]
+utl::report "Pins over their slew or capacitance limit, extracted, and loaded SRAM outputs: [llength $electrical_pins]"
 
 # ----------------------------------------------------------------------------
 # Forwarded clock delay
@@ -350,21 +379,22 @@ if {$best_margin < $margin_target} {
 }
 
 # ----------------------------------------------------------------------------
-# Test-mode hold at the tester inputs
+# Test-mode hold
 # ----------------------------------------------------------------------------
 
 # The repair stages take hold under the shift and capture constraints with
 # placement estimates, and this session's repair runs under the functional
-# ones, so misses on the routed pad nets stay: run 18 had removal at -0.214
-# ns from rst_n to the reset synchronizers and hold at -0.114 ns on three
-# scan-data pins from scan_in[0], both at the fast corner. Sessions of one
-# mode and the fast corner list each pin that an input port reaches with
-# less than the margin, and each gets delay cells at its own input. Those
-# pins are reset pins, whose functional paths are asynchronous, and scan
-# data pins, used only in shift. A pin that other paths reach with less
-# setup slack than the cells take is left out.
+# ones, so misses that routing brings in the test modes stay: run 18 had
+# removal at -0.214 ns from rst_n to the reset synchronizers and hold at
+# -0.114 ns on scan-data pins from scan_in[0]; run 22, whose first round
+# looked at the tester inputs and the fast corner alone, kept -0.455 ns on
+# scan-data pins at the typical corner and -0.350 ns on the detector status
+# synchronizer at the slow one. Sessions of one mode and one corner list
+# every input pin with less than the margin of hold or removal slack, and
+# each gets delay cells at its own input. A pin that functional paths reach
+# with less setup slack than the cells take is left out.
 set test_session {
-  foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000 \
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
                   -endpoint_path_count 1 -slack_max $::env(TEST_MARGIN)] {
     set pin [get_property $path endpoint]
     if {[get_property $pin direction] eq "input"} {
@@ -376,19 +406,21 @@ set test_session {
 }
 
 proc test_hold_pins {database spef} {
-  global report_dir test_session test_margin fast_corner
+  global report_dir test_session test_margin corners
   set running {}
   foreach mode {shift capture} {
-    set ::env(SESSION_CORNER) $fast_corner
-    set ::env(TEST_MARGIN)    $test_margin
-    lappend running $mode [start_session $test_session $database $spef sdc/bfd_chip_$mode.sdc]
+    foreach {corner sram_corner io_corner} $corners {
+      set ::env(SESSION_CORNER) $corner
+      set ::env(TEST_MARGIN)    $test_margin
+      lappend running $mode $corner [start_session $test_session $database $spef sdc/bfd_chip_$mode.sdc]
+    }
   }
 
   set pins [dict create]
-  foreach {mode channel} $running {
+  foreach {mode corner channel} $running {
     set log [read $channel]
     set status [catch {close $channel}]
-    set log_name $report_dir/eco_test_hold_$mode.log
+    set log_name $report_dir/eco_test_hold_${mode}_$corner.log
     set log_file [open $log_name w]
     puts $log_file $log
     close $log_file
@@ -406,20 +438,36 @@ proc test_hold_pins {database spef} {
   return $pins
 }
 
-set test_margin    0.05
-set test_cell      sg13g2_dlygate4sd3_1
-set test_cell_fast 0.25
-set test_cell_slow 0.90
-set test_pins      {}
+# Delay cells by their delay at the fast and the slow corner, rounded the
+# safe way for each use. A scan-data pin (SCD) is used only in shift, at
+# the tester's 40 ns, so its setup under the flow constraints, which time
+# it at 8.333 ns with scan_en free, does not bound it.
+set test_margin 0.03
+set test_cells {
+  sg13g2_dlygate4sd1_1 0.10 0.40
+  sg13g2_dlygate4sd2_1 0.15 0.50
+  sg13g2_dlygate4sd3_1 0.25 0.90
+}
+set test_pins {}
 dict for {pin slack} [test_hold_pins $build_dir/5_2_route.odb $build_dir/5_3_eco_before.spef] {
-  set count [expr {int(ceil(($test_margin - $slack) / $test_cell_fast))}]
+  set need [expr {$test_margin - $slack}]
+  set count 0
+  foreach {cell fast slow} $test_cells {
+    if {$fast >= $need} {
+      set count 1
+      break
+    }
+  }
+  if {$count == 0} {
+    set count [expr {int(ceil($need / $fast))}]
+  }
   set setup [get_property [get_pins $pin] slack_max]
-  if {$setup ne "INF" && $setup < $count * $test_cell_slow + 0.3} {
+  if {![string match */SCD $pin] && $setup ne "INF" && $setup < $count * $slow + 0.3} {
     utl::warn FLW 67 [format "Test-mode hold on %s (%.3f ns) left: setup slack %.3f ns." $pin $slack $setup]
     continue
   }
-  lappend test_pins $pin $count
-  utl::report [format "Test-mode hold on %s: %.3f ns, %d delay cells" $pin $slack $count]
+  lappend test_pins $pin $cell $count
+  utl::report [format "Test-mode hold on %s: %.3f ns, %d x %s" $pin $slack $count $cell]
 }
 
 # ----------------------------------------------------------------------------
@@ -494,10 +542,10 @@ if {$round_run} {
   utl::report "Electrical buffers: $electrical_count"
 
   set test_count 0
-  foreach {pin count} $test_pins {
+  foreach {pin cell count} $test_pins {
     lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $test_cell -load_pins [get_pins $pin] \
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name test_hold_$test_count -net_name test_hold_net_$test_count
       incr test_count
@@ -622,7 +670,7 @@ puts $report [format "%-28s %d" "hold misses before" $hold_misses]
 puts $report [format "%-28s %d" "electrical misses before" $design_misses]
 puts $report [format "%-28s %d" "electrical misses after" [design_miss_count]]
 puts $report [format "%-28s %d" "electrical pins, extracted" [llength $electrical_pins]]
-puts $report [format "%-28s %d" "test-mode hold pins" [expr {[llength $test_pins] / 2}]]
+puts $report [format "%-28s %d" "test-mode hold pins" [expr {[llength $test_pins] / 3}]]
 puts $report [format "%-28s %d" "cells added" $changed]
 puts $report [format "%-28s %.1f um (%s)" "largest legalization move" $largest_move $largest_mover]
 puts $report [format "%-28s %d" "nets rerouted" [dict size $rerouted]]
