@@ -36,12 +36,16 @@ No.  Failing case                         Severity Fix                          
      edges                                                                                       reset)
 5    Flow SDC with test_mode free times   medium   Flow SDC holds test_mode at 0, scan_en       run 14: hold repaired under the flow
      paths that no mode has                         free; hold repaired again under the shift    SDC, then under shift and capture
-                                                    and capture SDCs                             (clean in both); sign-off timing in
-                                                                                                 all four modes
+                                                    and capture SDCs, and by the ECO stage in    (clean in both); sign-off timing in
+                                                    both test modes at every corner              all four modes; run 22e: hold met
+                                                                                                 in every mode and corner
 6    SRAM clock advance and register      medium   Advance at most 0.3 ns, register spread      run 14 with checks clock_skew (SRAM
      spread exceed the 0.6 ns skew limit;           about 0.3 ns, delay cells at both corners    advance at most 0.09 ns; skew 1.003
      SRAM input hold unbudgeted                     counted in the hold-buffer share             ns, missed) and hold_share (4.54%,
-                                                                                                 148 cells at SRAM pins counted)
+                                                                                                 148 cells at SRAM pins counted);
+                                                                                                 run 22e routed: advance 0.907 ns,
+                                                                                                 skew 2.205 ns (missed), hold share
+                                                                                                 6.06% with 72 cells at SRAM pins
 7    Equal latency for every pixel is     medium   Latency window LAT_MIN to LAT_MIN + 3        latency assertion on every pixel in
      impossible (pixel and slot rates)              cycles, at most 48; values released a        every run
                                                     fixed time after their reference pixel

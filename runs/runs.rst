@@ -36,6 +36,10 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 16    full-3              95a85b9 (i)  final       (j)       (j)        (j)        0         0        1.541 mm2
 17    full-4              bbe80d5 (k)  final       (j)       (j)        (j)        0         0        1.521 mm2
 18    full-5              51cc60c (l)  final       (m)       (m)        (m)        0         0        1.597 mm2
+19    full-6              d6508a2 (n)  final       (o)       (o)        (o)        0         0        --
+20    place-stage         1cec604 (p)  tree        -0.804    --         --         --        --       --
+21    full-7              ae5a1bc (q)  global rt.  stopped   --         --         --        --       --
+22    full-8              ae5a1bc      final       (r)       (r)        (r)        0         (r)      (r)
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -86,7 +90,7 @@ final stage without fill.
 
 (l) stitched placement of run 16 (power grid before f6d58c2), clock
 tree of d8e66dc, repair and global route of 51cc60c, ECO stage of
-8fbe924, fill of f6d58c2; record in ``routed_chip_2.rst``.
+8fbe924, fill of f6d58c2; record in ``routed_chip_2.rst``, runs 19 to 22 in ``routed_chip_3.rst``.
 
 (m) global route: clk group -2.294 ns before and -1.378 ns after its
 repair, first route without overflow after 14 extra iterations. ECO on
@@ -94,6 +98,26 @@ the routed database (flow extraction, corners together): setup -1.136
 ns, hold -0.320 to +0.050 ns, 158 cells added, 0 router and 0 antenna
 violations after. Sign-off on run 18: setup -1.525 ns (slow, func),
 func hold met at every corner, overlay outputs met in func.
+
+(n) from synthesis on a new machine, with the grid and fill of f6d58c2
+(the first full chip with them), the clock tree of 1cec604 without the
+output stage move, and the ECO of d6508a2; record in
+``routed_chip_3.rst``.
+
+(o) global route: clk group -2.055 ns before and -1.096 ns after its
+repair. Sign-off timing group on the final database: setup -1.977 ns
+(slow, func, 140 endpoints), hold and removal met in every mode, overlay
+outputs -0.167 ns in capture and shift, clock pin slew 532 ps.
+
+(p) overlay output stage moved to the pads, bit by bit and then as one
+cluster; figures are the func overlay outputs at the tree stage with
+placement parasitics before the forwarded clock delay (slow); capture
++0.140 ns.
+
+(q) Metal4 and Metal5 for clock nets and sg13g2_buf_1 out of repair;
+stopped in global route for run 22.
+
+(r) given in ``routed_chip_3.rst``.
 
 In runs 9, 12 and 15 the WNS is that of the overlay outputs against the
 forwarded clock, judged with ideal clocks (about -1.78 ns in every run);
@@ -107,4 +131,4 @@ Records: runs 1 and 2 in ``synthesis_size.rst``, run 3 in
 ``placement_crash.rst``, run 4 in ``placement_timing.rst``, runs 6 to
 12 in ``placement_timing_2.rst``, runs 13 and 14 in
 ``first_full_pass.rst``, runs 16 and 17 in ``routed_chip.rst``, run 18
-in ``routed_chip_2.rst``.
+in ``routed_chip_2.rst``, runs 19 to 22 in ``routed_chip_3.rst``.
