@@ -6,12 +6,10 @@ source flow/tech.tcl
 read_db $build_dir/3_2_stitch.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
-# Clock wires are estimated as Metal4, where global routing puts them
-set_wire_rc -clock -layer Metal4
 
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set slow_corner slow_1p08V_125C
 set fast_corner fast_1p32V_m40C

@@ -22,13 +22,12 @@ proc um {dbu} {
 # Layers
 # ----------------------------------------------------------------------------
 
-# Metal1 holds the rails and the cells' pins; signals route on Metal2 to
-# Metal5, and TopMetal1 and TopMetal2 carry only the grid. Clock nets route
-# on Metal4 and Metal5, whose resistance is a quarter to a half of Metal2's
-# and Metal3's. Routed on Metal2 to Metal5, run 19's gated subtrees took up
-# to 0.93 ns in one delay cell behind a 0.71 pF clock net, against about
-# 0.3 ns estimated, and the routed clk sinks spread over 1.31 ns.
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+# Metal1 holds the rails and the cells' pins; signals and clocks route on
+# Metal2 to Metal5, and TopMetal1 and TopMetal2 carry only the grid. Clock
+# nets held to Metal4 and Metal5, for their lower resistance, came out
+# worse on the same placement: routed skew 2.205 ns against 0.958 ns, and
+# 110 test-mode hold pins in the ECO against 429 (runs 22e and 23).
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Capacity kept back from the router on each layer. Metal2 is kept light,
 # since the detailed router fails among the cell pins where global route

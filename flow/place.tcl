@@ -12,7 +12,7 @@ set_dont_use $dont_use_cells
 
 # Metal1 carries the rails and the cells' own pins; signals route on Metal2
 # to Metal5, and nothing of theirs goes above Metal5.
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 proc um {dbu} {
   return [ord::dbu_to_microns $dbu]

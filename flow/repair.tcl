@@ -20,12 +20,10 @@ read_db $build_dir/$input
 set ::clock_tree_built 1
 read_sdc sdc/$sdc_name
 source $platform_dir/setRC.tcl
-# Clock wires are estimated as Metal4, where global routing puts them
-set_wire_rc -clock -layer Metal4
 
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set slow_corner slow_1p08V_125C
 set fast_corner fast_1p32V_m40C
