@@ -1,9 +1,9 @@
 .. ============================================================================
-.. routed_chip_3.rst : runs 19 to 22, new grid, clock layers, test modes
+.. routed_chip_3.rst : runs 19 to 23, new grid, clock layers, test modes
 .. ============================================================================
 
 =====================================================
-Runs 19 to 22: the new grid, clock layers, test modes
+Runs 19 to 23: the new grid, clock layers, test modes
 =====================================================
 
 Runs 19 to 22 are the first full-chip runs with the power grid and fill
@@ -158,9 +158,8 @@ whole channels. The record unit's read clock, for example, reaches its
 last registers through nets of 0.31 to 0.66 pF after extraction, where
 the tree stage estimated about 0.1 pF for the same nets, and the check's
 latest sink (record_rdata_q[1]) is clocked at 5.1 ns. Run 22 routes its
-clock nets on Metal4 and Metal5 alone; run 19, on Metal2 to Metal5 with
-a different tree, had 1.309 ns of skew. The two layer choices were not
-compared on one tree.
+clock nets on Metal4 and Metal5 alone; run 23 below compares the two
+layer choices on one placement.
 
 Run 22e: the ECO stage again
 ============================
@@ -184,3 +183,64 @@ corner with 12% more capacitance than the stage's nominal rules
                                       endpoints); hold +0.033 ns, met in every mode
                                       and corner; electrical: every item passed;
                                       clock pin slew 306 ps (69 pins)
+
+Sign-off on run 22e, and the whole run that stopped
+===================================================
+
+``signoff run --only size,structure,equiv,rtl,crossings,gatesim,placement,
+macros,grid,routing,antenna,power,ir -j 4`` on run 22e's final database
+(SIGNOFF PARTIAL): every check passed but routing, whose top_layer item
+is the tool row. The rtl proof took 692 s: 11,902 of 11,952 next states
+and every output, clock, reset and macro input proved, and no difference
+in 64 random runs of 20,000 cycles. Power at the workload 123.7 mW (clock
+39.6, SRAMs 25.3, pads 11.7 mW); IR VDD 0.845% (10.1 mV), VSS 0.728%
+(8.73 mV). Own checks on run 22e: clock_ir passed (10.14 mV VDD, 8.73
+mV VSS at 4,428 clock cells, on this run's maps), hold_share 6.06% (72
+cells at SRAM inputs), route_layers and scan_shift passed, utilization
+failed at 54.03% (upper bound 54%), clock_skew failed (5.107 / 2.205 /
+0.907 ns; fast skew 1.641 ns).
+
+The whole ``signoff run --record`` on run 22 (tree of e571c36, ``-j 6``)
+printed 24 checks in 937 s, all passed or open on their pending rows.
+Twenty-six minutes in, the kernel's out-of-memory killer ended a 12.7 GB
+python3 process (``Out of memory: Killed process 3745 (python3)
+total-vm:17195572kB, anon-rss:12700480kB``) while run 22e's ECO and the
+DRC run on run 19 went side by side; the run's own process was gone
+afterwards, with one DRC deck still running, and it left no verdict and
+no record. Sign-off runs on this machine now go one at a time beside the
+flow.
+
+Run 23: clock nets back on Metal2 to Metal5
+===========================================
+
+Run 23 takes run 22's stitched placement and repeats the flow from the
+clock tree with aff5567's scripts, changing only the clock layers
+(Metal2 to Metal5 again, estimated with the platform's clock wire
+values). The change is in 726e921.
+
+.. code-block:: text
+
+                                      run 22e       run 23
+   tree (placement parasitics)        0.471 spread  3.091 to 3.652 ns (0.561)
+   clk group at global route          -4.323 ->     -2.908 -> -0.876 ns
+                                      -1.277
+   detailed route                     954 s         820 s, 0 violations
+   ECO: test-mode pins, cells         429, 1,193    110, 315; 30 electrical pins;
+                                                    566 nets rerouted, 0 router and
+                                                    0 antenna violations
+   sign-off timing: setup, slow       -1.409 (100)  -1.271 ns (70 endpoints; record
+                                                    unit, stage_write_address to
+                                                    op_row)
+   hold, every mode and corner        +0.033        +0.022 ns
+   electrical                         passed        passed
+   clock pin slew, typical            306 ps (69)   283 ps (65 pins)
+   clock_skew: insertion, skew        5.107, 2.205  3.914, 0.958 ns (fast 0.777)
+   SRAM advance                       0.907         0.281 ns (met)
+   utilization, hold share            54.03, 6.06%  53.6%, 4.34%
+   route_layers                       passed        passed (90,083 nets)
+
+Held to Metal4 and Metal5, run 22's clock nets came out with three to
+four times the capacitance that the tree stage had estimated for them;
+why was not traced further. Run 23's GDS and
+views were not built in this session, so its DRC and LVS have not run;
+LVS passed on run 22e's GDS (25 of 25 items, 1,920 s).

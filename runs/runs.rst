@@ -40,6 +40,8 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 20    place-stage         1cec604 (p)  tree        -0.804    --         --         --        --       --
 21    full-7              ae5a1bc (q)  global rt.  stopped   --         --         --        --       --
 22    full-8              ae5a1bc      final       (r)       (r)        (r)        0         (r)      (r)
+22e   eco-8               aff5567      final       -1.409    -56.7      +0.033     0         0        1.667 mm2
+23    full-9              726e921      final       -1.271    -45.7      +0.022     0         0        1.637 mm2
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -90,7 +92,7 @@ final stage without fill.
 
 (l) stitched placement of run 16 (power grid before f6d58c2), clock
 tree of d8e66dc, repair and global route of 51cc60c, ECO stage of
-8fbe924, fill of f6d58c2; record in ``routed_chip_2.rst``, runs 19 to 22 in ``routed_chip_3.rst``.
+8fbe924, fill of f6d58c2; record in ``routed_chip_2.rst``.
 
 (m) global route: clk group -2.294 ns before and -1.378 ns after its
 repair, first route without overflow after 14 extra iterations. ECO on
@@ -117,7 +119,10 @@ placement parasitics before the forwarded clock delay (slow); capture
 (q) Metal4 and Metal5 for clock nets and sg13g2_buf_1 out of repair;
 stopped in global route for run 22.
 
-(r) given in ``routed_chip_3.rst``.
+(r) given in ``routed_chip_3.rst``. Rows 22e and 23 give sign-off's
+routed figures (setup at the slow corner, worst hold over every mode and
+corner); run 22e is run 22's routed database through the ECO of aff5567,
+run 23 repeats run 22 from the tree with the clock layers of 726e921.
 
 In runs 9, 12 and 15 the WNS is that of the overlay outputs against the
 forwarded clock, judged with ideal clocks (about -1.78 ns in every run);
@@ -131,4 +136,4 @@ Records: runs 1 and 2 in ``synthesis_size.rst``, run 3 in
 ``placement_crash.rst``, run 4 in ``placement_timing.rst``, runs 6 to
 12 in ``placement_timing_2.rst``, runs 13 and 14 in
 ``first_full_pass.rst``, runs 16 and 17 in ``routed_chip.rst``, run 18
-in ``routed_chip_2.rst``, runs 19 to 22 in ``routed_chip_3.rst``.
+in ``routed_chip_2.rst``, runs 19 to 23 in ``routed_chip_3.rst``.
