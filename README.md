@@ -12,7 +12,7 @@ previous part.
 
 ![routed chip](runs/bfd_chip_routed.png)
 
-The picture is the routed chip of run 18 (`runs/routed_chip_2.rst`): pad
+The picture is the routed chip of run 23 (`runs/routed_chip_3.rst`): pad
 ring, SRAM rows with their pins facing the logic channels, the monitor
 keep-out in the south-west corner, and the routing (Metal3 and Metal5
 horizontal in red, Metal2 and Metal4 vertical in green). The congestion
@@ -23,28 +23,30 @@ of the vertical channel after run 14's global route is in
 
 The design is **not signed off**. The RTL is frozen (section "RTL
 freeze" below). The flow runs as scripts from RTL to a routed, filled
-and sealed GDS with its hand-off views. Run 18 (`runs/routed_chip_2.rst`)
-routed the whole chip with no router or antenna violation and took it
-through the ECO stage, which now finishes clean (0 router and 0 antenna
-violations after its round). Sign-off on run 18 (timing and layout
-groups, no decks) passes placement, macros, grid, routing rules,
-antenna, power, static IR, equivalence, structure, corners,
-parasitics, sdc, constrained and exceptions; functional hold and the
-overlay outputs in `func` now meet at every corner. Open on run 18:
-setup -1.525 ns (slow corner, labeler run builder), the overlay outputs
-in `capture` and `shift` (-0.949 ns), removal on `rst_n` in the test
-modes (-0.214 ns), three scan-data hold misses in the test modes (-0.114
-ns), clock pin slew (712 ps against 150), four electrical pins, the
-clock tree's routed skew, and the routing layer item (a tool row). The
-whole `signoff run --record` on run 17's GDS ended (5 hours; SIGNOFF
-FAIL, 22 passed, rtl, faults and record failing only on stale pending
-rows, now removed; drc 7 rules, all in the power grid's pad straps and
-the Metal2/Metal3 fill); `runs/signoff.csv` is its record. The
-power-grid and fill fixes for the DRC items (f6d58c2) were shown clean
-on cropped windows only, and no full-chip run has used the new grid
-yet. Every miss stands in `signoff/pending`. The figures below come
-from the runs and commits named; the README was last brought up to date
-at the commit that records run 18.
+and sealed GDS with its hand-off views. Run 23 (`runs/routed_chip_3.rst`)
+is the latest full pass and uses the committed flow (726e921): run 22's
+placement taken again from the clock tree, routed with no router or
+antenna violation, on the power grid and fill of f6d58c2, whose first
+full-chip GDS (run 19's) passes the kit's DRC deck. Run 22e is run 22's
+routed database through the same ECO stage, with clock nets held to
+Metal4 and Metal5 (given up in 726e921). A whole `signoff run --record`
+on run 22 did not finish (section "Sign-off runs on runs 19 to 23"
+below), so `runs/signoff.csv` is still the record of the whole run on
+run 17. Sign-off's timing group ran on run 23, its logic and layout
+groups on runs 22e and 23, the DRC
+deck on run 19's GDS, and LVS on run 22e's GDS.
+
+Closed since run 18: hold and removal meet in every mode and corner,
+the overlay outputs meet in every mode (the output stage now stands at
+its pads), the electrical check passes, the SRAM clock advance meets
+0.3 ns (0.281 ns), the kit's DRC deck finds nothing (run 19's GDS), LVS
+passes (run 22e's GDS), and the mutants' all-modules draw passes (26 of
+30). Open: functional setup -1.271 ns (run 23, 70 endpoints), clock pin
+slew (283 ps on 65 pins against 150), the routed clock insertion and
+skew (own check: 3.914 ns and 0.958 ns against 3.5 and 0.6), and the
+routing layer item (a tool row). Every miss stands in `signoff/pending`.
+The figures below come from the runs and commits named; the README was
+last brought up to date at the commit that records run 23.
 
 The following table gives the targets against the measured results.
 Each figure names its run (`runs/runs.rst`) or the check and the commit
@@ -53,31 +55,58 @@ that gave it.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining | runs 2 and 15 | off by 85% (pipelining added 5,070), estimate corrected |
-| Sign-off size limit | at most 96,000 cells, buffers and ties aside | 58,649 cells | `signoff --only size`, run 14 (885cd61) | met |
+| Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass | whole sign-off on run 22 | met |
 | Placed setup WNS, slow corner, OCV and uncertainty | -0.42 ns or better | register paths (clk group) -0.170 ns; overlay outputs against the forwarded clock -1.78 ns with ideal clocks | run 15, b4292e8 | register paths met; overlay outputs open |
-| Overlay outputs, slow corner alone | met | func: met at every corner (ECO delay cells, +0.911 ns setup slow, +1.344 ns hold in the stage's one-corner sessions); capture and shift: -0.949 ns (sign-off) | run 18, 8fbe924 | open in the test modes |
-| Routed timing, every mode and corner | no negative slack | run 18: setup -1.525 ns (slow; 120 endpoints), func hold met, test-mode hold -0.114 ns (3 endpoints), removal -0.214 ns (rst_n, test modes); run 17: -2.555, hold -0.575 (slow), -0.515 (fast) | sign-off on runs 17 and 18 | open |
-| Utilization (cells and SRAMs over core less keep-out) | 52% | 53.0% (run 18), 52.2% (run 16) | final databases, checks utilization | met (within 2) |
-| Clock insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | run 18: 3.587 ns, 0.583 ns after the tree (placement parasitics), 4.022 ns, 1.151 ns routed and extracted; run 17: 3.981, 1.159 | runs 17 and 18, checks clock_skew | open |
-| SRAM clock advance | at most 0.3 ns | run 18: 0.542 ns routed (rec0); run 17: 0.436 ns | runs 17 and 18, checks clock_skew | open |
-| Hold buffers | under 10% of cell area | 4.19% (run 18 final), 3.88% (run 16) | checks hold_share | met |
-| Hold after repair, shift and capture SDCs | no violation | +0.100 ns in both | run 14 | met |
-| Scan chains | five, balanced within one flop | five chains flushed on the final netlist, 2,585 shifts at 40 ns | run 16 final, checks scan_shift | met |
-| Reset X check | no control output unknown after reset | 0 of 15 unknown | run 16, checks reset_xprop | met |
-| Vertical channel, rows 2 and 3 | no overflow | zero overflow (global route of runs 16 and 17) | runs 16, 17 | met |
-| Detailed route and ECO | no violation | 0 router violations, 0 antenna violations after detailed route and after the ECO round | runs 16 to 18 | met |
-| Signal wires on Metal1 to Metal5 | nothing above Metal5 | 0 nets; 51 ports on bond pads | runs 16 and 18 final, checks route_layers | met (sign-off item is a tool row) |
+| Overlay outputs, every mode | met | sign-off: no overlay output fails (runs 22, 22e, 23); run 22: func +1.178 ns (slow, ECO's one-corner session), capture and shift +1.114 ns | runs 22 to 23 | met |
+| Routed timing, every mode and corner | no negative slack | run 23: setup -1.271 ns (slow, func and mbist; 70 endpoints), hold (+0.022 ns) and removal met in every mode and corner; run 22e: -1.409 ns; run 18: -1.525 ns | sign-off timing on runs 22e and 23 | open (setup) |
+| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | 53.6% (run 23); 54.03% (run 22e, over by 0.03), 53.0% (run 18) | final databases, checks utilization | met (run 23) |
+| Clock insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | run 23 routed and extracted: 3.914 ns, 0.958 ns (fast 0.777); run 22e: 5.107, 2.205; run 19: 4.185, 1.309; run 18: 4.022, 1.151 | runs 18 to 23, checks clock_skew | open |
+| SRAM clock advance | at most 0.3 ns | run 23: 0.281 ns routed (rec0); run 22e: 0.907; run 18: 0.542 | runs 18, 22e and 23, checks clock_skew | met (run 23) |
+| Hold buffers | under 10% of cell area | 4.34% (run 23), 6.06% (run 22e), 4.19% (run 18) | checks hold_share | met |
+| Scan chains | five, balanced within one flop | five chains flushed on the final netlist, 2,585 shifts at 40 ns | runs 22 and 22e final, checks scan_shift | met |
+| Reset X check | no control output unknown after reset | 0 of 15 unknown | run 22, checks reset_xprop | met |
+| Vertical channel, rows 2 and 3 | no overflow | zero overflow (77 of 90 tracks, run 22) | runs 16 to 23 | met |
+| Detailed route and ECO | no violation | 0 router violations, 0 antenna violations after detailed route and after the ECO round | runs 16 to 23 | met |
+| Signal wires on Metal1 to Metal5 | nothing above Metal5 | 0 nets of 90,083; 51 ports on bond pads | run 23 final, checks route_layers | met (sign-off item is a tool row) |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench, b4292e8 | met |
 | Overlay latency | N to N+3 cycles, N+3 at most 48 (N = 30) | 30.50 to 32.10 cycles in the workload | bench, b4292e8 | met in the runs |
-| Testbench | every run passes, under 40 s | 11 of 11 runs, 16 of 16 items; 24.6 s of CPU on an idle machine (was 28.7 s) | bench of bbe80d5 | met |
-| Coverage | 90% of lines and branches | 98.8% lines, 97.1% branches | 155d26c with the bench of bbe80d5 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 24 of 30, 15 of 20 | sign-off on run 16, bbe80d5 | all-modules draw open |
+| Testbench | every run passes, under 40 s | 12 of 12 runs, 17 of 17 items | bench of e571c36, `signoff --only bench` | met |
+| Coverage | 90% of lines and branches | 98.95% lines, 97.75% branches | bench of e571c36 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | bench of e571c36 | met |
 | Early sign-off on the placed database, four modes | nothing failed | sdc 44/44, constrained 33/33, exceptions 2/2 | CI, b4292e8 | met |
-| Crossings, macros, placement | pass | 17/17, 19/19, 3/3 | sign-off on run 14's repaired database | met |
-| Full sign-off, four modes, three corners | SIGNOFF PASS | run whole on run 17's GDS (879e753's bench and configuration) and on run 16's; timing and layout groups on run 18: open items above and in `signoff/pending` | runs 16 to 18 | open |
-| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 18: VDD 0.82% (9.84 mV), VSS 0.72% (8.65 mV); run 16: 0.86%, 0.73% | sign-off on runs 16 and 18 | met |
-| IR at clock buffers and gates | 14.4 mV | run 18: 9.84 mV (VDD), 8.65 mV (VSS) at 4,326 clock cells | run 18, checks clock_ir | met |
-| LVS, power grid, antenna, gate simulation, equivalence | pass | pass | sign-off on run 16 | met |
+| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 23: VDD 0.84% (10.1 mV), VSS 0.74% (8.89 mV); run 22e: 0.85%, 0.73% | sign-off ir on runs 22e and 23 | met |
+| Power at the workload | (no limit) | run 23: 123.0 mW (clock 39.7 mW, SRAMs 25.3 mW, pads 11.7 mW); run 22e: 123.7 mW | sign-off power on runs 22e and 23 | figure |
+| IR at clock buffers and gates | 14.4 mV | run 22e: 10.14 mV (VDD), 8.73 mV (VSS) at 4,428 clock cells | run 22e, checks clock_ir | met |
+| DRC, the kit's deck | nothing found | run 19's GDS: 863 rules and density, nothing found (934 Pad.fR markers inside the kit's pad cells, not counted); run 17: 7 rules | `signoff --only drc` on run 19 | met on run 19 |
+| Equivalence, RTL proof, gate simulation, structure, crossings, placement, macros, grid, antenna | pass | pass | sign-off on runs 22e and 23 | met |
+| Full sign-off, four modes, three corners | SIGNOFF PASS | whole run on run 22 stopped without a verdict (out of memory); groups on runs 19, 22 and 22e in the section below; whole run on run 17: SIGNOFF FAIL, 22 passed | sign-off runs named | open |
+### Sign-off runs on runs 19 to 23
+
+The whole `signoff run --record` on run 22 (tree of e571c36, `-j 6`)
+printed 24 checks in its first 16 minutes: every function, logic and
+timing check passed or stood open on its pending row, and routing stood
+open on its tool row. It then stopped without a verdict: the
+kernel's out-of-memory killer ended a 12.7 GB python3 process 26
+minutes into the run, while the ECO of run 22e and a DRC run on run
+19's GDS went side by side on the 47 GB machine, and the run's own
+process was gone afterwards (found about an hour later, with one DRC deck
+of it still running). Its DRC, LVS, IR, rtl, mutants and faults
+checks did not finish, and it wrote no record. The runs below stand in:
+
+| Run | Checks | Result |
+|---|---|---|
+| `--only drc` on run 19's GDS (grid and fill of f6d58c2) | drc | 863 rules and density, nothing found; failed only on the stale pending row of run 17's DRC, now removed |
+| `--only timing` on run 22 | slack, clocks, electrical and the rest of the group | setup -1.405 ns, hold -0.455 ns in capture and shift, clock pin slew 306 ps, 2 SRAM outputs over 64 fF |
+| `--only timing` on run 22e | as above | setup -1.409 ns (open); hold and removal met; electrical passed; clock pin slew 306 ps (open) |
+| `--only size,structure,equiv,rtl,crossings,gatesim,placement,macros,grid,routing,antenna,power,ir` on run 22e | logic and layout | all passed but routing's top_layer item (tool row); rtl: 11,902 of 11,952 next states proved and 0 differences in 64 random runs of 20,000 cycles; power 123.7 mW; IR VDD 0.85%, VSS 0.73% |
+| `--only lvs` on run 22e's GDS | lvs | 25 of 25 items passed (1,920 s); the SRAMs, pads and monitor are black boxes |
+| `--only timing` on run 23 | as above | setup -1.271 ns (open); hold +0.022 ns, met in every mode; electrical passed; clock pin slew 283 ps on 65 pins (open) |
+| `--only size,structure,equiv,rtl,crossings,gatesim,placement,macros,grid,routing,antenna,power,ir` on run 23 | logic and layout | all passed but routing's top_layer item (tool row); power 123.0 mW; IR VDD 0.84%, VSS 0.74% |
+| `.ci/run` on 726e921 in a clean clone, empty HOME | CI | 4 passed, 0 failed (about 12 minutes) |
+| `make ci` steps (lock, design, bench, coverage, mutants) on aff5567 | function | all passed; mutants 26 of 30 and 15 of 20 |
+
+The whole run's record, and DRC and LVS on run 23's GDS, remain to be
+made.
 
 ### RTL freeze
 
@@ -102,51 +131,39 @@ modes and the flow; the flow stages from synthesis through detailed
 route, ECO, final database, GDS and hand-off views, each a script with a
 saved database and content stamps; the project's
 own checks, each seen to fail on its bad input (`make checks-bad`);
-`signoff run --early` and the floorplan check in CI.
+`signoff run --early` and the floorplan check in CI. On the routed
+chip: hold and removal in every mode and corner, the overlay outputs in
+every mode, the electrical check, the SRAM clock advance, utilization
+and hold share (run 23); the kit's DRC deck (run 19's GDS); LVS (run
+22e's GDS); IR per rail and at the clock cells, equivalence, the RTL
+proof, gate simulation, crossings, structure, placement, macros, grid
+and antenna (sign-off on runs 22e and 23); the mutants' draws (26 of 30, 15 of
+20).
 
 ### What is open
 
-- Setup on the routed chip: -1.525 ns at the slow corner in run 18
-  (120 endpoints, 83.5 ns in all), in the labeler's run builder (read
-  pointer to head_pixel_first), a path that carries three hold cells
-  of the repair stage. Run 17's worst, the record translate products
-  (-2.555 ns), came from nets of 450 to 730 um on single-strength cells;
-  run 18 buffers long wires at global route and that path no longer
-  leads. The run builder is split across rows 2 and 3 by placement; a
-  placement region that keeps it in channel B has been tried at global
-  placement only (`runs/routed_chip_2.rst`).
-- Test modes: the overlay outputs miss by 0.949 ns in `capture` and
-  `shift` (the ECO's delay cells sit behind the test_mode mux on the
-  functional path only), removal on `rst_n` to the reset synchronizers
-  misses by up to 0.214 ns, and three scan-data hold paths from
-  `scan_in[0]` by 0.114 ns.
-- Clock tree: clock pin slew up to 712 ps at the typical corner (190
-  pins, from 254 in run 17); routed insertion 4.022 ns and skew 1.151
-  ns against 3.5 and 0.6, SRAM advance 0.542 ns against 0.3. The tree
-  meets skew with placement parasitics; routed wires round the SRAM
-  rows and leaves whose registers spread along the vertical channel
-  make the rest.
-- Electrical: four pins at the slow corner (rec4 B_ADDR[1] slew 0.70 ns
-  against 0.60, cs0 A_DOUT load 75 fF against 64, one translate pin
-  2.555 ns against 2.507).
+- Setup on the routed chip: -1.271 ns at the slow corner in run 23 (70
+  endpoints, 45.7 ns in all), in the record unit (stage_write_address
+  to op_row). Run 22e's worst path was the gating check of a scorer
+  queue clock gate, clocked about 2 ns before the record register that
+  launches its enable, on a path that carries hold cells of the repair
+  stage. Run 19's worst paths ran through chains of sg13g2_buf_1 fanout
+  buffers, now kept out of repair.
+- Clock tree: clock pin slew up to 283 ps at the typical corner (65 pins
+  on scorer queue leaves, from 712 ps on 190 in run 18); routed
+  insertion 3.914 ns and skew 0.958 ns (fast 0.777 ns) in run 23 against
+  3.5 and 0.6. The tree meets skew with placement parasitics (0.561 ns);
+  the routed tail lies in gated subtrees whose registers spread over
+  whole channels, such as the record unit's read clock.
+- The whole sign-off run with its record is still to be made on the
+  committed flow. It takes about two and a half hours here, most of it
+  in one DRC deck, and must not share the machine's memory with the
+  flow (run 22's stopped out of memory). Run 23's GDS and views were not
+  built, so DRC and LVS have not run on it; DRC ran on run 19's GDS and
+  LVS on run 22e's.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
-  openings as signal routing (tool row, seen again with sign-off 1.6d;
-  `checks/route_layers.tcl` stands in). The RTL proof (`rtl`), which
-  reported 1,773 differing registers in the whole run on run 16, passes
-  in the whole run on run 17 and alone on run 16's database (all its
-  items; 50 of 39,685 compare points rest on 20,000 random cycles rather
-  than a proof, in the filter bank's gyy_s2). The failing run 16 verdict
-  is taken to come from the check's fixed 30-minute search on a loaded
-  machine; that was not reproduced.
-- DRC: the decks that finished on run 16's GDS found 1,272 items. Pad.fR
-  (934) lies between the kit's bond pad and its own I/O cell. TV2.a and
-  TV2.b (302) and Slt.c (12) are fixed in the power grid, and M2Fil.h,
-  M3Fil.h and M2.j (24) in the fill (f6d58c2), each shown clean by the
-  kit's decks on cropped windows; no full-chip GDS with the new grid has
-  been checked. The whole run's decks on run 17's GDS found the same
-rules (TV2.a 95, TV2.b 126, Slt.c 12, M2Fil.h 18, M3Fil.h 6, M2.j 1).
-- The mutants' all-modules draw: 24 of 30 against 26. The six survivors
-  and why no short test reaches them are in `signoff/pending`.
+  openings as signal routing (tool row, seen again on runs 22, 22e and
+  23 with sign-off 1.6d; `checks/route_layers.tcl` stands in).
 
 Known weaknesses, from probes, checks and reading:
 
@@ -163,11 +180,26 @@ Known weaknesses, from probes, checks and reading:
   row streams.
 - Bursts of 35 one-pixel lines ended early at THRESHOLD 64 overflow the
   same buffer, with no status bit (F3).
-- The bench cannot reach six of the drawn mutants (see `signoff/pending`).
-  The random runs use seeds 39 and 47, which catch mutant 14 (labeler
-  forward address) by their images; no directed test covers that
-  bypass. Some random images overflow the record queue, which the random
-  run treats as an error though the chip may do so legally.
+- Four of the drawn mutants survive: 8 (LABEL_MISS saturation needs at
+  least 196,608 pixel times, about 20 s of simulation on the best image
+  found, beyond the bench's 40 s with the other runs), 19 (rec3's BIST
+  fail bit needs a failing macro, which the bench cannot plant from the
+  pins), 23 and 24 (no pin changes under the specified inputs and
+  resets). The random runs use seeds 39 and 47, which catch mutant 14
+  (labeler forward address) by their images; no directed test covers
+  that bypass. Some random images overflow the record queue, which the
+  random run treats as an error though the chip may do so legally.
+- Once a component's pixel count wraps past 65,535, the core's SY and
+  SYY differ from specification 8.6 (a probe gave SY 7,308,288 and SYY
+  2,101,770,240 against the model's 1,016,832 and 21,395,456; Q agreed).
+  `test=wrap` lets the count wrap where the two agree, so no bench run
+  shows the difference (design review F5, open). `test=wrap` rests on one
+  exact record: a change to the filter, contrast or labeler that moves
+  the band's foreground pixels would break its arithmetic, and the bench
+  sees the wrapped count and Q but not SX or SY.
+- The mutant 5 catch in `test=staircase` rests on the 32-entry pixel
+  buffer overflowing under the mutant; the unmutated RTL peaks at two
+  entries.
 - Two assertions in `bfd_line_buffer.sv` fire at time 4 ns
   when registers start at all ones or random values (bench on RTL only).
 - Timing-driven global placement stops on an OpenROAD assertion
@@ -175,8 +207,8 @@ Known weaknesses, from probes, checks and reading:
   repaired afterwards.
 - The analog pad has only the kit's dummy Liberty, so the constraints
   derate the pads by 10%.
-- The whole sign-off run's rtl verdict depended on the machine's load
-  once (above).
+- The whole sign-off run's rtl verdict on run 16 depended on the
+  machine's load once; it has passed in every whole run since.
 
 ## Layout of the repository
 
