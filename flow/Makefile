@@ -170,7 +170,7 @@ $(FLOW_BUILD)/4_4_hold_capture.odb: $(FLOW_BUILD)/4_4_hold_capture.sha
 # ----------------------------------------------------------------------------
 
 $(FLOW_BUILD)/5_1_grt.sha: $(FLOW_BUILD)/4_4_hold_capture.odb FORCE
-	$(call update_stamp,$< flow/global_route.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),)
+	$(call update_stamp,$< flow/global_route.tcl flow/hold_relief.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),)
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.sha
 	$(call run_stage,5_1_grt,$(OPENROAD_RUN) flow/global_route.tcl)
@@ -183,7 +183,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.sha
 	$(call run_stage,5_2_route,$(OPENROAD_RUN) flow/route.tcl)
 
 $(FLOW_BUILD)/5_3_eco.sha: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call update_stamp,$< flow/eco.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),$(NUM_THREADS))
+	$(call update_stamp,$< flow/eco.tcl flow/hold_relief.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),$(NUM_THREADS))
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.sha
 	$(call run_stage,5_3_eco,$(OPENROAD_RUN) flow/eco.tcl)

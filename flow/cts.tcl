@@ -176,87 +176,120 @@ proc load_groups {loads axis span} {
   }
   return $groups
 }
-set inverter_groups {}
-foreach net [$block getNets] {
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set source [$driver getInst]
-  set master [[$source getMaster] getName]
-  if {[string match sg13g2_buf_* $master] && [$net getSigType] eq "CLOCK"} {
-    set copies 0
-  } elseif {[string match sg13g2_inv_* $master] && [[$source findITerm A] getNet] ne "NULL" &&
-            [[[$source findITerm A] getNet] getSigType] eq "CLOCK"} {
-    set copies 1
-  } else {
-    continue
-  }
-  set loads  {}
-  set leaves 0
-  set others 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-      if {[is_register_clock $iterm] || [is_gate_clock $iterm]} {
-        incr leaves
-      } elseif {[output_net [$iterm getInst]] ne "NULL" &&
-                ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        incr others
-      }
-    }
-  }
-  set span [expr {$leaves > 0 && $others == 0 ? $max_leaf_span : 0}]
-  set mixed [expr {$span > 0 && $leaves < [llength $loads]}]
-  set box    [$net getTermBBox]
-  set axis   [expr {[$box dx] >= [$box dy] ? 1 : 2}]
-  set loads  [lsort -integer -index $axis $loads]
-  set groups [load_groups $loads $axis $span]
-  if {[llength $groups] < 2} {
-    continue
-  }
-  incr mixed_count $mixed
-
-  set first 1
-  foreach group $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
-    if {$copies} {
-      if {!$first} {
-        lappend inverter_groups [list $source $group $x $y]
-      }
-      set first 0
+# Every clock net driven by a buffer or an inverter is cut as above. The
+# cut runs once after the tree and again after the re-parenting below.
+proc cut_clock_nets {label} {
+  global block max_fanout max_leaf_span split_count mixed_count
+  set splits_before $split_count
+  set mixed_before  $mixed_count
+  set far_count     0
+  set inverter_groups {}
+  foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
       continue
     }
-    set pins [lmap entry $group {get_pins [pin_name [lindex $entry 0]]}]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_split_$split_count -net_name clock_split_net_$split_count
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match sg13g2_buf_* $master] && [$net getSigType] eq "CLOCK"} {
+      set copies 0
+    } elseif {[string match sg13g2_inv_* $master] && [[$source findITerm A] getNet] ne "NULL" &&
+              [[[$source findITerm A] getNet] getSigType] eq "CLOCK"} {
+      set copies 1
+    } else {
+      continue
+    }
+    set loads  {}
+    set leaves 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+        if {[is_register_clock $iterm] || [is_gate_clock $iterm]} {
+          incr leaves
+        } elseif {[output_net [$iterm getInst]] ne "NULL" &&
+                  ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          incr others
+        }
+      }
+    }
+    set span [expr {$leaves > 0 && $others == 0 ? $max_leaf_span : 0}]
+    set mixed [expr {$span > 0 && $leaves < [llength $loads]}]
+    set box    [$net getTermBBox]
+    set axis   [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+    set loads  [lsort -integer -index $axis $loads]
+    set groups [load_groups $loads $axis $span]
+    if {[llength $groups] < 2} {
+      # A leaf whose loads lie together, far from their driver, has the
+      # driver moved among them. Run 24's tree stage left 71 leaves with
+      # their driver over 200 um from their loads' middle, the scorer queue
+      # leaves up to 743 um; a buffer added among the loads instead made
+      # the gated subtrees a level deeper and the latest register 0.24 ns
+      # later (run 24d).
+      if {$span == 0 || $copies || [llength $loads] == 0} {
+        continue
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $loads {lindex $entry 1}]] / [llength $loads]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $loads {lindex $entry 2}]] / [llength $loads]}]
+      lassign [$driver getAvgXY] found driver_x driver_y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= [ord::microns_to_dbu $max_leaf_span]} {
+        continue
+      }
+      $source setLocation $x $y
+      $source setPlacementStatus PLACED
+      incr far_count
+      continue
+    }
+    incr mixed_count $mixed
+
+    set first 1
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      if {$copies} {
+        if {!$first} {
+          lappend inverter_groups [list $source $group $x $y]
+        }
+        set first 0
+        continue
+      }
+      set pins [lmap entry $group {get_pins [pin_name [lindex $entry 0]]}]
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_split_$split_count -net_name clock_split_net_$split_count
+      incr split_count
+    }
+  }
+
+  # The copies are made after the buffers: with insert_buffer after a hand edit
+  # of the netlist and no estimate between them, estimate_parasitics stopped
+  # with EST-0104.
+  foreach entry $inverter_groups {
+    lassign $entry source group x y
+    set copy [odb::dbInst_create $block [$source getMaster] clock_split_$split_count]
+    set copy_net [odb::dbNet_create $block clock_split_net_$split_count]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$source findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
     incr split_count
+  }
+  utl::report "Clock fanout splits, $label: [expr {$split_count - $splits_before}] cells,\
+    [expr {$mixed_count - $mixed_before}] nets with buffers and registers cut, $far_count leaves with a far driver"
+  if {$far_count > 0} {
+    legalize
+  } else {
+    estimate_parasitics -placement
   }
 }
 
-# The copies are made after the buffers: with insert_buffer after a hand edit
-# of the netlist and no estimate between them, estimate_parasitics stopped
-# with EST-0104.
-foreach entry $inverter_groups {
-  lassign $entry source group x y
-  set copy [odb::dbInst_create $block [$source getMaster] clock_split_$split_count]
-  set copy_net [odb::dbNet_create $block clock_split_net_$split_count]
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect [[$source findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach load $group {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  incr split_count
-}
-utl::report "Clock fanout splits: $split_count cells, $mixed_count nets with buffers and registers cut"
-estimate_parasitics -placement
+cut_clock_nets "after the tree"
 
 # ----------------------------------------------------------------------------
 # Pad and mux buffers
@@ -443,6 +476,12 @@ foreach name [lsort -unique $left_parents] {
 }
 utl::report "Clock branches re-parented: $moved, buffers removed: $removed"
 estimate_parasitics -placement
+
+# A register moves to a buffer nearer to itself than its parent, but that
+# buffer's other loads can lie on the far side: after run 23's re-parenting,
+# 71 leaf nets spanned over 200 um (the scorer's queue leaves up to 880 um),
+# and routed they had 65 clock pins over sign-off's slew limit (283 ps).
+cut_clock_nets "after re-parenting"
 
 # ----------------------------------------------------------------------------
 # Latency balancing

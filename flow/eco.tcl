@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/tech.tcl
+source flow/hold_relief.tcl
 read_db $build_dir/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -133,8 +134,38 @@ foreach inst [$block getInsts] {
 if {$unread_outputs > 0} {
   utl::warn FLW 68 "Load of $unread_outputs SRAM outputs not read."
 }
+# Slow edges on paths near or past the setup limit get a buffer beside
+# their driver as well. Within the Liberty limit of 2.51 ns, run 23 kept a
+# sg13g2_nand3_1 on 185 fF of a record unit path (2.49 ns of slew, 1.98 ns
+# of delay at sign-off's slow corner) and 13 more outputs over 0.75 ns on
+# paths within 0.2 ns of the limit. This session reads setup 0.25 to 0.4 ns
+# better than sign-off, and slews lower: with 0.2 ns and 0.75 ns here, run
+# 24h2 found one such edge, and sign-off's worst path (-0.135 ns) still
+# had two, of 0.94 and 1.40 ns.
+set slow_edge_limit  0.60
+set slow_edge_slack  0.50
+set slow_edge_pins   {}
+foreach path_end [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $slow_edge_slack] {
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $slow_edge_limit} {
+      dict set slow_edge_pins [get_full_name $pin] 1
+    }
+  }
+}
+lappend electrical_pins {*}[dict keys $slow_edge_pins]
+utl::report "Slow edges on setup paths: [dict size $slow_edge_pins]"
+
 set electrical_pins [lsort -unique $electrical_pins]
-utl::report "Pins over their slew or capacitance limit, extracted, and loaded SRAM outputs: [llength $electrical_pins]"
+utl::report "Pins over their slew or capacitance limit, extracted, loaded SRAM outputs and slow edges: [llength $electrical_pins]"
 
 # ----------------------------------------------------------------------------
 # Forwarded clock delay
@@ -471,6 +502,43 @@ dict for {pin slack} [test_hold_pins $build_dir/5_2_route.odb $build_dir/5_3_eco
 }
 
 # ----------------------------------------------------------------------------
+# Delay cells of the global-route stage
+# ----------------------------------------------------------------------------
+
+# The hold relief of the global-route stage judged setup there, where it
+# reads 0.3 to 0.6 ns better than sign-off: run 24h kept a delay cell of
+# that stage on its worst sign-off path (-0.283 ns), behind a fanout buffer.
+# Here the same relief runs again on the extracted parasitics, for the delay
+# cells that are not in the test-mode repairs' database, with a wider setup
+# limit. Their names come from a session of their own on that database.
+set listing_session {
+  read_db $::env(LISTING_DATABASE)
+  set listing [open $::env(LISTING_FILE) w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    puts $listing [$inst getName]
+  }
+  close $listing
+  exit
+}
+set ::env(LISTING_DATABASE) $build_dir/4_4_hold_capture.odb
+set ::env(LISTING_FILE)     $build_dir/5_3_eco_test_mode_cells.txt
+file delete $::env(LISTING_FILE)
+set channel [open |[list [info nameofexecutable] -no_init -no_splash -threads 1 << $listing_session 2>@1] r]
+read $channel
+if {[catch {close $channel}] || ![file exists $::env(LISTING_FILE)]} {
+  utl::error FLW 69 "The instances of 4_4_hold_capture.odb were not listed."
+}
+set listing [open $::env(LISTING_FILE)]
+set earlier_cells {}
+foreach name [split [read $listing] "\n"] {
+  dict set earlier_cells $name 1
+}
+close $listing
+set relief_setup_limit 0.50
+set relief_hold_margin 0.10
+set relief_moves {}
+
+# ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
 
@@ -552,6 +620,23 @@ if {$round_run} {
     }
   }
 
+  # One round of hold relief, on the delay cells of the global-route stage
+  # and of this round's hold repair, after every insert_buffer, since its
+  # edits are made by odb (flow/hold_relief.tcl). The nets whose pins it
+  # changed are rerouted below with those of new and moved cells.
+  set relief_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $earlier_cells $name] && [string match sg13g2_dlygate* [[$inst getMaster] getName]] &&
+        ![string match test_hold_* $name] && ![string match ovl_clk_delay_* $name]} {
+      dict set relief_cells $name 1
+    }
+  }
+  set relief_moves [hold_relief $slow_corner [list $fast_corner typ_1p20V_25C $slow_corner] \
+                      $relief_setup_limit $relief_hold_margin $relief_cells]
+  hold_relief_report $report_dir/eco_hold_relief.txt $relief_moves
+  utl::report "Hold relief: [llength $relief_moves] loads moved"
+
   # The delay goes in last: once the netlist is edited by odb, the repair
   # commands stop on stale parasitics (EST-0104).
   if {$best_count ne "none"} {
@@ -607,6 +692,12 @@ if {$round_run} {
         continue
       }
       dict set rerouted [$net getName] $net
+    }
+  }
+  foreach name $::hold_relief_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set rerouted $name $net
     }
   }
   dict for {name net} $rerouted {
@@ -670,6 +761,8 @@ puts $report [format "%-28s %d" "hold misses before" $hold_misses]
 puts $report [format "%-28s %d" "electrical misses before" $design_misses]
 puts $report [format "%-28s %d" "electrical misses after" [design_miss_count]]
 puts $report [format "%-28s %d" "electrical pins, extracted" [llength $electrical_pins]]
+puts $report [format "%-28s %d" "slow edges on setup paths" [dict size $slow_edge_pins]]
+puts $report [format "%-28s %d" "hold relief, loads moved" [llength $relief_moves]]
 puts $report [format "%-28s %d" "test-mode hold pins" [expr {[llength $test_pins] / 3}]]
 puts $report [format "%-28s %d" "cells added" $changed]
 puts $report [format "%-28s %.1f um (%s)" "largest legalization move" $largest_move $largest_mover]

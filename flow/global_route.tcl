@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/tech.tcl
+source flow/hold_relief.tcl
 read_db $build_dir/4_4_hold_capture.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -102,7 +103,28 @@ unset_path_exceptions -setup -from [get_ports scan_en]
 
 set_false_path -hold -to $overlay_outputs
 set_false_path -hold -to [get_clocks ovl_div]
+set present {}
+foreach inst [$block getInsts] {
+  dict set present [$inst getName] 1
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4 -max_utilization 75
+
+# Loads that this repair put behind its delay cells, on paths within the
+# setup margin, go back in front of them where their hold keeps the margin,
+# or get a copy of their cell there (flow/hold_relief.tcl). On run 23 such
+# a cell carried 57 of sign-off's 70 setup misses. The delay cells of the
+# test-mode repairs stay as they are. The copies are legalized below.
+set relief_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $present [$inst getName]] &&
+      [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    dict set relief_cells [$inst getName] 1
+  }
+}
+set relief_moves [hold_relief_rounds $slow_corner [list $fast_corner typ_1p20V_25C $slow_corner] \
+                    $setup_margin $hold_margin $relief_cells {estimate_parasitics -global_routing}]
+hold_relief_report $report_dir/grt_hold_relief.txt $relief_moves
+global_connect
 unset_path_exceptions -hold -to $overlay_outputs
 unset_path_exceptions -hold -to [get_clocks ovl_div]
 
