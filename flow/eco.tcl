@@ -134,6 +134,31 @@ foreach inst [$block getInsts] {
 if {$unread_outputs > 0} {
   utl::warn FLW 68 "Load of $unread_outputs SRAM outputs not read."
 }
+
+# SRAM inputs likewise, over 0.5 ns of slew here against the views' limit
+# of 0.595 ns at the slow corner: run 24e kept B_BIST_DIN[9] of the
+# labeler's u_ut SRAM at 0.632 ns in sign-off, under the limit here.
+set sram_input_slew 0.50
+set unread_inputs   0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[catch {get_property [get_pins $pin_name] slew_max} slew]} {
+      incr unread_inputs
+    } elseif {$slew > $sram_input_slew} {
+      lappend electrical_pins $pin_name
+    }
+  }
+}
+if {$unread_inputs > 0} {
+  utl::warn FLW 70 "Slew of $unread_inputs SRAM inputs not read."
+}
 # Slow edges on paths near or past the setup limit get a buffer beside
 # their driver as well. Within the Liberty limit of 2.51 ns, run 23 kept a
 # sg13g2_nand3_1 on 185 fF of a record unit path (2.49 ns of slew, 1.98 ns
@@ -536,6 +561,12 @@ foreach name [split [read $listing] "\n"] {
 close $listing
 set relief_setup_limit 0.50
 set relief_hold_margin 0.10
+# Five paths an endpoint: with one, run 24f's round moved one branch of a
+# record unit compare off a delay cell, and sign-off's worst path (-0.318
+# ns in run 24e) ran through the other. Run 24g, with five, found that
+# branch but moved nothing more: its load fails the hold margin without
+# the delay, and its cell drives one load, so it gets no copy.
+set relief_paths       5
 set relief_moves {}
 
 # ----------------------------------------------------------------------------
@@ -633,7 +664,7 @@ if {$round_run} {
     }
   }
   set relief_moves [hold_relief $slow_corner [list $fast_corner typ_1p20V_25C $slow_corner] \
-                      $relief_setup_limit $relief_hold_margin $relief_cells]
+                      $relief_setup_limit $relief_hold_margin $relief_cells $relief_paths]
   hold_relief_report $report_dir/eco_hold_relief.txt $relief_moves
   utl::report "Hold relief: [llength $relief_moves] loads moved"
 

@@ -28,6 +28,10 @@
 # estimate the parasitics again (or route) before the next timing repair,
 # legalize the copies and connect their supply pins.
 #
+# With paths_per_endpoint over 1, the other branches that reach an endpoint
+# through a delay cell are found in the same round; the ECO, which cannot
+# estimate between rounds, runs one.
+#
 # Returns a list of {load pin, delay cell, setup slack, worst new hold slack}.
 # Copies are listed by the load whose cell was copied. The names of the nets
 # whose pins changed gather in ::hold_relief_nets, for a routed database.
@@ -83,13 +87,14 @@ proc hold_relief_unique_name {block base} {
   return $name
 }
 
-proc hold_relief {setup_corner hold_corners setup_limit hold_margin eligible} {
+proc hold_relief {setup_corner hold_corners setup_limit hold_margin eligible {paths_per_endpoint 1}} {
   set candidates {}
   if {![info exists ::hold_relief_nets]} {
     set ::hold_relief_nets {}
   }
-  set paths [find_timing_paths -path_delay max -corner $setup_corner -group_path_count 2000 \
-               -endpoint_path_count 1 -slack_max $setup_limit]
+  set paths [find_timing_paths -path_delay max -corner $setup_corner \
+               -group_path_count [expr {2000 * $paths_per_endpoint}] \
+               -endpoint_path_count $paths_per_endpoint -slack_max $setup_limit]
   foreach path_end $paths {
     set slack [get_property $path_end slack]
     # The timer lists a path's pins from its end, the clock network first.
