@@ -110,54 +110,44 @@ set electrical_pins [electrical_miss_pins]
 # Sign-off extracts the slow corner with 12% more capacitance than this
 # session's nominal rules, and run 22 kept two SRAM outputs at 68 and 66 fF
 # against their Liberty limit of 64 fF, both read here under it. SRAM
-# outputs over three quarters of the limit are buffered as well.
+# outputs over three quarters of the limit are buffered as well. So are
+# SRAM inputs over 0.5 ns of slew here against the views' limit of 0.595 ns
+# at the slow corner: run 24e kept B_BIST_DIN[9] of the labeler's u_ut SRAM
+# at 0.632 ns in sign-off, under the limit here.
 set sram_output_limit 0.064
+set sram_input_slew   0.50
 set unread_outputs    0
+set unread_inputs     0
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    sta::redirect_string_begin
-    set failed [catch {report_net -digits 4 [[$iterm getNet] getName]}]
-    set net_report [sta::redirect_string_end]
-    if {$failed || ![regexp {Total capacitance: \S+-(\S+)} $net_report -> load]} {
-      incr unread_outputs
-    } elseif {$load > 0.75 * $sram_output_limit} {
-      lappend electrical_pins "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-if {$unread_outputs > 0} {
-  utl::warn FLW 68 "Load of $unread_outputs SRAM outputs not read."
-}
-
-# SRAM inputs likewise, over 0.5 ns of slew here against the views' limit
-# of 0.595 ns at the slow corner: run 24e kept B_BIST_DIN[9] of the
-# labeler's u_ut SRAM at 0.632 ns in sign-off, under the limit here.
-set sram_input_slew 0.50
-set unread_inputs   0
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
       continue
     }
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-    if {[catch {get_property [get_pins $pin_name] slew_max} slew]} {
-      incr unread_inputs
-    } elseif {$slew > $sram_input_slew} {
-      lappend electrical_pins $pin_name
+    if {[$iterm isOutputSignal]} {
+      sta::redirect_string_begin
+      set failed [catch {report_net -digits 4 [$net getName]}]
+      set net_report [sta::redirect_string_end]
+      if {$failed || ![regexp {Total capacitance: \S+-(\S+)} $net_report -> load]} {
+        incr unread_outputs
+      } elseif {$load > 0.75 * $sram_output_limit} {
+        lappend electrical_pins $pin_name
+      }
+    } elseif {[$iterm isInputSignal] && [$net getSigType] eq "SIGNAL"} {
+      if {[catch {get_property [get_pins $pin_name] slew_max} slew]} {
+        incr unread_inputs
+      } elseif {$slew > $sram_input_slew} {
+        lappend electrical_pins $pin_name
+      }
     }
   }
 }
-if {$unread_inputs > 0} {
-  utl::warn FLW 70 "Slew of $unread_inputs SRAM inputs not read."
+if {$unread_outputs > 0 || $unread_inputs > 0} {
+  utl::warn FLW 68 "Not read: load of $unread_outputs SRAM outputs, slew of $unread_inputs SRAM inputs."
 }
 # Slow edges on paths near or past the setup limit get a buffer beside
 # their driver as well. Within the Liberty limit of 2.51 ns, run 23 kept a
