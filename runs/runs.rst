@@ -42,6 +42,15 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 22    full-8              ae5a1bc      final       (r)       (r)        (r)        0         (r)      (r)
 22e   eco-8               aff5567      final       -1.409    -56.7      +0.033     0         0        1.667 mm2
 23    full-9              726e921      final       -1.271    -45.7      +0.022     0         0        1.637 mm2
+24    full-10             726e921      tree        (s)       --         --         --        --       --
+24h   relief-grt          695c655 (t)  final       -0.283    -3.13      +0.029     0         0        --
+24h2  relief-eco          695c655 (t)  final       -0.135    -0.70      +0.029     0         0        --
+24c   tree-cut            695c655 (u)  tree        (s)       --         --         --        --       --
+24d   tree-far            695c655 (u)  final       not run   --         --         0         0        --
+24e   relief-copy         695c655 (v)  final       -0.318    -4.11      +0.009     0         0        --
+24f   full-11             695c655      final       -0.318    -4.11      +0.009     0         0        1.646 mm2
+24g   eco-11              868e08d      final       -0.318    -4.11      +0.009     0         0        --
+24i   tree-cut-2          868e08d (u)  final       -0.359    -5.27      -0.028     0         0        --
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -124,6 +133,25 @@ routed figures (setup at the slow corner, worst hold over every mode and
 corner); run 22e is run 22's routed database through the ECO of aff5567,
 run 23 repeats run 22 from the tree with the clock layers of 726e921.
 
+(s) given in ``routed_chip_4.rst``; run 24 repeats runs 22 and 23 from
+synthesis with the flow of 726e921 and gave run 23's figures up to the
+tree, and runs 24c and 24d are tree-stage trials.
+
+(t) run 24h: run 24's tree and test-mode hold stages, then global route
+with the hold relief of 695c655 and its ECO without relief; run 24h2:
+run 24h's routed database through the ECO of 695c655 (relief, slow
+edges). Rows 24 to 24i give sign-off's routed figures as rows 22e and
+23 do.
+
+(u) the tree stage of 695c655 without the moved leaf drivers (24c,
+24i) or with them (24d); run 24i then runs global route of 695c655 and
+the ECO of 868e08d.
+
+(v) run 24d's tree, the global route of 695c655 and its ECO with slow
+edges at 0.75 ns on paths within 0.2 ns.
+
+(w) given in ``routed_chip_4.rst``, from the whole sign-off run.
+
 In runs 9, 12 and 15 the WNS is that of the overlay outputs against the
 forwarded clock, judged with ideal clocks (about -1.78 ns in every run);
 the worst register path of the clk group is -0.87, -0.10 and -0.17 ns.
@@ -136,4 +164,5 @@ Records: runs 1 and 2 in ``synthesis_size.rst``, run 3 in
 ``placement_crash.rst``, run 4 in ``placement_timing.rst``, runs 6 to
 12 in ``placement_timing_2.rst``, runs 13 and 14 in
 ``first_full_pass.rst``, runs 16 and 17 in ``routed_chip.rst``, run 18
-in ``routed_chip_2.rst``, runs 19 to 23 in ``routed_chip_3.rst``.
+in ``routed_chip_2.rst``, runs 19 to 23 in ``routed_chip_3.rst``, runs
+24 to 24i in ``routed_chip_4.rst``.

@@ -12,41 +12,40 @@ previous part.
 
 ![routed chip](runs/bfd_chip_routed.png)
 
-The picture is the routed chip of run 23 (`runs/routed_chip_3.rst`): pad
-ring, SRAM rows with their pins facing the logic channels, the monitor
-keep-out in the south-west corner, and the routing (Metal3 and Metal5
-horizontal in red, Metal2 and Metal4 vertical in green). The congestion
-of the vertical channel after run 14's global route is in
+The picture is the routed chip of run 24f (`runs/routed_chip_4.rst`):
+pad ring, SRAM rows with their pins facing the logic channels, the
+monitor keep-out in the south-west corner, and the routing (Metal3 and
+Metal5 horizontal in red, Metal2 and Metal4 vertical in green). The
+congestion of the vertical channel after run 14's global route is in
 `runs/vertical_channel_congestion.png`.
 
 ## State
 
 The design is **not signed off**. The RTL is frozen (section "RTL
 freeze" below). The flow runs as scripts from RTL to a routed, filled
-and sealed GDS with its hand-off views. Run 23 (`runs/routed_chip_3.rst`)
-is the latest full pass and uses the committed flow (726e921): run 22's
-placement taken again from the clock tree, routed with no router or
-antenna violation, on the power grid and fill of f6d58c2, whose first
-full-chip GDS (run 19's) passes the kit's DRC deck. Run 22e is run 22's
-routed database through the same ECO stage, with clock nets held to
-Metal4 and Metal5 (given up in 726e921). A whole `signoff run --record`
-on run 22 did not finish (section "Sign-off runs on runs 19 to 23"
-below), so `runs/signoff.csv` is still the record of the whole run on
-run 17. Sign-off's timing group ran on run 23, its logic and layout
-groups on runs 22e and 23, the DRC
-deck on run 19's GDS, and LVS on run 22e's GDS.
+and sealed GDS with its hand-off views. Run 24f (`runs/routed_chip_4.rst`)
+is what the flow of 695c655 builds: run 24 rebuilt the chip from
+synthesis with the flow of 726e921 on this machine and matched run 23
+up to the clock tree; runs 24d, 24e and 24f then took its placement
+through the tree, global route and ECO of 695c655. The whole
+`signoff run --record` ran on run 24f; its verdict is SIGNOFF FAIL (26 passed; failed: electrical; open on their pending rows: slack, clocks, routing) and
+`runs/signoff.csv` is its record. Its one failure outside the pending
+list, an SRAM input slew, is mended by the ECO of 868e08d (run 24g,
+sign-off's timing group: electrical 37 of 37).
 
-Closed since run 18: hold and removal meet in every mode and corner,
-the overlay outputs meet in every mode (the output stage now stands at
-its pads), the electrical check passes, the SRAM clock advance meets
-0.3 ns (0.281 ns), the kit's DRC deck finds nothing (run 19's GDS), LVS
-passes (run 22e's GDS), and the mutants' all-modules draw passes (26 of
-30). Open: functional setup -1.271 ns (run 23, 70 endpoints), clock pin
-slew (283 ps on 65 pins against 150), the routed clock insertion and
-skew (own check: 3.914 ns and 0.958 ns against 3.5 and 0.6), and the
-routing layer item (a tool row). Every miss stands in `signoff/pending`.
-The figures below come from the runs and commits named; the README was
-last brought up to date at the commit that records run 23.
+Closed since run 23: the electrical check on the current flow (run 24g),
+DRC and LVS on the committed flow's own GDS (run 24f), and the whole
+sign-off record. Improved but open: functional setup, from -1.271 ns on
+70 endpoints to -0.318 ns on 34 (run 24f; -0.135 ns on 10 in run 24h2),
+and clock pin slew, from 283 ps on 65 pins to 153.6 ps on 5. Worse and
+open: the own clock skew check, insertion 4.688 ns and skew 1.730 ns
+(run 24f) against 3.914 and 0.958 in run 23, the cost of the tree
+changes of 695c655: run 24i, with the second clock cut but without the
+moved leaf drivers, kept the same tail (4.575 ns and 1.595 ns) and
+brought the slew misses back (466.85 ps on 18 pins). Still a tool row: sign-off's routing
+top_layer item. Every miss stands in `signoff/pending`. The figures
+below come from the runs and commits named; the README was last brought
+up to date at the commit that records runs 24 to 24i.
 
 The following table gives the targets against the measured results.
 Each figure names its run (`runs/runs.rst`) or the check and the commit
@@ -55,58 +54,59 @@ that gave it.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining | runs 2 and 15 | off by 85% (pipelining added 5,070), estimate corrected |
-| Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass | whole sign-off on run 22 | met |
+| Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass | whole sign-off on run 24f | met |
 | Placed setup WNS, slow corner, OCV and uncertainty | -0.42 ns or better | register paths (clk group) -0.170 ns; overlay outputs against the forwarded clock -1.78 ns with ideal clocks | run 15, b4292e8 | register paths met; overlay outputs open |
-| Overlay outputs, every mode | met | sign-off: no overlay output fails (runs 22, 22e, 23); run 22: func +1.178 ns (slow, ECO's one-corner session), capture and shift +1.114 ns | runs 22 to 23 | met |
-| Routed timing, every mode and corner | no negative slack | run 23: setup -1.271 ns (slow, func and mbist; 70 endpoints), hold (+0.022 ns) and removal met in every mode and corner; run 22e: -1.409 ns; run 18: -1.525 ns | sign-off timing on runs 22e and 23 | open (setup) |
-| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | 53.6% (run 23); 54.03% (run 22e, over by 0.03), 53.0% (run 18) | final databases, checks utilization | met (run 23) |
-| Clock insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | run 23 routed and extracted: 3.914 ns, 0.958 ns (fast 0.777); run 22e: 5.107, 2.205; run 19: 4.185, 1.309; run 18: 4.022, 1.151 | runs 18 to 23, checks clock_skew | open |
-| SRAM clock advance | at most 0.3 ns | run 23: 0.281 ns routed (rec0); run 22e: 0.907; run 18: 0.542 | runs 18, 22e and 23, checks clock_skew | met (run 23) |
-| Hold buffers | under 10% of cell area | 4.34% (run 23), 6.06% (run 22e), 4.19% (run 18) | checks hold_share | met |
-| Scan chains | five, balanced within one flop | five chains flushed on the final netlist, 2,585 shifts at 40 ns | runs 22 and 22e final, checks scan_shift | met |
-| Reset X check | no control output unknown after reset | 0 of 15 unknown | run 22, checks reset_xprop | met |
-| Vertical channel, rows 2 and 3 | no overflow | zero overflow (77 of 90 tracks, run 22) | runs 16 to 23 | met |
-| Detailed route and ECO | no violation | 0 router violations, 0 antenna violations after detailed route and after the ECO round | runs 16 to 23 | met |
-| Signal wires on Metal1 to Metal5 | nothing above Metal5 | 0 nets of 90,083; 51 ports on bond pads | run 23 final, checks route_layers | met (sign-off item is a tool row) |
+| Overlay outputs, every mode | met | sign-off: no overlay output fails (runs 22 to 24g) | whole sign-off on run 24f | met |
+| Routed timing, every mode and corner | no negative slack | run 24f: setup -0.318 ns (slow, func and mbist; 34 endpoints, 4.11 ns), hold and removal met in every mode and corner; run 24h2: -0.135 ns (10 endpoints); run 23: -1.271 ns (70) | whole sign-off on run 24f; timing group on runs 24h2 and 23 | open (setup) |
+| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | 53.7% (run 24f); 53.6% (run 23) | checks utilization | met |
+| Clock insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | run 24f routed and extracted: 4.688 ns, 1.730 ns (fast 1.319); run 23: 3.914, 0.958; run 24i (second cut only): 4.575, 1.595; run 24h (tree of 726e921): 3.894, 0.930 | checks clock_skew | open |
+| SRAM clock advance | at most 0.3 ns | run 24f: 0.199 ns routed (rec0); run 23: 0.281 | checks clock_skew | met |
+| Clock pin slew, typical corner | 150 ps | run 24f: 153.6 ps on 5 of 11,923 pins (overlay falling-edge slots); run 23: 283.4 ps on 65 | whole sign-off on run 24f | open |
+| Hold buffers | under 10% of cell area | 4.65% (run 24f), 4.34% (run 23) | checks hold_share | met |
+| Scan chains | five, balanced within one flop | five chains flushed on the final netlist, 2,585 shifts at 40 ns | run 24f, checks scan_shift | met |
+| Reset X check | no control output unknown after reset | 0 of 15 unknown | run 24f, checks reset_xprop | met |
+| Vertical channel, rows 2 and 3 | no overflow | zero overflow (77 of 90 tracks, run 24e) | runs 16 to 24i | met |
+| Detailed route and ECO | no violation | 0 router violations, 0 antenna violations after detailed route and after the ECO round | runs 16 to 24i | met |
+| Signal wires on Metal1 to Metal5 | nothing above Metal5 | 0 nets of 90,486; 51 ports on bond pads | run 24f, checks route_layers | met (sign-off item is a tool row) |
+| Electrical (slew, capacitance, fanout) | every pin within limits | run 24g: pass (37 of 37); run 24f: u_ut B_BIST_DIN[9] 0.632 ns against 0.595 | timing group on run 24g; whole sign-off on run 24f | met on 868e08d (run 24g) |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench, b4292e8 | met |
 | Overlay latency | N to N+3 cycles, N+3 at most 48 (N = 30) | 30.50 to 32.10 cycles in the workload | bench, b4292e8 | met in the runs |
-| Testbench | every run passes, under 40 s | 12 of 12 runs, 17 of 17 items | bench of e571c36, `signoff --only bench` | met |
+| Testbench | every run passes, under 40 s | 12 of 12 runs, 17 of 17 items | bench of e571c36, whole sign-off on run 24f | met |
 | Coverage | 90% of lines and branches | 98.95% lines, 97.75% branches | bench of e571c36 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | bench of e571c36 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | whole sign-off on run 24f | met |
 | Early sign-off on the placed database, four modes | nothing failed | sdc 44/44, constrained 33/33, exceptions 2/2 | CI, b4292e8 | met |
-| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 23: VDD 0.84% (10.1 mV), VSS 0.74% (8.89 mV); run 22e: 0.85%, 0.73% | sign-off ir on runs 22e and 23 | met |
-| Power at the workload | (no limit) | run 23: 123.0 mW (clock 39.7 mW, SRAMs 25.3 mW, pads 11.7 mW); run 22e: 123.7 mW | sign-off power on runs 22e and 23 | figure |
-| IR at clock buffers and gates | 14.4 mV | run 22e: 10.14 mV (VDD), 8.73 mV (VSS) at 4,428 clock cells | run 22e, checks clock_ir | met |
-| DRC, the kit's deck | nothing found | run 19's GDS: 863 rules and density, nothing found (934 Pad.fR markers inside the kit's pad cells, not counted); run 17: 7 rules | `signoff --only drc` on run 19 | met on run 19 |
-| Equivalence, RTL proof, gate simulation, structure, crossings, placement, macros, grid, antenna | pass | pass | sign-off on runs 22e and 23 | met |
-| Full sign-off, four modes, three corners | SIGNOFF PASS | whole run on run 22 stopped without a verdict (out of memory); groups on runs 19, 22 and 22e in the section below; whole run on run 17: SIGNOFF FAIL, 22 passed | sign-off runs named | open |
-### Sign-off runs on runs 19 to 23
+| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 24f: VDD 0.84% (10.1 mV), VSS 0.74% (8.91 mV); run 23: 0.84%, 0.74% | whole sign-off on run 24f | met |
+| Power at the workload | (no limit) | run 24f: 123.6 mW (clock 40.2 mW, SRAMs 25.3 mW, pads 11.7 mW); run 23: 123.0 mW | whole sign-off on run 24f | figure |
+| IR at clock buffers and gates | 14.4 mV | run 24f: 10.11 mV (VDD), 8.91 mV (VSS) at 4,534 clock cells | run 24f, checks clock_ir | met |
+| DRC, the kit's deck | nothing found | run 24f's GDS: nothing found, 3 of 3 items (9,351 s; 934 Pad.fR markers inside the kit's pad cells, not counted); run 19's GDS too | whole sign-off on run 24f | met |
+| LVS | pass | 25 of 25 items (run 24f's GDS, 2,836 s); run 22e's GDS too | whole sign-off on run 24f | met |
+| Equivalence, RTL proof, gate simulation, structure, crossings, placement, macros, grid, antenna | pass | pass | whole sign-off on run 24f | met |
+| Full sign-off, four modes, three corners | SIGNOFF PASS | SIGNOFF FAIL (26 passed; failed: electrical; open on their pending rows: slack, clocks, routing) | whole sign-off on run 24f | open |
 
-The whole `signoff run --record` on run 22 (tree of e571c36, `-j 6`)
-printed 24 checks in its first 16 minutes: every function, logic and
-timing check passed or stood open on its pending row, and routing stood
-open on its tool row. It then stopped without a verdict: the
-kernel's out-of-memory killer ended a 12.7 GB python3 process 26
-minutes into the run, while the ECO of run 22e and a DRC run on run
-19's GDS went side by side on the 47 GB machine, and the run's own
-process was gone afterwards (found about an hour later, with one DRC deck
-of it still running). Its DRC, LVS, IR, rtl, mutants and faults
-checks did not finish, and it wrote no record. The runs below stand in:
+### Sign-off runs on runs 24 to 24i
+
+The whole `signoff run --record` on run 24f (tree of 695c655, `-j 6`,
+2 h 43 min, alone on the machine but for the flow runs 24g and 24i and
+CI, each started with the highest out-of-memory score) ended with
+SIGNOFF FAIL: 26 checks passed (among them drc, 3 of 3 items in 9,351
+s; lvs, 25 of 25; rtl; mutants; faults; ir; power; gatesim; equiv),
+slack, clocks and routing stood open on their pending rows, and
+electrical failed on one SRAM input slew (u_ut B_BIST_DIN[9], 0.632 ns
+against 0.595 ns), which no pending row names. That pin passes on the
+ECO of 868e08d (run 24g). The record in `runs/signoff.csv` is this
+run's: setup -0.318 ns, hold +0.009 ns, 123.6 mW, 60,052 cells at
+synthesis, 1.646 mm2 of standard cells. The runs
+below stand beside it.
 
 | Run | Checks | Result |
 |---|---|---|
-| `--only drc` on run 19's GDS (grid and fill of f6d58c2) | drc | 863 rules and density, nothing found; failed only on the stale pending row of run 17's DRC, now removed |
-| `--only timing` on run 22 | slack, clocks, electrical and the rest of the group | setup -1.405 ns, hold -0.455 ns in capture and shift, clock pin slew 306 ps, 2 SRAM outputs over 64 fF |
-| `--only timing` on run 22e | as above | setup -1.409 ns (open); hold and removal met; electrical passed; clock pin slew 306 ps (open) |
-| `--only size,structure,equiv,rtl,crossings,gatesim,placement,macros,grid,routing,antenna,power,ir` on run 22e | logic and layout | all passed but routing's top_layer item (tool row); rtl: 11,902 of 11,952 next states proved and 0 differences in 64 random runs of 20,000 cycles; power 123.7 mW; IR VDD 0.85%, VSS 0.73% |
-| `--only lvs` on run 22e's GDS | lvs | 25 of 25 items passed (1,920 s); the SRAMs, pads and monitor are black boxes |
-| `--only timing` on run 23 | as above | setup -1.271 ns (open); hold +0.022 ns, met in every mode; electrical passed; clock pin slew 283 ps on 65 pins (open) |
-| `--only size,structure,equiv,rtl,crossings,gatesim,placement,macros,grid,routing,antenna,power,ir` on run 23 | logic and layout | all passed but routing's top_layer item (tool row); power 123.0 mW; IR VDD 0.84%, VSS 0.74% |
-| `.ci/run` on 726e921 in a clean clone, empty HOME | CI | 4 passed, 0 failed (about 12 minutes) |
-| `make ci` steps (lock, design, bench, coverage, mutants) on aff5567 | function | all passed; mutants 26 of 30 and 15 of 20 |
-
-The whole run's record, and DRC and LVS on run 23's GDS, remain to be
-made.
+| `--only timing` on run 24h | timing group | setup -0.283 ns (30 endpoints); hold +0.029 ns; clock pin slew 294.8 ps on 72 pins; electrical pass |
+| `--only timing` on run 24h2 | timing group | setup -0.135 ns (10 endpoints); hold +0.029 ns; clock pin slew 294.85 ps on 72 pins; electrical pass |
+| `--only timing` on run 24e | timing group | setup -0.318 ns (34 endpoints); hold +0.009 ns; clock pin slew 153.6 ps on 5 pins; electrical fail (B_BIST_DIN[9] 0.632 ns) |
+| whole run with `--record` on run 24f | every group | SIGNOFF FAIL (26 passed; failed: electrical; open on their pending rows: slack, clocks, routing) |
+| `--only timing` on run 24g | timing group | setup -0.318 ns (34 endpoints); electrical pass (37 of 37); clock pin slew as run 24f |
+| `--only timing` and clock_skew on run 24i | timing group, own check | setup -0.359 ns (31 endpoints); hold -0.028 ns (rec4 B_DIN[7], fast); electrical fail (3 pins, 2.707 ns); clock pin slew 466.85 ps on 18 pins; clock_skew 4.575 ns, 1.595 ns |
+| `.ci/run` on e356c4e in a clean clone, empty HOME | CI | 4 passed, 0 failed (15 minutes, beside the sign-off run) |
 
 ### RTL freeze
 
@@ -119,7 +119,7 @@ scan stitching, clock tree and hold repair, without fill): 1,528,750 um2
 of cells and 2,043,099 um2 of SRAMs at 52% give a core of 2,658.24 by
 2,657.34 um and a die of 3,369 by 3,369 um (11,350,161 um2), in
 specification 13.1 and `flow/floorplan.tcl`. Run 14 itself was placed
-on the earlier 2.47 mm core.
+on the earlier 2.47 mm core. No RTL change since.
 
 ### What is closed
 
@@ -129,41 +129,42 @@ register paths within the placement bar; the reference model; the bench
 (every run passes, coverage above its bar); the constraints for the four
 modes and the flow; the flow stages from synthesis through detailed
 route, ECO, final database, GDS and hand-off views, each a script with a
-saved database and content stamps; the project's
-own checks, each seen to fail on its bad input (`make checks-bad`);
-`signoff run --early` and the floorplan check in CI. On the routed
-chip: hold and removal in every mode and corner, the overlay outputs in
-every mode, the electrical check, the SRAM clock advance, utilization
-and hold share (run 23); the kit's DRC deck (run 19's GDS); LVS (run
-22e's GDS); IR per rail and at the clock cells, equivalence, the RTL
-proof, gate simulation, crossings, structure, placement, macros, grid
-and antenna (sign-off on runs 22e and 23); the mutants' draws (26 of 30, 15 of
-20).
+saved database and content stamps; the project's own checks, each seen
+to fail on its bad input (`make checks-bad`); `signoff run --early` and
+the floorplan check in CI. On the routed chip of run 24f, in the whole
+sign-off run: hold and removal in every mode and corner, the overlay
+outputs, LVS, DRC, IR per rail, equivalence, the RTL proof, gate
+simulation, crossings, structure, placement, macros, grid, antenna,
+the bench, coverage and the mutants' draws; by own checks: IR at the
+clock cells, utilization, hold share, scan flush, reset X and routing
+layers. The electrical check passes on the ECO of 868e08d (run 24g).
 
 ### What is open
 
-- Setup on the routed chip: -1.271 ns at the slow corner in run 23 (70
-  endpoints, 45.7 ns in all), in the record unit (stage_write_address
-  to op_row). Run 22e's worst path was the gating check of a scorer
-  queue clock gate, clocked about 2 ns before the record register that
-  launches its enable, on a path that carries hold cells of the repair
-  stage. Run 19's worst paths ran through chains of sg13g2_buf_1 fanout
-  buffers, now kept out of repair.
-- Clock tree: clock pin slew up to 283 ps at the typical corner (65 pins
-  on scorer queue leaves, from 712 ps on 190 in run 18); routed
-  insertion 3.914 ns and skew 0.958 ns (fast 0.777 ns) in run 23 against
-  3.5 and 0.6. The tree meets skew with placement parasitics (0.561 ns);
-  the routed tail lies in gated subtrees whose registers spread over
-  whole channels, such as the record unit's read clock.
-- The whole sign-off run with its record is still to be made on the
-  committed flow. It takes about two and a half hours here, most of it
-  in one DRC deck, and must not share the machine's memory with the
-  flow (run 22's stopped out of memory). Run 23's GDS and views were not
-  built, so DRC and LVS have not run on it; DRC ran on run 19's GDS and
-  LVS on run 22e's.
+- Setup on the routed chip: -0.318 ns at the slow corner in run 24f (34
+  endpoints, 4.11 ns in all), in the record unit (stage_write_address
+  to free_head). The path runs through a delay cell of the global-route
+  stage's hold repair and a fanout buffer into an inverter whose only
+  load leads to an SRAM input that needs the delay; the relief of
+  `flow/hold_relief.tcl` can neither move that load nor copy its cell.
+  Run 24h2, on run 23's tree, reached -0.135 ns (10 endpoints, the
+  record unit's translate multiplier). What remains would need the hold
+  fix placed at the SRAM pin rather than at the driver, or the record
+  unit's logic and SRAMs closer together.
+- Clock tree: pin slew 153.6 ps on 5 pins (the overlay's falling-edge
+  slot registers) against 150 ps; routed insertion and skew (own check)
+  4.688 ns and 1.730 ns in run 24f against 3.5 and 0.6. Moving far leaf
+  drivers among their loads closed the scorer queue leaves' slew; the
+  second cut after re-parenting lengthened the gated subtrees (run 24i
+  has it alone: 4.575 ns and 1.595 ns). The tree of 726e921 gave 3.894
+  ns and 0.930 ns (run 24h) with 294.8 ps of slew on 72 pins. A tree
+  that meets both needs the record unit's read clock shallower, for
+  instance a copy of its gate for each row of record SRAMs.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
-  openings as signal routing (tool row, seen again on runs 22, 22e and
-  23 with sign-off 1.6d; `checks/route_layers.tcl` stands in).
+  openings as signal routing (tool row, seen again on run 24f with
+  sign-off 1.6d; `checks/route_layers.tcl` stands in).
+- The whole sign-off has not run on the ECO of 868e08d (run 24g); its
+  timing group has.
 
 Known weaknesses, from probes, checks and reading:
 
@@ -207,8 +208,14 @@ Known weaknesses, from probes, checks and reading:
   repaired afterwards.
 - The analog pad has only the kit's dummy Liberty, so the constraints
   derate the pads by 10%.
-- The whole sign-off run's rtl verdict on run 16 depended on the
-  machine's load once; it has passed in every whole run since.
+- The hold relief judges hold with the flow's constraints (scan enable
+  and test mode free), not in the capture and shift modes; it therefore
+  leaves the test-mode stages' delay cells alone, and the ECO's
+  test-mode sessions, which run before its relief round, do not see the
+  loads that round moves. Sign-off found hold met in every mode on runs
+  24h to 24g.
+- Run 24f's global-route stamp was renewed by hand after a change to
+  `flow/hold_relief.tcl` that only records net names (run record).
 
 ## Layout of the repository
 
