@@ -52,6 +52,111 @@ foreach inst [$block getInsts] {
 utl::report "SRAM clock pins off the tree: [llength $sram_clock_pins]"
 
 # ----------------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------------
+
+# Synthesis gives one clock gate to each enable, and some enables serve
+# registers all over the chip: the record unit's read gate clocked 191
+# registers beside six SRAMs spread over 1.2 x 2.0 mm. The tree builder gave
+# such a gate one subtree across that area, whose routed wires took
+# 0.2 ns a level, three times the placement estimate, and run 24f's latest
+# clock pins (4.69 ns, 1.27 ns after the gate's earliest register) were
+# there. A gate whose loads spread over more than gate_span (half perimeter)
+# has them cut along their longer side, at the widest gap in the middle
+# half, until each part fits or has fewer than 2 x gate_part_min loads.
+# Each further part gets a copy of the gate, with the same clock, enable and
+# test enable, at the middle of its loads; the gate itself moves to the
+# middle of its own part. The copies compute the same gated clock, so the
+# registers' function is unchanged.
+set gate_span     600
+set gate_part_min 12
+
+proc load_parts {loads} {
+  global gate_span gate_part_min
+  set xs [lmap entry $loads {lindex $entry 1}]
+  set ys [lmap entry $loads {lindex $entry 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= [ord::microns_to_dbu $gate_span] || [llength $loads] < 2 * $gate_part_min} {
+    return [list $loads]
+  }
+  set axis  [expr {$dx >= $dy ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set count [llength $loads]
+  set first [expr {max($gate_part_min, $count / 4)}]
+  set last  [expr {min($count - $gate_part_min, (3 * $count) / 4)}]
+  set cut   $first
+  set widest -1
+  for {set index $first} {$index <= $last} {incr index} {
+    set gap [expr {[lindex $loads $index $axis] - [lindex $loads [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat [load_parts [lrange $loads 0 [expr {$cut - 1}]]] [load_parts [lrange $loads $cut end]]]
+}
+
+set gate_copies 0
+set gates_cut   0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set parts [load_parts $loads]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  incr gates_cut
+  set width [[$gate getMaster] getWidth]
+  set first 1
+  foreach part $parts {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $part {lindex $entry 1}]] / [llength $part] - $width / 2}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $part {lindex $entry 2}]] / [llength $part]}]
+    if {$first} {
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      set first 0
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$gate_copies]
+    set copy_net [odb::dbNet_create $block clock_gate_copy_net_$gate_copies]
+    $copy_net setSigType CLOCK
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach pin_name {CLK GATE SCE} {
+      [$copy findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
+    }
+    [$copy findITerm GCLK] connect $copy_net
+    foreach entry $part {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr gate_copies
+  }
+}
+utl::report "Clock gates cut: $gates_cut, copies: $gate_copies"
+if {$gate_copies > 0} {
+  detailed_placement
+  check_placement
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
