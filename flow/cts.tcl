@@ -252,6 +252,7 @@ proc output_net {inst} {
 # whole, with registers 800 um apart and 532 ps of slew.
 set max_fanout      8
 set max_leaf_span   200
+set clock_inverter  sg13g2_inv_4
 set split_count     0
 set mixed_count     0
 
@@ -284,11 +285,12 @@ proc load_groups {loads axis span} {
 # Every clock net driven by a buffer or an inverter is cut as above. The
 # cut runs once after the tree and again after the re-parenting below.
 proc cut_clock_nets {label} {
-  global block max_fanout max_leaf_span split_count mixed_count
+  global block max_fanout max_leaf_span split_count mixed_count clock_inverter
   set splits_before $split_count
   set mixed_before  $mixed_count
   set far_count     0
   set inverter_groups {}
+  set weak_inverters {}
   foreach net [$block getNets] {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
@@ -301,6 +303,14 @@ proc cut_clock_nets {label} {
     } elseif {[string match sg13g2_inv_* $master] && [[$source findITerm A] getNet] ne "NULL" &&
               [[[$source findITerm A] getNet] getSigType] eq "CLOCK"} {
       set copies 1
+      # Synthesis gives the overlay's falling-edge registers a sg13g2_inv_1,
+      # and its copies took the same cell: with five registers each, run 26
+      # had 150.95 ps at their clock pins (limit 150 ps at the typical
+      # corner). A clock inverter weaker than clock_inverter takes it,
+      # after the buffers below, as the copies are made.
+      if {[lsearch -exact {sg13g2_inv_1 sg13g2_inv_2} $master] >= 0} {
+        lappend weak_inverters $source
+      }
     } else {
       continue
     }
@@ -369,7 +379,10 @@ proc cut_clock_nets {label} {
 
   # The copies are made after the buffers: with insert_buffer after a hand edit
   # of the netlist and no estimate between them, estimate_parasitics stopped
-  # with EST-0104.
+  # with EST-0104. So are the inverters' new cells.
+  foreach inverter [lsort -unique $weak_inverters] {
+    $inverter swapMaster [[ord::get_db] findMaster $clock_inverter]
+  }
   foreach entry $inverter_groups {
     lassign $entry source group x y
     set copy [odb::dbInst_create $block [$source getMaster] clock_split_$split_count]
@@ -890,8 +903,11 @@ utl::report "Clock taps: [dict size $sram_groups] SRAMs, $fall_count falling-edg
 # 0.95 ns in run 18. A1 is tapped so that the overlay registers land
 # test_lead ahead of the clk registers' middle in those modes. The
 # subtree's delay is taken from its functional arrivals behind the mux
-# output, and the mux's own from the slow corner's tables.
-set test_lead 1.0
+# output, and the mux's own from the slow corner's tables. With 1.0 ns,
+# run 26's routed tree put them 1.275 ns ahead of the port registers' mean
+# in capture and shift, over sign-off's port skew limit of 1.2 ns, while
+# the overlay outputs kept 1.555 ns of setup there.
+set test_lead 0.8
 set mux_delay 0.2
 set ovl_mux   [$block findInst u_core/u_clock_reset/u_ovl_div_mux/u_cell]
 array unset ranges

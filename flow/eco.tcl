@@ -555,8 +555,11 @@ set relief_hold_margin 0.10
 # record unit compare off a delay cell, and sign-off's worst path (-0.318
 # ns in run 24e) ran through the other. Run 24g, with five, found that
 # branch but moved nothing more: its load fails the hold margin without
-# the delay, and its cell drives one load, so it gets no copy.
-set relief_paths       5
+# the delay, and its cell drives one load, so it gets no copy. Ten paths
+# that differ in their pins (flow/hold_relief.tcl): on run 26's routed
+# database, ten such paths moved nine loads, among them the branch of
+# sign-off's worst path (-0.573 ns), where the plain five moved two.
+set relief_paths       10
 set relief_moves {}
 
 # ----------------------------------------------------------------------------
@@ -738,11 +741,15 @@ if {$round_run} {
 
   set route_args [list -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args -output_drc $report_dir/eco_drc.rpt
+  # Repair rounds repeat while nets are left: in run 26 one round put 8
+  # diodes and left one SRAM address net over the ratio after its reroute
+  # (320 against 200, found again by sign-off).
   set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
-  if {$antenna_nets > 0} {
+  for {set antenna_round 1} {$antenna_nets > 0 && $antenna_round <= 3} {incr antenna_round} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     detailed_route {*}$route_args -output_drc $report_dir/eco_drc.rpt
     set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
+    utl::report "Antenna round $antenna_round: $antenna_nets nets left"
   }
   set changed [expr {[llength [$block getInsts]] - [dict size $placed]}]
 

@@ -30,7 +30,10 @@
 #
 # With paths_per_endpoint over 1, the other branches that reach an endpoint
 # through a delay cell are found in the same round; the ECO, which cannot
-# estimate between rounds, runs one.
+# estimate between rounds, runs one. Those paths differ in their pins: the
+# timer's plain list repeats a path for each edge and launch, and in run 26
+# the five paths to free_head[6] held two branches, so the one through
+# hold25294 (-0.192 ns there, -0.573 ns at sign-off) was not seen.
 #
 # Returns a list of {load pin, delay cell, setup slack, worst new hold slack}.
 # Copies are listed by the load whose cell was copied. The names of the nets
@@ -92,9 +95,10 @@ proc hold_relief {setup_corner hold_corners setup_limit hold_margin eligible {pa
   if {![info exists ::hold_relief_nets]} {
     set ::hold_relief_nets {}
   }
+  set unique [expr {$paths_per_endpoint > 1 ? "-unique_paths_to_endpoint" : ""}]
   set paths [find_timing_paths -path_delay max -corner $setup_corner \
                -group_path_count [expr {2000 * $paths_per_endpoint}] \
-               -endpoint_path_count $paths_per_endpoint -slack_max $setup_limit]
+               -endpoint_path_count $paths_per_endpoint {*}$unique -slack_max $setup_limit]
   foreach path_end $paths {
     set slack [get_property $path_end slack]
     # The timer lists a path's pins from its end, the clock network first.
