@@ -51,6 +51,9 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 24f   full-11             695c655      final       -0.318    -4.11      +0.009     0         0        1.646 mm2
 24g   eco-11              868e08d      final       -0.318    -4.11      +0.009     0         0        --
 24i   tree-cut-2          868e08d (u)  final       -0.359    -5.27      -0.028     0         0        --
+25    eco-12              e356c4e (x)  final       -0.318    -4.11      +0.009     0         0        1.646 mm2
+26    gate-copies         e16e6b5 (x)  final       -0.573    -11.53     +0.009     0         0        --
+27    fixes-26            (x)          repair      stopped   --         --         --        --       --
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -152,6 +155,11 @@ edges at 0.75 ns on paths within 0.2 ns.
 
 (w) given in ``routed_chip_4.rst``, from the whole sign-off run.
 
+(x) given in ``routed_chip_5.rst``; run 25 is run 24g's routed database
+through the ECO of e356c4e with the whole sign-off; run 26 rebuilds from
+run 24's placement with the clock gate copies; run 27 (the fixes of the
+commit after e16e6b5) was stopped in its repair stage.
+
 In runs 9, 12 and 15 the WNS is that of the overlay outputs against the
 forwarded clock, judged with ideal clocks (about -1.78 ns in every run);
 the worst register path of the clk group is -0.87, -0.10 and -0.17 ns.
@@ -165,4 +173,5 @@ Records: runs 1 and 2 in ``synthesis_size.rst``, run 3 in
 12 in ``placement_timing_2.rst``, runs 13 and 14 in
 ``first_full_pass.rst``, runs 16 and 17 in ``routed_chip.rst``, run 18
 in ``routed_chip_2.rst``, runs 19 to 23 in ``routed_chip_3.rst``, runs
-24 to 24i in ``routed_chip_4.rst``.
+24 to 24i in ``routed_chip_4.rst``, runs 25 to 27 in
+``routed_chip_5.rst``.

@@ -12,7 +12,7 @@ previous part.
 
 ![routed chip](runs/bfd_chip_routed.png)
 
-The picture is the routed chip of run 24f (`runs/routed_chip_4.rst`):
+The picture is the routed chip of run 24f (`runs/routed_chip_4.rst`; run 25 has the same routing):
 pad ring, SRAM rows with their pins facing the logic channels, the
 monitor keep-out in the south-west corner, and the routing (Metal3 and
 Metal5 horizontal in red, Metal2 and Metal4 vertical in green). The
@@ -23,29 +23,30 @@ congestion of the vertical channel after run 14's global route is in
 
 The design is **not signed off**. The RTL is frozen (section "RTL
 freeze" below). The flow runs as scripts from RTL to a routed, filled
-and sealed GDS with its hand-off views. Run 24f (`runs/routed_chip_4.rst`)
-is what the flow of 695c655 builds: run 24 rebuilt the chip from
-synthesis with the flow of 726e921 on this machine and matched run 23
-up to the clock tree; runs 24d, 24e and 24f then took its placement
-through the tree, global route and ECO of 695c655. The whole
-`signoff run --record` ran on run 24f; its verdict is SIGNOFF FAIL (26 passed; failed: electrical; open on their pending rows: slack, clocks, routing) and
-`runs/signoff.csv` is its record. Its one failure outside the pending
-list, an SRAM input slew, is mended by the ECO of 868e08d (run 24g,
-sign-off's timing group: electrical 37 of 37).
+and sealed GDS with its hand-off views. Run 25 (`runs/routed_chip_5.rst`)
+is run 24g's routed database through the ECO of e356c4e and the GDS and
+views, so it is what the flow of e356c4e builds; the whole
+`signoff run --record` ran on it and ended with **SIGNOFF OPEN**: 27
+checks passed (drc 3 of 3, lvs 25 of 25, electrical 37 of 37, ir, power,
+rtl, equiv, mutants, faults and the rest), and only slack, clocks and
+routing stand open, each on its pending row. `runs/signoff.csv` is its
+record.
 
-Closed since run 23: the electrical check on the current flow (run 24g),
-DRC and LVS on the committed flow's own GDS (run 24f), and the whole
-sign-off record. Improved but open: functional setup, from -1.271 ns on
-70 endpoints to -0.318 ns on 34 (run 24f; -0.135 ns on 10 in run 24h2),
-and clock pin slew, from 283 ps on 65 pins to 153.6 ps on 5. Worse and
-open: the own clock skew check, insertion 4.688 ns and skew 1.730 ns
-(run 24f) against 3.914 and 0.958 in run 23, the cost of the tree
-changes of 695c655: run 24i, with the second clock cut but without the
-moved leaf drivers, kept the same tail (4.575 ns and 1.595 ns) and
-brought the slew misses back (466.85 ps on 18 pins). Still a tool row: sign-off's routing
-top_layer item. Every miss stands in `signoff/pending`. The figures
-below come from the runs and commits named; the README was last brought
-up to date at the commit that records runs 24 to 24i.
+Run 26 takes the same placement through the tree stage of e16e6b5, which
+gives a clock gate whose registers spread over 600 um copies among them.
+The own clock check went from 4.688 ns insertion and 1.730 ns skew (run
+24f) to 3.746 ns and 0.979 ns (fast corner 0.592 ns, met), and clock pin
+slew to 150.95 ps on 5 pins; but setup went to -0.573 ns (53 endpoints),
+capture and shift port skew to 1.275 ns against 1.2, the SRAM advance to
+0.369 ns at cs1, and its ECO left one antenna net (rec4 B_ADDR[7], ratio
+320 against 200), which sign-off's whole run on run 26 found; that run
+was stopped unfinished at the end of the session. The working tree's
+flow then adds the fixes that run 26's reports call for (hold relief over
+distinct paths, antenna repair rounds, a stronger clock inverter for the
+overlay's falling-edge registers, a test clock lead of 0.8 ns); run 27
+with them was started and stopped in its tree stage, so they have no
+figures yet. Every miss of run 25 stands in `signoff/pending`, and so do
+run 26's. The figures below come from the runs and commits named.
 
 The following table gives the targets against the measured results.
 Each figure names its run (`runs/runs.rst`) or the check and the commit
@@ -54,34 +55,43 @@ that gave it.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining | runs 2 and 15 | off by 85% (pipelining added 5,070), estimate corrected |
-| Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass | whole sign-off on run 24f | met |
+| Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass | whole sign-off on run 24f (run 25 too) | met |
 | Placed setup WNS, slow corner, OCV and uncertainty | -0.42 ns or better | register paths (clk group) -0.170 ns; overlay outputs against the forwarded clock -1.78 ns with ideal clocks | run 15, b4292e8 | register paths met; overlay outputs open |
-| Overlay outputs, every mode | met | sign-off: no overlay output fails (runs 22 to 24g) | whole sign-off on run 24f | met |
-| Routed timing, every mode and corner | no negative slack | run 24f: setup -0.318 ns (slow, func and mbist; 34 endpoints, 4.11 ns), hold and removal met in every mode and corner; run 24h2: -0.135 ns (10 endpoints); run 23: -1.271 ns (70) | whole sign-off on run 24f; timing group on runs 24h2 and 23 | open (setup) |
+| Overlay outputs, every mode | met | sign-off: no overlay output fails (runs 22 to 24g) | whole sign-off on run 24f (run 25 too) | met |
+| Routed timing, every mode and corner | no negative slack | run 25: setup -0.318 ns (slow, func and mbist; 34 endpoints, 4.11 ns), hold and removal met in every mode and corner; run 26: -0.573 ns (53 endpoints); run 24h2: -0.135 ns (10) | whole sign-off on run 25; timing group on runs 26 and 24h2 | open (setup) |
 | Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | 53.7% (run 24f); 53.6% (run 23) | checks utilization | met |
-| Clock insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | run 24f routed and extracted: 4.688 ns, 1.730 ns (fast 1.319); run 23: 3.914, 0.958; run 24i (second cut only): 4.575, 1.595; run 24h (tree of 726e921): 3.894, 0.930 | checks clock_skew | open |
-| SRAM clock advance | at most 0.3 ns | run 24f: 0.199 ns routed (rec0); run 23: 0.281 | checks clock_skew | met |
-| Clock pin slew, typical corner | 150 ps | run 24f: 153.6 ps on 5 of 11,923 pins (overlay falling-edge slots); run 23: 283.4 ps on 65 | whole sign-off on run 24f | open |
+| Clock insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | run 26 routed and extracted: 3.746 ns, 0.979 ns (fast 0.592); run 24f and 25: 4.688, 1.730 (fast 1.319); run 23: 3.914, 0.958 | checks clock_skew | open |
+| SRAM clock advance | at most 0.3 ns | run 26: 0.369 ns (cs1); run 24f and 25: 0.199 ns (rec0) | checks clock_skew | open (run 26) |
+| Clock pin slew, typical corner | 150 ps | run 25: 153.6 ps on 5 of 11,923 pins (overlay falling-edge slots); run 26: 150.95 ps on 5 | whole sign-off on run 25; timing group on run 26 | open |
 | Hold buffers | under 10% of cell area | 4.65% (run 24f), 4.34% (run 23) | checks hold_share | met |
 | Scan chains | five, balanced within one flop | five chains flushed on the final netlist, 2,585 shifts at 40 ns | run 24f, checks scan_shift | met |
 | Reset X check | no control output unknown after reset | 0 of 15 unknown | run 24f, checks reset_xprop | met |
 | Vertical channel, rows 2 and 3 | no overflow | zero overflow (77 of 90 tracks, run 24e) | runs 16 to 24i | met |
 | Detailed route and ECO | no violation | 0 router violations, 0 antenna violations after detailed route and after the ECO round | runs 16 to 24i | met |
 | Signal wires on Metal1 to Metal5 | nothing above Metal5 | 0 nets of 90,486; 51 ports on bond pads | run 24f, checks route_layers | met (sign-off item is a tool row) |
-| Electrical (slew, capacitance, fanout) | every pin within limits | run 24g: pass (37 of 37); run 24f: u_ut B_BIST_DIN[9] 0.632 ns against 0.595 | timing group on run 24g; whole sign-off on run 24f | met on 868e08d (run 24g) |
+| Electrical (slew, capacitance, fanout) | every pin within limits | runs 25 and 26: pass (37 of 37) | whole sign-off on run 25 | met |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench, b4292e8 | met |
 | Overlay latency | N to N+3 cycles, N+3 at most 48 (N = 30) | 30.50 to 32.10 cycles in the workload | bench, b4292e8 | met in the runs |
 | Testbench | every run passes, under 40 s | 12 of 12 runs, 17 of 17 items | bench of e571c36, whole sign-off on run 24f | met |
 | Coverage | 90% of lines and branches | 98.95% lines, 97.75% branches | bench of e571c36 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | whole sign-off on run 24f | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | whole sign-off on run 24f (run 25 too) | met |
 | Early sign-off on the placed database, four modes | nothing failed | sdc 44/44, constrained 33/33, exceptions 2/2 | CI, b4292e8 | met |
-| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 24f: VDD 0.84% (10.1 mV), VSS 0.74% (8.91 mV); run 23: 0.84%, 0.74% | whole sign-off on run 24f | met |
+| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 24f: VDD 0.84% (10.1 mV), VSS 0.74% (8.91 mV); run 23: 0.84%, 0.74% | whole sign-off on run 24f (run 25 too) | met |
 | Power at the workload | (no limit) | run 24f: 123.6 mW (clock 40.2 mW, SRAMs 25.3 mW, pads 11.7 mW); run 23: 123.0 mW | whole sign-off on run 24f | figure |
 | IR at clock buffers and gates | 14.4 mV | run 24f: 10.11 mV (VDD), 8.91 mV (VSS) at 4,534 clock cells | run 24f, checks clock_ir | met |
-| DRC, the kit's deck | nothing found | run 24f's GDS: nothing found, 3 of 3 items (9,351 s; 934 Pad.fR markers inside the kit's pad cells, not counted); run 19's GDS too | whole sign-off on run 24f | met |
-| LVS | pass | 25 of 25 items (run 24f's GDS, 2,836 s); run 22e's GDS too | whole sign-off on run 24f | met |
-| Equivalence, RTL proof, gate simulation, structure, crossings, placement, macros, grid, antenna | pass | pass | whole sign-off on run 24f | met |
-| Full sign-off, four modes, three corners | SIGNOFF PASS | SIGNOFF FAIL (26 passed; failed: electrical; open on their pending rows: slack, clocks, routing) | whole sign-off on run 24f | open |
+| DRC, the kit's deck | nothing found | run 24f's GDS: nothing found, 3 of 3 items (9,351 s; 934 Pad.fR markers inside the kit's pad cells, not counted); run 19's GDS too | whole sign-off on run 24f (run 25 too) | met |
+| LVS | pass | 25 of 25 items (run 24f's GDS, 2,836 s); run 22e's GDS too | whole sign-off on run 24f (run 25 too) | met |
+| Equivalence, RTL proof, gate simulation, structure, crossings, placement, macros, grid, antenna | pass | pass | whole sign-off on run 24f (run 25 too) | met |
+| Full sign-off, four modes, three corners | SIGNOFF PASS | SIGNOFF OPEN (27 passed; open on their pending rows: slack, clocks, routing) | whole sign-off on run 25 | open |
+
+### Sign-off runs on runs 25 and 26
+
+| Run | Checks | Result |
+|---|---|---|
+| whole run with `--record` on run 25 (flow of e356c4e) | every group | SIGNOFF OPEN: 27 passed (drc 3 of 3 in 9,178 s, lvs, rtl, mutants, faults, ir, power, electrical 37 of 37); open on their pending rows: slack (-0.318 ns, 34 endpoints), clocks (153.6 ps on 5 pins), routing (tool row) |
+| `--only timing` on run 26 (flow of e16e6b5) | timing group | setup -0.573 ns (53 endpoints, 11.53 ns); hold +0.009 ns; electrical 37 of 37; clock pin slew 150.95 ps on 5 pins; port skew 1.275 ns on 12 registers in capture and shift |
+| whole run on run 26 | every group, stopped at the session's end | antenna failed (1 net, ratio 320.48 against 200); the groups that finished otherwise as the timing group and run 25 |
+| clock_skew on run 26 | own check | fail: insertion 3.746 ns, skew 0.979 ns (slow), 0.592 ns (fast, met), SRAM advance 0.369 ns |
 
 ### Sign-off runs on runs 24 to 24i
 
@@ -141,30 +151,32 @@ layers. The electrical check passes on the ECO of 868e08d (run 24g).
 
 ### What is open
 
-- Setup on the routed chip: -0.318 ns at the slow corner in run 24f (34
-  endpoints, 4.11 ns in all), in the record unit (stage_write_address
-  to free_head). The path runs through a delay cell of the global-route
-  stage's hold repair and a fanout buffer into an inverter whose only
-  load leads to an SRAM input that needs the delay; the relief of
-  `flow/hold_relief.tcl` can neither move that load nor copy its cell.
-  Run 24h2, on run 23's tree, reached -0.135 ns (10 endpoints, the
-  record unit's translate multiplier). What remains would need the hold
-  fix placed at the SRAM pin rather than at the driver, or the record
-  unit's logic and SRAMs closer together.
-- Clock tree: pin slew 153.6 ps on 5 pins (the overlay's falling-edge
-  slot registers) against 150 ps; routed insertion and skew (own check)
-  4.688 ns and 1.730 ns in run 24f against 3.5 and 0.6. Moving far leaf
-  drivers among their loads closed the scorer queue leaves' slew; the
-  second cut after re-parenting lengthened the gated subtrees (run 24i
-  has it alone: 4.575 ns and 1.595 ns). The tree of 726e921 gave 3.894
-  ns and 0.930 ns (run 24h) with 294.8 ps of slew on 72 pins. A tree
-  that meets both needs the record unit's read clock shallower, for
-  instance a copy of its gate for each row of record SRAMs.
+- Setup on the routed chip: -0.318 ns at the slow corner in run 25 (34
+  endpoints) and -0.573 ns in run 26 (53), in the record unit
+  (stage_write_address to free_head, free_tail, free_count,
+  pending_count) through a delay cell of the global-route stage's hold
+  repair in front of a record SRAM's write address. On run 26's routed
+  database the ECO's relief saw only two of the branches, since the
+  timer's five paths an endpoint repeat one path by edge; with ten
+  distinct paths it moves nine loads, among them that branch (a session
+  on run 26's ECO input, `runs/routed_chip_5.rst`). That change is
+  committed and not yet run through a chip.
+- Clock tree: pin slew 153.6 ps (run 25) and 150.95 ps (run 26) on the
+  overlay's falling-edge slot registers, driven by a sg13g2_inv_1, which
+  the committed tree stage now makes a sg13g2_inv_4 (not run). Routed
+  insertion and skew (own check) 3.746 ns and 0.979 ns in run 26 against
+  3.5 and 0.6; the late sinks are line-buffer window and filter-bank
+  registers, the early ones record-unit accumulators. The SRAM taps land
+  where the placement estimate puts them while the registers come out
+  about 0.19 ns later once routed, so the advance reached 0.369 ns at
+  cs1 in run 26.
+- Port skew in capture and shift, 1.275 ns in run 26 against 1.2: the
+  overlay test clock lead is now 0.8 ns in the tree stage (not run).
+- Antenna: run 26's ECO left one net; the ECO now repeats antenna repair
+  up to three rounds (not run).
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
-  openings as signal routing (tool row, seen again on run 24f with
-  sign-off 1.6d; `checks/route_layers.tcl` stands in).
-- The whole sign-off has not run on the ECO of 868e08d (run 24g); its
-  timing group has.
+  openings as signal routing (tool row, seen again on runs 25 and 26
+  with sign-off 1.6d; `checks/route_layers.tcl` stands in).
 
 Known weaknesses, from probes, checks and reading:
 
