@@ -15,6 +15,8 @@ NUM_THREADS   ?= 8
 ABC_PERIOD_PS ?= 8333
 PLACE_TIMING  ?= 0
 PLACE_REPAIR  ?= 1
+# Placement fences (flow/fence.tcl, set in flow/place.tcl)
+FENCES        ?= correction queue
 
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -26,7 +28,7 @@ OPENROAD      ?= openroad
 # save_image draws without a display
 QT_QPA_PLATFORM ?= offscreen
 
-export FLOW_BUILD RTL_LIST SDC_FILE NUM_THREADS ABC_PERIOD_PS PLACE_TIMING PLACE_REPAIR PLATFORM_DIR SRAM_DIR IO_DIR QT_QPA_PLATFORM
+export FLOW_BUILD RTL_LIST SDC_FILE NUM_THREADS ABC_PERIOD_PS PLACE_TIMING PLACE_REPAIR FENCES PLATFORM_DIR SRAM_DIR IO_DIR QT_QPA_PLATFORM
 export FLOW_RTL_LIST = $(RTL_LIST)
 
 SHELL         := /bin/bash
@@ -121,7 +123,7 @@ $(FLOW_BUILD)/2_3_pdn.odb: $(FLOW_BUILD)/2_3_pdn.sha
 
 $(FLOW_BUILD)/3_place.sha: $(FLOW_BUILD)/2_3_pdn.odb FORCE
 	@test -f $(SDC_FILE) || { echo "place: constraints $(SDC_FILE) missing"; exit 1; }
-	$(call update_stamp,$< flow/place.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),$(NUM_THREADS) $(PLACE_TIMING) $(PLACE_REPAIR))
+	$(call update_stamp,$< flow/place.tcl flow/fence.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),$(NUM_THREADS) $(PLACE_TIMING) $(PLACE_REPAIR) $(FENCES))
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.sha
 	$(call run_stage,3_place,$(OPENROAD_RUN) flow/place.tcl)

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/tech.tcl
+source flow/fence.tcl
 read_db $build_dir/2_3_pdn.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
@@ -34,6 +35,135 @@ set timing_mode   [expr {$::env(PLACE_TIMING) ? "-timing_driven" : ""}]
 
 global_placement {*}$timing_mode -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding
+
+# ----------------------------------------------------------------------------
+# Shared tie cells
+# ----------------------------------------------------------------------------
+
+# Every register has a reset pin, so each one without a reset is tied high,
+# and the floorplan gave every load a tie cell of its own: 12,725 tiehi
+# cells, 92,353 um2 or 5.5% of the cell area on run 31, whose utilization
+# (54.1%) missed 52% +- 2. Loads in one 30 um square of the global
+# placement now share a tie cell, six at most, which stands at their
+# centre.
+proc share_ties {master_name max_loads grid_um} {
+  set block [ord::get_db_block]
+  set grid [ord::microns_to_dbu $grid_um]
+  set buckets [dict create]
+  set before 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    incr before
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    set loads [lmap load [$net getITerms] {expr {[$load getInst] eq $inst ? [continue] : $load}}]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    dict lappend buckets "[expr {$x / $grid}] [expr {$y / $grid}]" [list $inst $net [lindex $loads 0]]
+  }
+  set removed 0
+  dict for {key entries} $buckets {
+    for {set first 0} {$first < [llength $entries]} {incr first $max_loads} {
+      set chunk [lrange $entries $first [expr {$first + $max_loads - 1}]]
+      lassign [lindex $chunk 0] keeper keeper_net
+      set sum_x 0
+      set sum_y 0
+      foreach entry $chunk {
+        lassign $entry inst net load
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        if {$inst eq $keeper} {
+          continue
+        }
+        $load disconnect
+        $load connect $keeper_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+      $keeper setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+    }
+  }
+  utl::report "Ties $master_name: $before cells, $removed removed, at most $max_loads loads each"
+}
+
+share_ties sg13g2_tiehi 6 30
+share_ties sg13g2_tielo 6 30
+
+# ----------------------------------------------------------------------------
+# Fences (flow/fence.tcl)
+# ----------------------------------------------------------------------------
+
+# The fences are made after global placement, which cannot place into them:
+# with a region, this placer counts all 248,366 um2 of the core's unusable
+# sites into the region's fixed area (utilization -30.6% in a 74,800 um2
+# box) and diverges (GPL-0305). Each fence's cells are moved into its box in
+# the order that global placement gave them, and legalization, which keeps
+# a group in its region and every other cell out of it, finishes the job.
+
+proc sram_bbox {wrapper} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && [string match "*/u_$wrapper/u_macro" [$inst getName]]} {
+      set box [$inst getBBox]
+      return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um $value}]
+    }
+  }
+  utl::error FLW 80 "No SRAM under $wrapper for a fence."
+}
+
+set fences [expr {[info exists ::env(FENCES)] ? $::env(FENCES) : "correction queue"}]
+set records u_core/u_labeler/u_records/
+set macro_halo 10.0
+
+# The write-back correction (stages 5 to 7 of the record pipeline: W*AX,
+# W*AX^2 and N*AX with their sums) with the multipliers that feed it, in
+# channel A against rec1's pin edge at the west end of the record column,
+# where its inputs (carried_q of stage READ+1) mostly stand: 2,590 cells of
+# 37,200 um2 at synthesis in 96,000 um2, 20 um off the macro's halo.
+if {"correction" in $fences} {
+  lassign [sram_bbox rec1] x0 y0 x1 y1
+  set seeds [fence_registers $records {column_square_5 wrap_count_5 wrap_column_5 count_column_part_5
+    sum_fix_6 square_part_6 square_high_6 square_fix_7 wrap_column_6 count_column_6 wrap_column_7 count_column_7}]
+  set fence_x [expr {$x0 + $macro_halo + 20}]
+  set fence_y [expr {$y1 + $macro_halo + 20}]
+  fence_create record_correction [list $fence_x $fence_y [expr {$fence_x + 400}] [expr {$fence_y + 240}]] \
+    [fence_fanin $seeds]
+}
+
+# The op queue's back entry and its clock gate, in channel B beside the
+# merge logic that writes it. Placed with the pipeline that the front entry
+# feeds, over channels A, B and C, the back entry's gate was cut into six
+# copies, and the enable (queue_push, late from the merge logic in channel
+# B) reached the two copies in channel A around the west end of rows 2 and
+# 3 (run 31: -0.52 ns at clock_gate_copy_26). The back entry only feeds the
+# front entry's multiplexer, so it can stand away from the pipeline. Both
+# entries in one fence failed: the front entry's paths to the free list
+# then missed by 3.0 ns at placement (run 32).
+if {"queue" in $fences} {
+  set queue_cells [fence_registers $records {queue_back}]
+  foreach inst [$block getInsts] {
+    if {[string match "${records}u_back_gate/*" [$inst getName]]} {
+      lappend queue_cells $inst
+    }
+  }
+  lassign [sram_bbox rec2] x0 y0 x1 y1
+  set queue_x [expr {$x0 - 480}]
+  set queue_y [expr {$y0 - $macro_halo - 250}]
+  fence_create record_queue [list $queue_x $queue_y [expr {$queue_x + 180}] [expr {$queue_y + 140}]] $queue_cells
+}
+
+set placed_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_cells $inst 1
+}
 
 # ----------------------------------------------------------------------------
 # Overlay output stage at its pads
@@ -140,6 +270,12 @@ if {$::env(PLACE_REPAIR)} {
 # Detailed placement
 # ----------------------------------------------------------------------------
 
+# The legalizer stops on a segmentation fault in its padding check when it
+# places groups with cell padding, so the fences are legalized without
+# padding and removed, and a second pass adds the padding.
+fence_adopt $placed_cells
+detailed_placement
+fence_remove
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 optimize_mirroring
