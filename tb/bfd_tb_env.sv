@@ -1132,7 +1132,7 @@ class bfd_tb_env;
     real start_ns;
     real end_ns;
     bit [15:0] value;
-    rows = 22;
+    rows = 30;
     write_config(2048, 30, 64, 8, 65535, 192);
     workload_image(image, rows - 3);
     start_run(CTRL_IE_REC);

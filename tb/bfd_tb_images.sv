@@ -238,22 +238,38 @@ package bfd_tb_images_pkg;
     end
   endfunction
 
-  // Vertical ridges every four columns from row 2 to last_row, crossed on
-  // last_row by a bar. Each ridge stays its own component down to the bar,
-  // so every row updates about 500 records, and the bar then makes about
-  // 500 alias links in one row. The image keeps to one band because the
-  // quiet rows that part stacked bands, and the bar rows, draw less power
-  // than ridge rows.
-  localparam int WORKLOAD_RIDGE = 3600;
+  // Vertical ridges three columns apart on rows 0 to last_row, crossed by
+  // a bar on last_row that makes about 490 alias links. There are more
+  // ridges than labels, so the last WORKLOAD_TEETH ridges hang from a comb
+  // on row 0 and share one label. The teeth sit side by side because a
+  // label met again after other labels of the same row stalls the record
+  // unit, and the pixel buffer then passes its bound. The short ridge at
+  // column 2,044 closes before the bar and gives the run a record to check.
+  // One band is kept because the quiet rows between stacked bands draw
+  // less power than ridge rows.
+  //
+  // Ridges from row 0 start the contrast estimator's column state at the
+  // ridge value. A ridge pixel is the 12-bit complement of the background,
+  // so every pixel bit toggles at a ridge edge, and a height of 3,601
+  // counts puts the ridge's STRENGTH just below 64, with six overlay bits
+  // set.
+  localparam int WORKLOAD_BACKGROUND = 247;
+  localparam int WORKLOAD_RIDGE      = 3601;
+  localparam int WORKLOAD_RIDGES     = 676;
+  localparam int WORKLOAD_TEETH      = 185;
 
   function automatic void workload_image(bfd_image image, int last_row);
+    int comb_first;
     image.clear();
-    image.background = 300;
-    image.noise      = 120;
+    image.background = WORKLOAD_BACKGROUND;
+    image.noise      = 15;
     image.noise_seed = 7;
-    for (int column = 24; column < 2012; column += 4)
-      image.vertical(column, 2, last_row, WORKLOAD_RIDGE);
+    for (int ridge = 0; ridge < WORKLOAD_RIDGES; ridge++)
+      image.vertical(8 + 3 * ridge, 0, last_row, WORKLOAD_RIDGE);
+    comb_first = 8 + 3 * (WORKLOAD_RIDGES - WORKLOAD_TEETH);
+    image.horizontal(0, comb_first, 8 + 3 * (WORKLOAD_RIDGES - 1), WORKLOAD_RIDGE);
     image.horizontal(last_row, 6, 2040, WORKLOAD_RIDGE);
+    image.vertical(2044, 0, last_row - 8, WORKLOAD_RIDGE);
   endfunction
 
   // Vertical ridges every four columns; ridge k counted from the east
