@@ -6,35 +6,42 @@
 Power virus: activity, merges and power of the bench runs
 =========================================================
 
-The figures below come from run 30's final database and netlist, a
-routed run of the RTL of 47727d9, with the testbench of a4b6dd1 and the
+The figures below come from run 31's final database and netlist, a
+routed run of the RTL of a4bad88, with the testbench of af163af and the
 scripts of ``flow/power.mk`` at 3a1d9bc. Power is OpenROAD's
 ``report_power`` at the typical corner (1.20 V, 25 C, the corner of
 sign-off's power item), in the functional mode, with parasitics
 extracted from the final database with the kit's rules file. SRAM power
 comes from the macros' typical Liberty. Figures from the typical corner
 only are estimates of the steady power, not of the worst case. Section 4
-compares images on run 25's netlist, which is named there.
+compares images on the same netlist.
 
 1 Stimulus and windows
 ======================
 
-The power virus is ``test=workload``. It sends 22 rows of 2,048 pixels at
-75 MHz with no gap, 300 counts of background with noise of 120 counts and
-one band of 497 vertical ridges, every four columns from column 24 to
-2,011 and 3,600 counts high, in rows 2 to 19. A horizontal bar crosses
-them in row 19, their last row. Its steady window runs from
-``virus_start_ns`` to ``virus_end_ns``, 92,640 to 611,480 ns, the window
-of sign-off's power item, and holds labelled rows 0 to 19. The window
-opens as row 3 starts to stream, one row after the first centre row,
-which is built from replicated border rows while the contrast estimator
-still works from its start values (specification 6.3).
+The power virus is ``test=workload``. It sends 30 rows of 2,048 pixels at
+75 MHz with no gap. The image holds 676 vertical ridges three columns
+apart, from column 8 to column 2,033, on rows 0 to 27. They are 3,601
+counts high on a background of 247 counts with noise of 15 counts, so a
+ridge pixel (3,848 before noise) is the 12-bit complement of the
+background. The last 185 ridges (columns 1,481 to 2,033) hang from a bar
+on row 0 and form one component, so the band is 492 components. A second bar crosses
+every ridge on row 27, their last row. A short ridge at column 2,044,
+rows 0 to 19, closes before that bar and gives the run its queued record.
+
+The steady window runs from ``virus_start_ns`` to ``virus_end_ns``,
+92,640 to 829,928 ns, and holds labelled rows 0 to 27. It opens as row 3
+starts to stream, as before. Its end moved from 611,480 ns because the
+run now sends 30 rows instead of 22. Sign-off's power item reads the
+window by the names of the two figures, not as numbers, so it follows the
+bench without a change. The window of 92,640 to 611,480 ns in the design
+review record (item 9) is that of the previous image.
 
 Every other run is measured over its busiest 40 us. Each run was
 simulated on the RTL over windows of 40 us starting every 20 us, and the
 window with the most toggles of the chip's RTL nets was kept. The same
 search inside the virus window gives the workload's own busiest 40 us
-(112,640 to 152,640 ns). A 40 us window holds 4,800 clk cycles and at
+(672,640 to 712,640 ns). A 40 us window holds 4,800 clk cycles and at
 least 1.5 detector lines, so it is a harder comparison for the virus than
 an average over a whole run.
 
@@ -58,120 +65,149 @@ Two corrections are made to the simulator's SAIF:
 * Signals that the testbench writes through its virtual interface
   (``det_pixel``, ``det_valid``, ``det_line_start`` and the test pins) keep
   their first value in the SAIF although the design sees every change.
-  The probe counts these pins itself, and 2,559 nets of run 30's final netlist
-  that only buffer, delay or invert them take those counts. Beyond them,
-  the counts end at register inputs (12,321 loads), clock gates (305),
-  four multiplexers, 13 two-input gates and 20 antenna cells.
+  The probe counts these pins itself, and 2,558 nets of run 31's final
+  netlist that only buffer, delay or invert them take those counts.
+  Beyond them, the counts end at register inputs (12,345 loads), clock
+  gates (306), four multiplexers, 13 two-input gates and 12 antenna cells.
 
 The timer's SAIF reader takes the nets of a scope as pins of that
 instance, which annotates nothing in a flat netlist, so
 ``flow/power/power.tcl`` sets every cell pin to its net's toggle density
-and duty with ``set_power_activity``. It sets 290,408 of 290,453 signal
-pins. The 45 left, 42 of them in the filter bank, are listed beside each
-instance table. On run 25 a first pass left out the SRAMs' bus pins
-(4,442 pins) and gave the same power to 0.01 mW, since the timer takes a
-load pin's activity from its net's driver.
+and duty with ``set_power_activity``. It sets 290,096 of 290,141 signal
+pins. The 45 left, 41 of them in the filter bank, are listed beside each
+instance table.
 
 3 Total power of every run
 ==========================
 
-The following table gives the power of each run on run 30. VDD is the
+The following table gives the power of each run on run 31. VDD is the
 core rail with the SRAMs, IOVDD the pad cells (see section 8).
 
 ===================== ======== ===================== ========== ========== =========== ==========
 Run                   Window   Time (ns)             Total (mW) VDD (mW)   IOVDD (mW)  SRAM (mW)
 ===================== ======== ===================== ========== ========== =========== ==========
-test=exhaust          40 us    120,000 - 160,000     139.84     122.56     17.28       29.84
-test=workload         40 us    112,640 - 152,640     138.91     122.79     16.12       28.63
-test=workload         steady   92,640 - 611,480      134.40     121.03     13.37       28.44
-test=staircase        40 us    540,000 - 580,000     131.18     120.05     11.14       28.24
-test=random,seed=39   40 us    120,000 - 160,000     116.83     105.31     11.52       21.26
-test=lines            40 us    140,000 - 180,000     112.58     100.14     12.45       19.28
-test=random,seed=47   40 us    100,000 - 140,000     108.49     98.48      10.01       18.50
-test=overflow         40 us    40,000 - 80,000       108.03     100.45     7.58        21.19
-test=mbist            40 us    160,000 - 200,000     97.77      92.80      4.97        18.08
-test=wrap             40 us    940,000 - 980,000     97.42      92.43      4.99        16.62
-test=resets,seed=1    40 us    0 - 40,000            89.47      82.99      6.49        10.35
-test=resets,seed=2    40 us    120,000 - 160,000     87.26      81.18      6.07        9.55
-test=spi              40 us    280,000 - 320,000     78.79      73.91      4.88        6.08
+test=workload         40 us    672,640 - 712,640     142.17     127.19     14.98       30.03
+test=workload         steady   92,640 - 829,928      138.90     123.71     15.19       28.67
+test=exhaust          40 us    120,000 - 160,000     137.40     122.77     14.63       29.84
+test=staircase        40 us    540,000 - 580,000     129.66     120.24     9.42        28.24
+test=random,seed=39   40 us    120,000 - 160,000     116.04     105.50     10.54       21.26
+test=lines            40 us    140,000 - 180,000     111.21     100.30     10.91       19.28
+test=random,seed=47   40 us    100,000 - 140,000     108.12     98.68      9.44        18.50
+test=overflow         40 us    40,000 - 80,000       107.72     100.61     7.12        21.19
+test=wrap             40 us    940,000 - 980,000     97.95      92.57      5.39        16.62
+test=mbist            40 us    160,000 - 200,000     97.77      92.95      4.82        18.08
+test=resets,seed=1    40 us    0 - 40,000            89.31      83.33      5.98        10.35
+test=resets,seed=2    40 us    120,000 - 160,000     87.25      81.53      5.72        9.55
+test=spi              40 us    280,000 - 320,000     78.97      74.30      4.68        6.08
 ===================== ======== ===================== ========== ========== =========== ==========
 
-The virus's steady window now gives more than every run's busiest 40 us
-except ``test=exhaust``, which exceeds it by 5.44 mW (4.0%). Over 40 us
-each, ``test=exhaust`` is also ahead, by 0.93 mW. Its labeler draws
-48.10 mW against 43.20 mW in the virus (section 5), because its 550
-ridges stand three columns apart and give 550 runs a row against about
-505. Ridges three columns apart across a whole line would need more than
-the 512 labels, so the virus keeps four columns. Sign-off's own power
-item was not run on run 30.
+The virus's steady window gives more than the busiest 40 us of every
+other run. It leads ``test=exhaust`` by 1.50 mW (1.1%), and its own
+busiest 40 us leads by 4.77 mW (3.5%). Sign-off's own power item was not
+run on run 31.
 
 .. code-block:: text
 
-   make virus-table                      VIRUS FAIL: test=workload virus window 134.40 mW, highest other test=exhaust slice 139.84 mW
-   make virus-table VIRUS_WINDOW=slice   VIRUS FAIL: test=workload slice window 138.91 mW, highest other test=exhaust slice 139.84 mW
+   make virus-table                      VIRUS PASS: test=workload virus window 138.90 mW, highest other test=exhaust slice 137.40 mW
+   make virus-table VIRUS_WINDOW=slice   VIRUS PASS: test=workload slice window 142.17 mW, highest other test=exhaust slice 137.40 mW
 
 4 Change of the image
 =====================
 
-The previous image sent 12 rows with one band of ridges in rows 2 to 8
-and a bar in row 7, so rows 9 to 11 of its window held background and
-noise, and only the bar's row made merges. The window of run 25's table
-(65,334 to 338,420 ns) averaged 123.85 mW, while its ridge rows alone
-gave up to 135.35 mW over 40 us.
+The previous image (testbench of de27821) sent 22 rows with 497 ridges
+four columns apart, 3,600 counts high on 300 counts with noise of 120
+counts, from row 2. On run 30 its steady window gave 134.40 mW against
+139.84 mW in the busiest 40 us of ``test=exhaust``, whose ridges stand
+three columns apart. The image was changed in four steps, each measured
+on the workload alone on run 31.
 
-Stacked bands with a bar in each were tried first, with a variant of the
-image function that was not kept. A band of ridges starts new
-components only after three background rows, because the filter's five
-rows reach two rows beyond a ridge's end. Each band therefore costs one
-or two labelled rows with almost no runs, besides the bar's own row with
-one run. Simulated one row at a time on run 25's netlist, the previous
-image gave 127.5 to 136.1 mW in its ridge rows, 123.5 mW around the bar's
-row and 107.8 to 111.4 mW in its background rows. Its first row gave
-115.9 mW, with the contrast estimator at 5.7 mW against 9.3 mW later,
-which is why the window now opens one row later.
+**Ridges three columns apart.** A line holds 676 ridges three columns
+apart, more than the 512 labels, so some ridges must share a label. The
+first trials let comb teeth alternate with ridges of their own, with a
+tooth every second or every third ridge and the other ridges starting
+four rows below the comb, so that every run's label differed from its
+neighbour's. Runs and label-line events stood three or more columns
+apart, inside the conditions of specification 8.4, yet the RTL's buffer
+assertion fired at 28 entries in the first row that held both kinds,
+and the lag grew steadily along that row. The record unit holds the read
+of a label while a write to it is in flight (``hazard_main`` in
+``bfd_label_records.sv``), and the comb's label came back every two or
+three runs. That is the likely cause, but it was not traced further.
+The kept comb has its 185 teeth side
+by side, where consecutive runs join one record group, and the buffer
+peaks at 1 entry. A comb bar on row 2 left 259 runs without a label and
+one on row 1 left 168 (88 with the teeth starting on row 3), because a
+ridge shows two rows above its first row and the teeth were separate
+components before the bar joined them. The bar on row 0 leaves none.
 
-The following table gives the steady power of the trial images on run
-25's final netlist and database, all with 22 rows sent (24 for the bands
-of 11 rows), ridges of 3,600 counts on 300 counts of background with
-noise of 250 counts, and the window opening at row 2.
+**Overlay strength.** The overlay pads draw 7% to 10% of the chip's
+power, and with ridges 3,600 counts high on 300 counts ``ovl_data[7:6]``
+never toggled (first row of the table below). STRENGTH follows the ratio
+of the ridge response to the contrast estimate. For an isolated ridge
+the formulas of specification 7.3 saturate Sm above about 2,048 counts,
+while the contrast estimate keeps growing with the height. The ridge
+height was chosen so that the bit counts show a ridge's strength just
+below 64, with six bits set against none on the background between
+ridges. A background at the complement of the ridge pixel toggles every
+bit of the pixel path at each ridge edge.
 
-================================================ =========== ========== ==========
-Image                                            Rows of     Bars in    Steady
-                                                 ~500 runs   window     power (mW)
-================================================ =========== ========== ==========
-Bands of 7 rows, bar on the last ridge row       13 of 20    3          121.20
-Bands of 10 rows, bar one row above the last     15 of 20    2          121.51
-Bands of 10 rows, bar on the last ridge row      15 of 20    2          123.58
-Bands of 11 rows, bar on the last ridge row      17 of 22    2          124.07
-One band, rows 2 to 18                           18 of 20    1          127.24
-One band, rows 2 to 19                           19 of 20    1          128.77
-================================================ =========== ========== ==========
+**Ridges from row 0.** With ridges starting on row 2, the contrast
+estimator's column state began at the background value and took most of
+the band to converge, so the strength, and with it the overlay toggles,
+kept changing through the window. Ridges from row 0 start the column
+state at the ridge value, and the height was tuned again for that state
+(3,601 counts).
 
-Every bar and every quiet row lowers the steady power, so the kept image
-has one band, with its bar on the last ridge row at the end of the
-window. Noise of 250 counts left 2 runs without a label in the model,
-and the run's label check failed on it, so the kept image has noise of
-120 counts. The ridges are 3,600 counts high on 300 counts of
-background, near the top of the 12-bit range.
+**Longer band.** The record sums of every component grow with each row,
+so later rows toggle more of the record unit. Eight more rows raise the
+RTL toggles of the steady window by 1.0% per unit time, and the run's
+simulation time in the sign-off bench from 3.0 s to between 3.4 and
+4.7 s over three runs on a shared machine.
 
-The following table compares the previous and the kept image on run
-25's netlist (the workload alone; its gate simulation printed no error).
+The following table gives the RTL toggles of the candidate images over
+the 40 us window from 452,640 ns, with 22 rows and the kept comb unless
+noted. Totals count every bit of ``tb.dut`` in the RTL SAIF.
 
-======================= ===================== =========== ===========
-Image                   Window (ns)           Steady (mW) 40 us (mW)
-======================= ===================== =========== ===========
-Previous, 12 rows       65,334 - 338,420      123.85      135.35
-Kept, 22 rows           92,640 - 611,480      128.99      133.62
-======================= ===================== =========== ===========
+================================================ ============ ============
+Image                                            RTL toggles  ovl_data
+                                                 (millions)   toggles
+================================================ ============ ============
+Comb, 3,600 on 300, noise 120, 207 teeth         19.49        8,241
+Comb, 2,400 on 300, noise 120, 207 teeth         19.23        10,859
+Comb, 2,401 on 847, noise 120, 207 teeth         19.65        10,851
+Comb, 2,401 on 847, noise 15, 207 teeth          19.87        11,298
+Comb, 2,401 on 847, noise 15, 185 teeth          20.05        11,324
+================================================ ============ ============
 
-The kept image raises the steady power by 5.14 mW, but its busiest 40 us
-is 1.73 mW below the previous image's, most of it in the pads and top
-level (13.56 against 14.85 mW).
+Fewer teeth leave more ridges with labels of their own and more record
+work. 170 teeth left 2 runs without a label, so the image keeps 185.
+
+The following table gives the gate-level power of the steps on run 31.
+The previous image's busiest 40 us is the window that run 30's search
+found (112,640 to 152,640 ns). Every other image had its own search.
+
+=================================================== ===== =========== ===========
+Image                                               Rows  Steady (mW) 40 us (mW)
+=================================================== ===== =========== ===========
+Previous, 497 ridges four columns apart             22    132.50      136.37
+Comb, 3,600 on 300, noise 120, from row 2           22    134.73      139.13
+Comb, 2,401 on 847, noise 15, from row 2            22    137.19      143.05
+Comb, 3,601 on 247, noise 15, from row 0            22    138.17      143.20
+Comb, 3,601 on 247, noise 15, from row 0            30    138.84      142.13
+Kept, with the short ridge at column 2,044          30    138.90      142.17
+=================================================== ===== =========== ===========
+
+Against the previous image on the same netlist, the steady window gains
+6.40 mW. Of this, 3.97 mW are in the pads and top level (3.61 mW in the
+``ovl_data`` pads, 10.21 against 6.60 mW), 1.34 mW in the labeler (44.61
+against 43.27 mW) and 0.55 mW in the line buffer. The busiest 40 us is
+the window of most RTL toggles, not of most power, which is why it gave
+less with 30 rows (672,640 ns) than with 22.
 
 5 Power by unit
 ===============
 
-The following table gives the power of each unit on run 30, from the
+The following table gives the power of each unit on run 31, from the
 gate-level activity, by the instance name's prefix
 (``u_core/u_filter_bank`` and so on). The clock tree is the tree's own
 buffers (``clkbuf``, ``clkload``, ``clock_`` cells); clock gates stay with
@@ -181,17 +217,25 @@ their unit.
 Unit (mW)       Workload   Workload   Random 39  Staircase  Exhaust
                 steady     40 us      40 us      40 us      40 us
 =============== ========== ========== ========== ========== ==========
-Labeler         43.20      44.77      32.62      43.90      48.10
-Clock tree      39.56      39.82      38.56      39.51      39.84
-Line buffer     17.43      17.28      15.52      16.50      15.31
-Pads and top    13.77      16.55      11.74      11.54      17.76
-Contrast        9.37       9.22       8.34       9.16       8.81
-Filter bank     4.48       4.58       4.08       4.19       3.71
-Detector port   2.65       2.69       2.41       2.48       2.13
-Scorer          2.54       2.56       2.22       2.54       2.71
-Overlay         0.59       0.64       0.58       0.56       0.66
-Other           0.82       0.82       0.76       0.80       0.80
+Labeler         44.61      47.55      32.67      43.97      48.18
+Clock tree      40.05      40.17      38.91      39.84      40.18
+Line buffer     17.91      18.02      15.45      16.43      15.22
+Pads and top    15.65      15.46      10.76      9.82       15.12
+Contrast        9.38       9.44       8.33       9.16       8.81
+Filter bank     4.55       4.58       4.09       4.21       3.72
+Detector port   2.77       2.82       2.42       2.49       2.14
+Scorer          2.52       2.66       2.12       2.46       2.62
+Overlay         0.71       0.72       0.62       0.59       0.71
+Other           0.75       0.77       0.68       0.71       0.71
 =============== ========== ========== ========== ========== ==========
+
+The labeler of ``test=exhaust`` still draws more than the virus's, 3.6 mW
+above its steady window and 0.6 mW above its busiest 40 us. Its ridges
+are four rows long, so its window holds rows in which labels are taken
+or components close, and its lines are 1,700 pixels long. Which of these
+raises its labeler was not measured. In the virus, RTL toggles over
+10 us windows dip by about a quarter once a row, probably in the comb's
+part of the row, where the 185 runs join one record group.
 
 6 Toggle rate by unit
 =====================
@@ -205,47 +249,44 @@ register names of ``bfd_filter_bank.sv``.
 ========================= ======= ======= ======= =======
 Unit, RTL                 Virus   Exhaust Stair   Random
 ========================= ======= ======= ======= =======
-Filter 1, vertical sums   0.290   0.132   0.221   0.238
-Filter 2, horizontal sums 0.273   0.189   0.267   0.232
-Filter 3, steering        0.160   0.107   0.160   0.131
-Filter 4, arg-max         0.220   0.137   0.218   0.177
-Filter 5, normalization   0.248   0.152   0.248   0.202
-Filter 6, product         0.153   0.160   0.144   0.162
-Filter bank               0.239   0.128   0.200   0.197
-Contrast                  0.103   0.072   0.097   0.086
-Line buffer               0.167   0.077   0.128   0.130
-Labeler                   0.069   0.083   0.071   0.039
-Scorer                    0.015   0.017   0.015   0.012
-Overlay                   0.144   0.163   0.135   0.146
+Filter 1, vertical sums   0.318   0.132   0.221   0.238
+Filter 2, horizontal sums 0.248   0.189   0.267   0.232
+Filter 3, steering        0.154   0.107   0.160   0.131
+Filter 4, arg-max         0.206   0.137   0.218   0.177
+Filter 5, normalization   0.242   0.152   0.248   0.202
+Filter 6, product         0.171   0.160   0.144   0.162
+Filter bank               0.254   0.128   0.200   0.197
+Contrast                  0.105   0.072   0.097   0.086
+Line buffer               0.194   0.077   0.128   0.130
+Labeler                   0.077   0.083   0.071   0.039
+Scorer                    0.016   0.017   0.015   0.012
+Overlay                   0.165   0.163   0.135   0.146
 ========================= ======= ======= ======= =======
 
-Over its steady window the virus makes 3,538 RTL toggles a clk cycle,
-against 3,237 in the busiest 40 us of ``test=exhaust`` and 3,329 in that
-of ``test=staircase``. It leads both in the vertical and horizontal
-sums, the arg-max and the filter bank as a whole. The staircase is ahead
-by less than 0.001 in steering and normalization, and ``test=exhaust``
-by 0.007 in the product stage. The labeler and the overlay toggle more
-in ``test=exhaust``, whose runs are denser.
+The virus leads in the vertical sums, the product stage, the filter bank
+as a whole, the contrast estimator, the line buffer and the overlay. The
+staircase is ahead in the horizontal sums, steering, arg-max and
+normalization, by 0.006 to 0.019. The labeler and the scorer toggle more in ``test=exhaust``.
 
-The following table gives the same rates from run 30's final netlist,
+The following table gives the same rates from run 31's final netlist,
 where the filter bank's unnamed adder logic is listed on its own.
 
 ========================= ======= ======= ======= =======
 Unit, gates               Virus   Exhaust Stair   Random
 ========================= ======= ======= ======= =======
-Filter 1, vertical sums   0.302   0.151   0.227   0.257
-Filter 2, horizontal sums 0.269   0.164   0.259   0.228
-Filter 3, steering        0.297   0.180   0.299   0.248
-Filter 4, arg-max         0.289   0.166   0.285   0.229
-Filter 5, normalization   0.223   0.177   0.215   0.194
-Filter 6, product         0.111   0.128   0.102   0.132
-Filter, unnamed logic     0.200   0.119   0.172   0.172
-Filter bank               0.210   0.125   0.181   0.180
-Contrast                  0.215   0.183   0.204   0.174
-Line buffer               0.156   0.088   0.127   0.125
-Labeler                   0.074   0.088   0.075   0.038
-Scorer                    0.002   0.002   0.002   0.005
-Overlay                   0.183   0.195   0.179   0.176
+Filter 1, vertical sums   0.323   0.151   0.227   0.257
+Filter 2, horizontal sums 0.242   0.164   0.259   0.228
+Filter 3, steering        0.273   0.180   0.299   0.248
+Filter 4, arg-max         0.275   0.166   0.285   0.229
+Filter 5, normalization   0.249   0.177   0.215   0.194
+Filter 6, product         0.124   0.128   0.102   0.132
+Filter, unnamed logic     0.197   0.119   0.172   0.172
+Filter bank               0.207   0.125   0.181   0.180
+Contrast                  0.220   0.183   0.204   0.174
+Line buffer               0.173   0.085   0.124   0.122
+Labeler                   0.082   0.088   0.075   0.038
+Scorer                    0.002   0.003   0.002   0.006
+Overlay                   0.206   0.202   0.184   0.183
 ========================= ======= ======= ======= =======
 
 7 Merges per line
@@ -261,21 +302,28 @@ window opens.
 ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 Row   0     1     2     3     4     5     6     7     8     9     10
 ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-Runs  4     509   504   504   504   505   500   504   503   506   505
-Links 0     3     5     1     0     0     1     0     1     0     0
+Runs  2     678   679   679   678   677   678   678   679   677   677
+Links 0     0     0     0     1     1     0     0     0     1     0
 ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
-===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-Row   11    12    13    14    15    16    17    18    19
-===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-Runs  504   505   504   503   505   502   501   501   0
-Links 0     0     0     1     0     0     0     0     497
-===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Row   11    12    13    14    15    16    17    18    19    20    21
+===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Runs  677   679   678   678   678   678   678   679   679   679   677
+Links 0     0     0     0     0     1     0     0     0     0     1
+===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
-Rows 1 to 18 carry 500 to 509 runs each, and the bar's row makes 497 of
-at most 511 links, 25.4 a row over the window. In their busiest 40 us
-``test=exhaust`` (550 runs in its densest row) and ``test=staircase``
-(391 runs) make no link.
+===== ===== ===== ===== ===== ===== =====
+Row   22    23    24    25    26    27
+===== ===== ===== ===== ===== ===== =====
+Runs  677   678   678   678   677   1
+Links 0     0     0     0     2     490
+===== ===== ===== ===== ===== ===== =====
+
+Rows 1 to 26 carry 677 to 679 runs each, against 500 to 509 in the
+previous image. The bar's row makes 490 of at most 511 links (497
+before), 17.8 a row over the window. The 491 ridges with labels of their
+own, the comb and the short ridge leave 19 labels for noise runs.
 
 8 Rails
 =======
@@ -283,42 +331,43 @@ at most 511 links, 25.4 a row over the window. In their busiest 40 us
 The core rail (VDD) carries every standard cell and SRAM. The pad cells'
 Liberty gives each pad's internal power against both its pad supply and
 the core supply, and the timer reports an instance's sum, so the whole
-pad power, 13.37 mW in the steady window, is given under IOVDD. That
+pad power, 15.19 mW in the steady window, is given under IOVDD. That
 figure includes the core-side share of the pads, which was not separated.
 
 9 Commands
 ==========
 
-Run 30's database and netlist were copied into the build folder and
+Run 31's database and netlist were copied into the build folder and
 named on the command line:
 
 .. code-block:: text
 
-   export POWER_DATABASE=<run 30>/6_final.odb POWER_NETLIST=<run 30>/6_final.v
-   make power-models            RTL and gate-level probes, about 1 min and 3 min at two threads
-   make power-windows           whole runs and 40 us windows on the RTL, about 15 min at two threads
-   make activity RUN=test=workload
+   export POWER_DATABASE=<run 31>/6_final.odb POWER_NETLIST=<run 31>/6_final.v
+   make power-models            RTL and gate-level probes, about 5 min at two threads
    make power-run RUN=test=workload
-   make merges
-   make virus-table             every run, about 15 min at two threads
+   make virus-table             every run, about 30 min at two threads
+   make virus-table VIRUS_WINDOW=slice
 
-Each run's files are in ``build/power/runs/RUN/``: ``rtl_virus.saif`` or
-``rtl_slice.saif`` and the gate-level ``gate_*.saif`` with their logs,
-``activity_*.tsv``, ``power_*.tsv`` (each instance) and ``power_*.log``.
+The previous image was measured with the probes built from the
+testbench of bec7728 and its run 30 windows. Each run's files are in
+``build/power/runs/RUN/``: ``rtl_virus.saif`` or ``rtl_slice.saif`` and
+the gate-level ``gate_*.saif`` with their logs, ``activity_*.tsv``,
+``power_*.tsv`` (each instance) and ``power_*.log``.
 ``build/power/virus_table.txt``, ``virus_units.txt`` and ``merges.txt``
 hold the tables above.
 
 10 Not checked
 ==============
 
-* The steady window gives 5.44 mW less than the busiest 40 us of
-  ``test=exhaust``, and the workload's own busiest 40 us is 0.93 mW
-  below it (section 3).
-* Run 30 has the RTL of 47727d9. The change of a4bad88 to the record
-  unit came later and was not taken to power.
-* The trial images of section 4 were measured on run 25's netlist and
-  the workload alone, and their variant of the image function is not in
-  the repository.
+* The steady window leads ``test=exhaust`` by 1.1% only, and the
+  exhaust labeler still draws more than the virus's (section 5).
+* Comb teeth that alternate with ridges of their own overflowed the
+  labeler's bound of 27 entries inside the conditions of specification
+  8.4 (section 4). The assertion stopped those runs, so whether pixels
+  were lost was not seen. No bench run holds that image.
+* The RTL toggle trials of section 4 and the probe variant that read
+  their parameters from the command line are not in the repository.
+* The previous image's busiest 40 us on run 31 was not searched again.
 * The windows of the other runs were chosen by RTL toggles, which do not
   weigh nets by capacitance. Only one window of each run was taken to
   power, so a window with fewer toggles but more power was not seen.

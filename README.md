@@ -68,11 +68,11 @@ The following table gives the targets against the measured results.
 | Electrical (slew, capacitance, fanout) | every pin within limits | run 31: 37 of 37 | timing group on run 31 | met |
 | Antenna | nothing over the ratio | run 31: pass | sign-off antenna group on run 31 | met |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench of de27821 | met |
-| Testbench | every run passes, under 40 s | 12 of 12 runs, 17 of 17 items, 33.7 s | bench of de27821 | met |
+| Testbench | every run passes, under 40 s | 12 of 12 runs, 17 of 17 items, 30.5 s and 35.1 s in two runs | bench of af163af | met |
 | Coverage | 90% of lines and branches | 99.00% lines, 97.84% branches | de27821 | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | de27821 | met |
 | Labeler pixel buffer (specification 8.4) | no loss on legal images | bound of 27 entries under the conditions of 8.4; the F2 image peaks at 1 entry; denser legal images can lose pixels, always reported | `runs/label_buffer_search.rst` | open for the images 8.4 lists |
-| Power virus is the worst bench run | more power than every run | run 30: workload 134.40 mW steady, 138.91 mW in its busiest 40 us; `test=exhaust` 139.84 mW in its busiest 40 us | `runs/power_virus.rst` | open |
+| Power virus is the worst bench run | more power than every run | run 31, bench of af163af: workload 138.90 mW steady, 142.17 mW in its busiest 40 us; next `test=exhaust` 137.40 mW in its busiest 40 us | `runs/power_virus.rst` | met on run 31 |
 | Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 25: VDD 10.1 mV, VSS 8.91 mV | whole sign-off on run 25 | met |
 | Static IR per rail at 1.25 times virus power | 2% (24 mV) | run 25: VDD 12.38 mV (1.03%), VSS 11.11 mV (0.93%) | `make ir` on run 25 (`runs/ir_1p25.rst`) | met on run 25 |
 | IR at clock buffers and gates, 1.25 times | 18 mV | run 25: 12.38 mV | `make ir`, checks clock_ir | met on run 25 |
@@ -138,8 +138,12 @@ skew), electrical, antenna, insertion, fast skew and SRAM advance.
   -0.184 ns (run 28); they do not show in run 31.
 - Clock skew at the slow corner, 0.801 ns against 0.6 (run 31).
 - Utilization 54.1% against 54% at most (run 31), from the F5 fix.
-- The power virus: `test=exhaust` draws 0.93 mW more than the workload
-  in its busiest 40 us on run 30 (labeler, ridges three columns apart).
+- The power virus leads `test=exhaust` by 1.1% only (run 31), and the
+  exhaust run's labeler still draws more than the virus's.
+- Comb teeth that alternate with ridges of their own, inside the
+  conditions of 8.4, overflowed the labeler's bound of 27 entries in the
+  power virus trials (`runs/power_virus.rst`, section 4); no bench run
+  holds that image.
 - Legal images that 8.4 lists can still overflow the labeler's buffer
   (reported, never silent).
 - No whole sign-off on the current flow and RTL; the IR figures at 1.25
