@@ -133,7 +133,11 @@ and the lag grew steadily along that row. The record unit holds the read
 of a label while a write to it is in flight (``hazard_main`` in
 ``bfd_label_records.sv``), and the comb's label came back every two or
 three runs. That is the likely cause, but it was not traced further.
-The kept comb has its 185 teeth side
+Run again with the assertion messages counted instead of stopping the
+run (a tooth every second ridge, 30 rows), the image set PIX_LOSS, and
+PIXEL_DROP counted 5,622 pixel positions. That image also ran out of
+labels in its first rows (165 runs without a label in the model). The
+kept comb has its 185 teeth side
 by side, where consecutive runs join one record group, and the buffer
 peaks at 1 entry. A comb bar on row 2 left 259 runs without a label and
 one on row 1 left 168 (88 with the teeth starting on row 3), because a
@@ -362,9 +366,9 @@ hold the tables above.
 * The steady window leads ``test=exhaust`` by 1.1% only, and the
   exhaust labeler still draws more than the virus's (section 5).
 * Comb teeth that alternate with ridges of their own overflowed the
-  labeler's bound of 27 entries inside the conditions of specification
-  8.4 (section 4). The assertion stopped those runs, so whether pixels
-  were lost was not seen. No bench run holds that image.
+  labeler's bound of 27 entries, with runs and label-line events three
+  or more columns apart, and lost pixels (section 4). The stall was not
+  traced in the RTL, and no bench run holds that image.
 * The RTL toggle trials of section 4 and the probe variant that read
   their parameters from the command line are not in the repository.
 * The previous image's busiest 40 us on run 31 was not searched again.

@@ -140,10 +140,10 @@ skew), electrical, antenna, insertion, fast skew and SRAM advance.
 - Utilization 54.1% against 54% at most (run 31), from the F5 fix.
 - The power virus leads `test=exhaust` by 1.1% only (run 31), and the
   exhaust run's labeler still draws more than the virus's.
-- Comb teeth that alternate with ridges of their own, inside the
-  conditions of 8.4, overflowed the labeler's bound of 27 entries in the
-  power virus trials (`runs/power_virus.rst`, section 4); no bench run
-  holds that image.
+- Comb teeth that alternate with ridges of their own, with runs three
+  or more columns apart, overflowed the labeler's bound of 27 entries
+  and lost pixels in the power virus trials (`runs/power_virus.rst`,
+  section 4). No bench run holds that image.
 - Legal images that 8.4 lists can still overflow the labeler's buffer
   (reported, never silent).
 - No whole sign-off on the current flow and RTL; the IR figures at 1.25
