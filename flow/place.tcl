@@ -119,7 +119,7 @@ proc sram_bbox {wrapper} {
   utl::error FLW 80 "No SRAM under $wrapper for a fence."
 }
 
-set fences [expr {[info exists ::env(FENCES)] ? $::env(FENCES) : "correction queue"}]
+set fences [expr {[info exists ::env(FENCES)] ? $::env(FENCES) : "correction"}]
 set records u_core/u_labeler/u_records/
 set macro_halo 10.0
 
@@ -146,7 +146,10 @@ if {"correction" in $fences} {
 # 3 (run 31: -0.52 ns at clock_gate_copy_26). The back entry only feeds the
 # front entry's multiplexer, so it can stand away from the pipeline. Both
 # entries in one fence failed: the front entry's paths to the free list
-# then missed by 3.0 ns at placement (run 32).
+# then missed by 3.0 ns at placement (run 32). This fence is not in the
+# default set: in run 34 it drew the front entry into channel B too, away
+# from the row counter in channel A, and queue_front to op_row missed by
+# 1.4 ns after the ECO.
 if {"queue" in $fences} {
   set queue_cells [fence_registers $records {queue_back}]
   foreach inst [$block getInsts] {
