@@ -222,3 +222,35 @@ in section 1. Its bad input still fails it.
 - Current density (electromigration) was not judged.
 - No check judges the 24 mV rail limit from this stage. Sign-off's ir
   item judges the same limit at 1.0 times (19.2 mV).
+
+7 Run 35 with the virus of af163af
+==================================
+
+The stage was run again on run 35's final database (flow of 7a25af9,
+RTL of a4bad88) with the instance power of sign-off's power item on
+that database (``signoff run --only power,ir``), over the new virus
+window of 92,640 to 829,928 ns (bench of af163af). The two rails were
+solved with ``flow/ir.tcl`` called directly, as ``make ir`` calls it,
+and the maps were drawn with ``flow/ir_map.py``
+(``ir_1p25_r35_vdd.png``, ``ir_1p25_r35_vss.png``). The following table
+gives the figures beside run 25's.
+
+============================== ================ ================ ==============
+Figure                         Run 25           Run 35           Limit
+============================== ================ ================ ==============
+Sign-off power, typical        123.6 mW         138.8 mW         none
+Power solved (1.25 times)      139.8 mW         155.4 mW         none
+VDD worst pin                  12.38 mV         12.96 mV         24 mV
+VSS worst pin                  11.11 mV         11.56 mV         24 mV
+Worst clock buffer             12.38 mV         12.96 mV (VDD)   18 mV
+Worst clock gate               11.74 mV         12.76 mV (VDD)   18 mV
+Monitor corner square          --               4.86 mV (VDD)    none
+Sign-off ir item, VDD, 1.0x    10.1 mV          10.6 mV (0.88%)  19.2 mV
+Sign-off ir item, VSS, 1.0x    8.91 mV          9.27 mV (0.77%)  19.2 mV
+============================== ================ ================ ==============
+
+The worst VDD pin is a leaf clock buffer at the east end of rows 2 and
+3 (2875.4, 1765.8); channel B beside cs1 reads the same 12.96 mV. Both
+rails keep about half of their limit, so no strap or via was added and
+no clock buffer was moved. ``checks/clock_ir`` passes on these reports
+(VDD 12.96 mV, VSS 11.56 mV, 3,984 clock cells).

@@ -58,6 +58,10 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 29    rtl-fixed           44937aa (y)  route       stopped   --         --         0         --       --
 30    trunk               c7446b4 (y)  final       -2.969    -26.02     -0.211     0         0        --
 31    rtl-freeze-2        04bc6ac (y)  final       -1.179    -5.30      +0.022     0         0        1.669 mm2
+32    fences-gpl          f095059 (z)  placement   -3.008    -241.8     -0.218     --        --       1.395 mm2
+33    fence-correction    f095059 (z)  global rt.  -0.487    --         --         0         --       1.602 mm2
+34    fences-ties         f095059 (z)  ECO         -1.398    -37.96     +0.035     0         0        1.622 mm2
+35    fence-correction-2  7a25af9 (z)  final       -1.246    -23.72     +0.012     0         0        1.607 mm2
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -168,6 +172,11 @@ final database (slow-corner setup and worst hold over every mode and
 corner); run 29 was stopped in detailed routing, run 31 uses the RTL of
 a4bad88.
 
+(z) given in ``routed_chip_7.rst``: run 32 at placement (both queue
+entries fenced), run 33 at global route (clk group after repair, cell
+area after the repair stage), run 34 from the ECO's own extraction, run
+35 from sign-off's timing group on its final database.
+
 In runs 9, 12 and 15 the WNS is that of the overlay outputs against the
 forwarded clock, judged with ideal clocks (about -1.78 ns in every run);
 the worst register path of the clk group is -0.87, -0.10 and -0.17 ns.
@@ -182,4 +191,5 @@ Records: runs 1 and 2 in ``synthesis_size.rst``, run 3 in
 ``first_full_pass.rst``, runs 16 and 17 in ``routed_chip.rst``, run 18
 in ``routed_chip_2.rst``, runs 19 to 23 in ``routed_chip_3.rst``, runs
 24 to 24i in ``routed_chip_4.rst``, runs 25 and 26 in
-``routed_chip_5.rst``, runs 27 to 31 in ``routed_chip_6.rst``.
+``routed_chip_5.rst``, runs 27 to 31 in ``routed_chip_6.rst``, runs 32
+to 35 in ``routed_chip_7.rst``.

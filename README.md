@@ -12,40 +12,48 @@ previous part.
 
 ![routed chip](runs/bfd_chip_routed.png)
 
-The picture is the routed chip of run 31 (`runs/routed_chip_6.rst`),
+The picture is the routed chip of run 35 (`runs/routed_chip_7.rst`),
 drawn by `flow/layout_picture.tcl`: pad ring, SRAM rows with their pins
 facing the logic channels, the monitor keep-out in the south-west
 corner, and the signal routing. The routed clock trunk and upper tree
-levels of the same run are in `runs/clock_tree_routed.png`
+levels of run 31 are in `runs/clock_tree_routed.png`
 (`flow/clock_picture.tcl`).
 
 ## State
 
-The design is **not signed off**. Figures below come from main at
-04bc6ac (flow) and a4bad88 (RTL) unless a row names another run or
-commit.
+The design is **not signed off**. Figures below come from the flow of
+7a25af9 (run 35), the RTL of a4bad88 and the bench of af163af unless a
+row names another run or commit.
 
 - RTL freeze is declared again at a4bad88, which fixes design review
   faults F2, F3 and F5 (section "RTL freeze"). On the RTL and bench of
-  main: 12 of 12 bench runs pass (17 of 17 items, 33.7 s), coverage
+  main at 48a3307: 12 of 12 bench runs pass (17 of 17 items), coverage
   99.00% of lines and 97.84% of branches, mutants 26 of 30 and 16 of 20
   in control (sign-off `--only lock,design,bench,coverage,mutants`).
-- Run 31 is the fixed RTL through the committed flow, with the clock
-  trunk of specification 13.4, to a routed, filled and sealed GDS and
-  its views. Sign-off's timing group on it: parasitics, electrical 37 of
-  37, corners, constraints, exceptions, sdc and **clocks** (pin slew and
-  port skew in every mode) pass, and hold is met in every mode and
-  corner (+0.022 ns). Setup misses by **-1.179 ns** on 24 endpoints, all
-  in the record unit's new F5 correction. Sign-off's antenna group
-  passes on it.
+- Run 35 is the fixed RTL through the committed flow, with the clock
+  trunk of specification 13.4, a placement fence for the record unit's
+  F5 correction and shared tie cells, to a routed, filled and sealed GDS
+  and its views. Sign-off's timing group on it: parasitics, corners,
+  constraints, exceptions, sdc and clocks (pin slew and port skew in
+  every mode) pass, hold is met in every mode and corner (+0.012 ns),
+  electrical fails on two scorer pins by 7 ps of slew, and setup misses
+  by **-1.246 ns** on 80 endpoints, the op queue's clock gate enables
+  and the row counter across rows 2 and 3. The fence removed run 31's
+  correction class (-1.179 ns on 24 endpoints), which stays the best
+  routed figure. Runs 32 to 35 are in `runs/routed_chip_7.rst`.
 - The last whole `signoff run --record` is run 25's (flow of e356c4e,
   RTL of b4292e8): SIGNOFF OPEN with 27 checks passed; `runs/signoff.csv`
-  is its record. No whole run was made on run 31, because its setup does
-  not close.
-- Own checks on run 31: clock insertion 3.038 ns, fast skew 0.565 ns and
-  SRAM advance (0.086 ns at most) met; slow skew 0.801 ns against 0.6;
-  utilization 54.1% against 52% +- 2; hold share, scan shift, reset X,
+  is its record. No whole run was made on runs 31 to 35, because their
+  setup does not close.
+- Own checks on run 35: clock insertion 3.223 ns and SRAM advance
+  (0.295 ns at most) met; skew 0.994 ns slow and 0.685 ns fast against
+  0.6; utilization 53.1% (met, 54.1% on run 31 before the shared ties);
+  hold share 2.44%, clock-cell IR 12.96 mV, scan shift, reset X,
   routing layers, pinout and views pass.
+- Power and IR on run 35 with the virus of af163af: sign-off's power
+  item 138.8 mW, its ir item 10.6 mV (VDD) and 9.27 mV (VSS) at 1.0
+  times; `make ir` at 1.25 times 12.96 mV and 11.56 mV
+  (`runs/ir_1p25.rst`, section 7).
 
 The following table gives the targets against the measured results.
 
@@ -53,43 +61,47 @@ The following table gives the targets against the measured results.
 |---|---|---|---|---|
 | Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining; 63,608 with F2, F3 and F5 fixed | runs 2, 15 and 31 | off by 99%, estimate corrected |
 | Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass | whole sign-off on run 25 | met |
-| Routed setup, every mode, slow corner | no negative slack | run 31: -1.179 ns (24 endpoints, the F5 correction W*AX^2); run 28 (RTL of b4292e8): -0.184 ns; run 25: -0.318 ns | timing group on runs 31 and 28, whole sign-off on run 25 | open |
-| Routed hold and removal, every mode and corner | no negative slack | run 31: +0.022 ns | timing group on run 31 | met |
-| Overlay outputs, every mode | met | no overlay output fails (runs 25 to 31) | timing group on run 31 | met |
-| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | run 31: 54.1% (50.4% after scan stitching); run 24f: 53.7% | checks utilization | open |
-| Clock insertion from the clk pad, routed | 3.5 ns | run 31: 3.038 ns (run 26: 3.746) | checks clock_skew | met |
-| Clock skew, SRAM pins included | 0.6 ns, slow and fast | run 31: 0.801 ns slow, 0.565 ns fast (run 26: 0.979, 0.592) | checks clock_skew | open (slow) |
-| SRAM clock advance | at most 0.3 ns | run 31: 0.086 ns at most | checks clock_skew | met |
-| Clock pin slew, typical corner; port skew in capture and shift | 150 ps; 1.2 ns | run 31: both pass (run 28: port skew 1.451 ns) | timing group on run 31 | met |
-| Hold buffers | under 10% of cell area | run 31: 2.19% | checks hold_share | met |
-| Scan chains | five, balanced within one flop | run 31: five chains of 2,465, flushed in 2,665 shifts at 40 ns | checks scan_shift | met |
-| Reset X check | no control output unknown after reset | run 31: 0 of 15 unknown | checks reset_xprop | met |
-| Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 31: 0 nets of 93,287; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
-| Electrical (slew, capacitance, fanout) | every pin within limits | run 31: 37 of 37 | timing group on run 31 | met |
-| Antenna | nothing over the ratio | run 31: pass | sign-off antenna group on run 31 | met |
+| Routed setup, every mode, slow corner | no negative slack | run 35: -1.246 ns (80 endpoints, op queue gate enables, row counter); run 31: -1.179 ns (24 endpoints, the F5 correction, fenced since); run 28 (RTL of b4292e8): -0.184 ns | timing group on runs 35, 31 and 28 | open |
+| Routed hold and removal, every mode and corner | no negative slack | run 35: +0.012 ns (run 31: +0.022 ns) | timing group on run 35 | met |
+| Overlay outputs, every mode | met | no overlay output fails (runs 25 to 35) | timing group on run 35 | met |
+| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | run 35: 53.1% with shared tie cells; run 31: 54.1% | checks utilization | met |
+| Clock insertion from the clk pad, routed | 3.5 ns | run 35: 3.223 ns (run 31: 3.038) | checks clock_skew | met |
+| Clock skew, SRAM pins included | 0.6 ns, slow and fast | run 35: 0.994 ns slow, 0.685 ns fast; run 31: 0.801, 0.565 | checks clock_skew | open |
+| SRAM clock advance | at most 0.3 ns | run 35: 0.295 ns at most (run 31: 0.086) | checks clock_skew | met |
+| Clock pin slew, typical corner; port skew in capture and shift | 150 ps; 1.2 ns | runs 31 and 35: both pass | timing group on run 35 | met |
+| Hold buffers | under 10% of cell area | run 35: 2.44% | checks hold_share | met |
+| Scan chains | five, balanced within one flop | run 35: five chains of 2,465, flushed in 2,665 shifts at 40 ns | checks scan_shift | met |
+| Reset X check | no control output unknown after reset | run 35: 0 of 15 unknown | checks reset_xprop | met |
+| Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 35: 0 nets of 83,900; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
+| Electrical (slew, capacitance, fanout) | every pin within limits | run 35: 33 of 37 (two scorer pins, 2.514 ns against 2.507 ns slew); run 31: 37 of 37 | timing group on run 35 | open |
+| Antenna | nothing over the ratio | runs 31 and 35: pass | sign-off antenna group on run 35 | met |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench of de27821 | met |
 | Testbench | every run passes, under 40 s | 12 of 12 runs, 17 of 17 items, 30.5 s and 35.1 s in two runs | bench of af163af | met |
 | Coverage | 90% of lines and branches | 99.00% lines, 97.84% branches | de27821 | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | de27821 | met |
 | Labeler pixel buffer (specification 8.4) | no loss on legal images | bound of 27 entries under the conditions of 8.4; the F2 image peaks at 1 entry; denser legal images can lose pixels, always reported | `runs/label_buffer_search.rst` | open for the images 8.4 lists |
 | Power virus is the worst bench run | more power than every run | run 31, bench of af163af: workload 138.90 mW steady, 142.17 mW in its busiest 40 us; next `test=exhaust` 137.40 mW in its busiest 40 us | `runs/power_virus.rst` | met on run 31 |
-| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 25: VDD 10.1 mV, VSS 8.91 mV | whole sign-off on run 25 | met |
-| Static IR per rail at 1.25 times virus power | 2% (24 mV) | run 25: VDD 12.38 mV (1.03%), VSS 11.11 mV (0.93%) | `make ir` on run 25 (`runs/ir_1p25.rst`) | met on run 25 |
-| IR at clock buffers and gates, 1.25 times | 18 mV | run 25: 12.38 mV | `make ir`, checks clock_ir | met on run 25 |
+| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 35: VDD 10.6 mV, VSS 9.27 mV (run 25: 10.1, 8.91) | sign-off power and ir items on run 35 | met |
+| Static IR per rail at 1.25 times virus power | 2% (24 mV) | run 35: VDD 12.96 mV (1.08%), VSS 11.56 mV (0.96%) | `flow/ir.tcl` on run 35 (`runs/ir_1p25.rst`, section 7) | met |
+| IR at clock buffers and gates, 1.25 times | 18 mV | run 35: 12.96 mV (buffer), 12.76 mV (gate) | checks clock_ir on run 35 | met |
 | DRC and LVS | nothing found, pass | run 25: drc 3 of 3, lvs 25 of 25 | whole sign-off on run 25 | met on run 25 |
 | Full sign-off, four modes, three corners | SIGNOFF PASS | run 25: SIGNOFF OPEN (27 passed) | whole sign-off on run 25 | open |
 
-### Sign-off runs on runs 27 to 31
+### Sign-off runs on runs 27 to 35
 
 | Run | Checks | Result |
 |---|---|---|
+| 35 (RTL a4bad88, flow 7a25af9) | timing group | setup -1.246 ns (80 endpoints); hold +0.012 ns; electrical 33 of 37 (two slews by 7 ps); parasitics, clocks, corners, sdc, constrained, exceptions pass |
+| 35 | power and ir | pass: 138.8 mW on the virus window; VDD 10.6 mV, VSS 9.27 mV |
+| 35 | antenna | pass |
+| 35 | routing | open: the top_layer item again counts the 51 ports on the bond pads' TopMetal2 (tool row) |
 | 31 (RTL a4bad88, flow 04bc6ac) | timing group | setup -1.179 ns (24 endpoints); hold +0.022 ns; parasitics, electrical, clocks, corners, sdc, constrained, exceptions pass |
 | 31 | antenna group | pass |
 | 31, first ECO (c7446b4) | timing group | parasitics failed: three trunk nets open after the ECO's routing (fixed by 04bc6ac) |
 | 30 (trunk, RTL 47727d9) | timing group | setup -2.969 ns; clocks pass; parasitics failed on one open trunk net |
 | 28 (RTL b4292e8, SRAM branches) | timing group | setup -0.184 ns; hold -0.120 ns (a detector input in the test modes); electrical fail (one SRAM address slew, fixed by 47727d9); port skew 1.451 ns |
 | 27 (RTL b4292e8, flow 4b0aa48) | timing group | setup -0.241 ns; hold -0.219 ns (detector inputs in the test modes, left by the ECO for want of setup slack); clock pin slew passes |
-| main de27821 | lock, design, bench, coverage, mutants | pass |
+| main 48a3307 (bench af163af) | lock, design, bench, coverage, mutants | pass |
 
 ### RTL freeze
 
@@ -124,20 +136,26 @@ that checks its ruled nets; the project's own checks, each seen to fail
 on its bad input (`make checks-bad`); the pinout table and its check,
 the integration notes (`doc/integration.rst`), the monitor's view, the
 IR stage at 1.25 times virus power with maps (`runs/ir_1p25.rst`, no
-hot spot near its limit) and the power flow (`runs/power_virus.rst`).
-On run 31: hold in every mode and corner, clocks (pin slew and port
-skew), electrical, antenna, insertion, fast skew and SRAM advance.
+hot spot near its limit, run 35), the power flow and a virus that draws
+more than every other bench run (`runs/power_virus.rst`). On run 35:
+hold in every mode and corner, clocks (pin slew and port skew),
+insertion, SRAM advance, utilization, hold share, IR at both scales and
+at the clock cells, and antenna. Electrical passed on run 31.
 
 ### What is open
 
-- Setup on run 31: -1.179 ns on 24 endpoints, the F5 correction's
-  partial product (column_square_5 to square_part_6), whose cells stand
-  at both mouths of the vertical channel. Next: keep the correction's
-  cells together or form it a stage earlier. On the RTL of b4292e8 the
-  record unit's free-list paths across channels A and B missed by
-  -0.184 ns (run 28); they do not show in run 31.
-- Clock skew at the slow corner, 0.801 ns against 0.6 (run 31).
-- Utilization 54.1% against 54% at most (run 31), from the F5 fix.
+- Setup: -1.246 ns on run 35 (80 endpoints). The F5 correction class
+  of run 31 (-1.179 ns) is gone behind its fence; what is left is the
+  op queue's clock gate enables (queue_push, formed 6.2 ns into the
+  cycle, reaches gate copies in channel A) and the row counter's path
+  from the free list, both across rows 2 and 3. Three placement
+  attempts (runs 33 to 35) did not close it; the next step is in the
+  RTL (queue entries on an enable multiplexer, or queue_push a cycle
+  earlier).
+- Clock skew, 0.994 ns slow and 0.685 ns fast on run 35 (0.801 and
+  0.565 on run 31). The regional trees' means differ by 0.4 ns and
+  channels B and C spread 0.6 ns inside their own trees.
+- Electrical on run 35: two scorer pins over their slew limit by 7 ps.
 - The power virus leads `test=exhaust` by 1.1% only (run 31), and the
   exhaust run's labeler still draws more than the virus's.
 - Comb teeth that alternate with ridges of their own, with runs three
@@ -146,8 +164,9 @@ skew), electrical, antenna, insertion, fast skew and SRAM advance.
   section 4). No bench run holds that image.
 - Legal images that 8.4 lists can still overflow the labeler's buffer
   (reported, never silent).
-- No whole sign-off on the current flow and RTL; the IR figures at 1.25
-  times, DRC, LVS and power are run 25's.
+- No whole sign-off on the current flow and RTL, because setup does
+  not close; DRC and LVS are run 25's. Antenna and routing were rerun
+  alone on run 35.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
@@ -219,6 +238,12 @@ Known weaknesses, from probes, checks and reading:
 - The mutant 5 catch in `test=staircase` rests on the 32-entry pixel
   buffer overflowing under the mutant; the unmutated RTL peaks at two
   entries.
+- The placement fence is made after global placement, because the
+  global placer diverges with a region (GPL-0305, it counts the whole
+  core's unusable sites into the region), and legalized without cell
+  padding, because the legalizer faults in its padding check with
+  groups. Inside the box the fenced cells keep global placement's order
+  along each axis but are spread evenly; no placer optimizes them there.
 - Timing-driven global placement stops on an OpenROAD assertion
   (`runs/placement_crash.rst`), so placement is wirelength-driven and
   repaired afterwards.
@@ -233,7 +258,7 @@ Known weaknesses, from probes, checks and reading:
   records).
 - The trunk's ruled nets are routed afresh in the ECO because the
   router's neighbour rip-up left them open (runs 30 and 31); the ECO
-  reports any ruled net still open, and run 31 had none.
+  reports any ruled net still open, and runs 31 and 35 had none.
 
 ## Layout of the repository
 
