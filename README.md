@@ -52,8 +52,8 @@ row names another run or commit.
   routing layers, pinout and views pass.
 - Power and IR on run 35 with the virus of af163af: sign-off's power
   item 138.8 mW, its ir item 10.6 mV (VDD) and 9.27 mV (VSS) at 1.0
-  times; `make ir` at 1.25 times 12.96 mV and 11.56 mV
-  (`runs/ir_1p25.rst`, section 7).
+  times; the IR stage (`flow/ir.tcl`, called as `make ir` calls it) at
+  1.25 times 12.96 mV and 11.56 mV (`runs/ir_1p25.rst`, section 7).
 
 The following table gives the targets against the measured results.
 
