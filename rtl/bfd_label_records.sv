@@ -117,8 +117,16 @@ module bfd_label_records (
                   op_flush_accumulator};
   assign op_ready   = queue_level != 2'd2;
   assign queue_push = op_valid && op_ready;
-  assign front_load = (queue_push && (queue_level == 2'd0 || queue_pop)) || (queue_pop && queue_level == 2'd2);
-  assign back_load  = queue_push && queue_level == 2'd1 && !queue_pop;
+
+  // The gate enables do not wait for op_valid, which the merge rule forms
+  // late in the cycle on the far side of rows 2 and 3 (run 35: -1.246 ns
+  // at the gates). An entry is also loaded while its content is dead after
+  // the edge: the front while the queue is empty or pops, the back while
+  // it is not the second of two entries. Both give the same queue as
+  // loading on a push alone, since a dead entry is never read before it
+  // is loaded again.
+  assign front_load = queue_level == 2'd0 || queue_pop;
+  assign back_load  = queue_level != 2'd2;
 
   bfd_clock_gate u_front_gate (
     .clk         (clk),
@@ -197,6 +205,9 @@ module bfd_label_records (
   logic [8:0]  prefetch [2];
   logic [1:0]  prefetch_level;
   logic [15:0] op_row;
+  logic        row_step;
+  logic        row_parity;
+  logic [15:0] current_row;
   logic [191:0] record_rdata_q;
 
   // --------------------------------------------------------------------------
@@ -255,8 +266,14 @@ module bfd_label_records (
   logic       append_parity;
   logic       splice_parity;
 
-  assign append_parity = op_row[0];
-  assign splice_parity = !op_row[0];
+  // The row counter follows a row step one cycle late from a register, so
+  // the issue decision ends at two flops beside it and not at the counter
+  // by the record pipeline (run 35: -0.90 ns into op_row across rows 2 and
+  // 3). current_row is the count with that step taken, and row_parity is
+  // its lowest bit, kept beside the issue logic.
+  assign current_row   = op_row + {15'd0, row_step};
+  assign append_parity = row_parity;
+  assign splice_parity = !row_parity;
 
   always_comb begin
     issue_write         = 1'b0;
@@ -306,6 +323,8 @@ module bfd_label_records (
       accumulator_age[0] <= 3'(FLUSH_AGE);
       accumulator_age[1] <= 3'(FLUSH_AGE);
       op_row             <= '0;
+      row_step           <= 1'b0;
+      row_parity         <= 1'b0;
       pending_count[0]   <= '0;
       pending_count[1]   <= '0;
       free_count         <= '0;
@@ -317,6 +336,8 @@ module bfd_label_records (
       accumulator_age[0] <= 3'(FLUSH_AGE);
       accumulator_age[1] <= 3'(FLUSH_AGE);
       op_row             <= '0;
+      row_step           <= 1'b0;
+      row_parity         <= 1'b0;
       pending_count[0]   <= '0;
       pending_count[1]   <= '0;
       free_count         <= '0;
@@ -343,8 +364,11 @@ module bfd_label_records (
         pending_count[append_parity] <= pending_count[append_parity] + 10'd1;
       end
 
+      op_row     <= current_row;
+      row_step   <= issue_main && head_kind == OP_ROW;
+      row_parity <= row_parity ^ (issue_main && head_kind == OP_ROW);
+
       if (issue_main && head_kind == OP_ROW) begin
-        op_row <= op_row + 16'd1;
         if (pending_count[splice_parity] != 10'd0) begin
           if (free_count == 10'd0)
             free_head <= pending_head[splice_parity];
@@ -433,7 +457,7 @@ module bfd_label_records (
 
   always_ff @(posedge clk) begin
     stage_accumulator[1]   <= issue_flush ? head_flush_accumulator : head_accumulator;
-    stage_row[1]           <= op_row;
+    stage_row[1]           <= current_row;
     stage_write_link[1]    <= issue_write_link;
     stage_write_address[1] <= issue_write_address;
     stage_link_data[1]     <= issue_link_data;
