@@ -172,7 +172,7 @@ $(FLOW_BUILD)/4_4_hold_capture.odb: $(FLOW_BUILD)/4_4_hold_capture.sha
 # ----------------------------------------------------------------------------
 
 $(FLOW_BUILD)/5_1_grt.sha: $(FLOW_BUILD)/4_4_hold_capture.odb FORCE
-	$(call update_stamp,$< flow/global_route.tcl flow/hold_relief.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),)
+	$(call update_stamp,$< flow/global_route.tcl flow/trunk_balance.tcl flow/hold_relief.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),)
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.sha
 	$(call run_stage,5_1_grt,$(OPENROAD_RUN) flow/global_route.tcl)

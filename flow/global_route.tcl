@@ -4,6 +4,7 @@
 
 source flow/tech.tcl
 source flow/hold_relief.tcl
+source flow/trunk_balance.tcl
 read_db $build_dir/4_4_hold_capture.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -97,6 +98,13 @@ set hold_margin     0.10
 
 set overlay_outputs [get_ports {ovl_data* ovl_valid ovl_line_start}]
 global_route -start_incremental
+
+# The regional roots meet on these parasitics before any repair
+# (flow/trunk_balance.tcl).
+detailed_placement
+trunk_balance $report_dir/grt_trunk_balance.txt
+estimate_parasitics -global_routing
+set grt_before "$grt_before\n[format "%-28s %10.3f ns" "clk WNS after trunk balance" [clk_slack]]"
 set_false_path -setup -to $overlay_outputs
 set_false_path -setup -from [get_ports scan_en]
 repair_design -max_wire_length $max_wire_length \
