@@ -62,6 +62,7 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 33    fence-correction    f095059 (z)  global rt.  -0.487    --         --         0         --       1.602 mm2
 34    fences-ties         f095059 (z)  ECO         -1.398    -37.96     +0.035     0         0        1.622 mm2
 35    fence-correction-2  7a25af9 (z)  final       -1.246    -23.72     +0.012     0         0        1.607 mm2
+36    queue-enables       df20fa9 (aa) final       -0.560    -11.06     +0.019     0         0        1.600 mm2
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -177,6 +178,10 @@ entries fenced), run 33 at global route (clk group after repair, cell
 area after the repair stage), run 34 from the ECO's own extraction, run
 35 from sign-off's timing group on its final database.
 
+(aa) given in ``routed_chip_8.rst``: RTL of 1e58c46, from sign-off's
+timing group on the final database; cell area from
+``checks/utilization.tcl``.
+
 In runs 9, 12 and 15 the WNS is that of the overlay outputs against the
 forwarded clock, judged with ideal clocks (about -1.78 ns in every run);
 the worst register path of the clk group is -0.87, -0.10 and -0.17 ns.
@@ -192,4 +197,4 @@ Records: runs 1 and 2 in ``synthesis_size.rst``, run 3 in
 in ``routed_chip_2.rst``, runs 19 to 23 in ``routed_chip_3.rst``, runs
 24 to 24i in ``routed_chip_4.rst``, runs 25 and 26 in
 ``routed_chip_5.rst``, runs 27 to 31 in ``routed_chip_6.rst``, runs 32
-to 35 in ``routed_chip_7.rst``.
+to 35 in ``routed_chip_7.rst``, runs 36 and 37 in ``routed_chip_8.rst``.

@@ -22,34 +22,37 @@ levels of run 31 are in `runs/clock_tree_routed.png`
 ## State
 
 The design is **not signed off**. Figures below come from the flow of
-7a25af9 (run 35), the RTL of a4bad88 and the bench of af163af unless a
+df20fa9 (run 36), the RTL of 1e58c46 and the bench of af163af unless a
 row names another run or commit.
 
 - RTL freeze is declared again at a4bad88, which fixes design review
-  faults F2, F3 and F5 (section "RTL freeze"). On the RTL and bench of
-  main at 48a3307: 12 of 12 bench runs pass (17 of 17 items), coverage
-  99.00% of lines and 97.84% of branches, mutants 26 of 30 and 16 of 20
-  in control (sign-off `--only lock,design,bench,coverage,mutants`).
-- Run 35 is the fixed RTL through the committed flow, with the clock
-  trunk of specification 13.4, a placement fence for the record unit's
+  faults F2, F3 and F5, and 1e58c46 changes the record unit's op queue
+  enables and row counter for timing without changing its function
+  (section "RTL freeze"). On the RTL of 1e58c46 and the bench of
+  af163af: 12 of 12 bench runs pass (17 of 17 items), coverage 99.00%
+  of lines and 97.84% of branches, mutants 26 of 30 and 16 of 20 in
+  control (sign-off `--only lock,design,bench,coverage,mutants`).
+- Run 36 is that RTL through the committed flow, with the clock trunk
+  of specification 13.4 and its regional roots balanced at global route
+  (`flow/trunk_balance.tcl`), the placement fence for the record unit's
   F5 correction and shared tie cells, to a routed, filled and sealed GDS
   and its views. Sign-off's timing group on it: parasitics, corners,
-  constraints, exceptions, sdc and clocks (pin slew and port skew in
-  every mode) pass, hold is met in every mode and corner (+0.012 ns),
-  electrical fails on two scorer pins by 7 ps of slew, and setup misses
-  by **-1.246 ns** on 80 endpoints, the op queue's clock gate enables
-  and the row counter across rows 2 and 3. The fence removed run 31's
-  correction class (-1.179 ns on 24 endpoints), which stays the best
-  routed figure. Runs 32 to 35 are in `runs/routed_chip_7.rst`.
+  constraints, exceptions, sdc, clocks (pin slew and port skew in every
+  mode) and electrical pass, hold is met in every mode and corner
+  (+0.019 ns), and setup misses by **-0.560 ns** on 53 endpoints: the
+  run builder's pixel buffer read across rows 2 and 3, the record
+  unit's 96-bit accumulate and record reads from rec4 and rec1. Run 35's
+  op queue and row counter classes (-1.246 ns) are gone. Runs 36 and 37
+  are in `runs/routed_chip_8.rst`.
 - The last whole `signoff run --record` is run 25's (flow of e356c4e,
   RTL of b4292e8): SIGNOFF OPEN with 27 checks passed; `runs/signoff.csv`
-  is its record. No whole run was made on runs 31 to 35, because their
+  is its record. No whole run was made on runs 31 to 36, because their
   setup does not close.
-- Own checks on run 35: clock insertion 3.223 ns and SRAM advance
-  (0.295 ns at most) met; skew 0.994 ns slow and 0.685 ns fast against
-  0.6; utilization 53.1% (met, 54.1% on run 31 before the shared ties);
-  hold share 2.44%, clock-cell IR 12.96 mV, scan shift, reset X,
-  routing layers, pinout and views pass.
+- Own checks on run 36: clock insertion 3.136 ns and SRAM advance
+  (0.150 ns at most) met; skew 0.706 ns slow (against 0.6) and 0.579 ns
+  fast (met); utilization 53.1%; hold share 2.19%; routing layers pass.
+  Scan shift, reset X, clock-cell IR, pinout and views were last run on
+  run 35 (pass).
 - Power and IR on run 35 with the virus of af163af: sign-off's power
   item 138.8 mW, its ir item 10.6 mV (VDD) and 9.27 mV (VSS) at 1.0
   times; the IR stage (`flow/ir.tcl`, called as `make ir` calls it) at
@@ -61,20 +64,20 @@ The following table gives the targets against the measured results.
 |---|---|---|---|---|
 | Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining; 63,608 with F2, F3 and F5 fixed | runs 2, 15 and 31 | off by 99%, estimate corrected |
 | Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass | whole sign-off on run 25 | met |
-| Routed setup, every mode, slow corner | no negative slack | run 35: -1.246 ns (80 endpoints, op queue gate enables, row counter); run 31: -1.179 ns (24 endpoints, the F5 correction, fenced since); run 28 (RTL of b4292e8): -0.184 ns | timing group on runs 35, 31 and 28 | open |
-| Routed hold and removal, every mode and corner | no negative slack | run 35: +0.012 ns (run 31: +0.022 ns) | timing group on run 35 | met |
-| Overlay outputs, every mode | met | no overlay output fails (runs 25 to 35) | timing group on run 35 | met |
-| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | run 35: 53.1% with shared tie cells; run 31: 54.1% | checks utilization | met |
-| Clock insertion from the clk pad, routed | 3.5 ns | run 35: 3.223 ns (run 31: 3.038) | checks clock_skew | met |
-| Clock skew, SRAM pins included | 0.6 ns, slow and fast | run 35: 0.994 ns slow, 0.685 ns fast; run 31: 0.801, 0.565 | checks clock_skew | open |
-| SRAM clock advance | at most 0.3 ns | run 35: 0.295 ns at most (run 31: 0.086) | checks clock_skew | met |
-| Clock pin slew, typical corner; port skew in capture and shift | 150 ps; 1.2 ns | runs 31 and 35: both pass | timing group on run 35 | met |
-| Hold buffers | under 10% of cell area | run 35: 2.44% | checks hold_share | met |
+| Routed setup, every mode, slow corner | no negative slack | run 36: -0.560 ns (53 endpoints, pixel buffer read, accumulate, record reads); run 35: -1.246 ns; run 28 (RTL of b4292e8): -0.184 ns | timing group on runs 36, 35 and 28 | open |
+| Routed hold and removal, every mode and corner | no negative slack | run 36: +0.019 ns (run 35: +0.012 ns) | timing group on run 36 | met |
+| Overlay outputs, every mode | met | no overlay output fails (runs 25 to 36) | timing group on run 36 | met |
+| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | run 36: 53.1% (run 35: 53.1% with shared tie cells; run 31: 54.1%) | checks utilization | met |
+| Clock insertion from the clk pad, routed | 3.5 ns | run 36: 3.136 ns (run 35: 3.223) | checks clock_skew | met |
+| Clock skew, SRAM pins included | 0.6 ns, slow and fast | run 36: 0.706 ns slow, 0.579 ns fast; run 35: 0.994, 0.685 | checks clock_skew | open (slow corner) |
+| SRAM clock advance | at most 0.3 ns | run 36: 0.150 ns at most (run 35: 0.295) | checks clock_skew | met |
+| Clock pin slew, typical corner; port skew in capture and shift | 150 ps; 1.2 ns | runs 35 and 36: both pass | timing group on run 36 | met |
+| Hold buffers | under 10% of cell area | run 36: 2.19% (run 35: 2.44%) | checks hold_share | met |
 | Scan chains | five, balanced within one flop | run 35: five chains of 2,465, flushed in 2,665 shifts at 40 ns | checks scan_shift | met |
 | Reset X check | no control output unknown after reset | run 35: 0 of 15 unknown | checks reset_xprop | met |
-| Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 35: 0 nets of 83,900; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
-| Electrical (slew, capacitance, fanout) | every pin within limits | run 35: 33 of 37 (two scorer pins, 2.514 ns against 2.507 ns slew); run 31: 37 of 37 | timing group on run 35 | open |
-| Antenna | nothing over the ratio | runs 31 and 35: pass | sign-off antenna group on run 35 | met |
+| Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 36: 0 of 83,559 routed nets; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
+| Electrical (slew, capacitance, fanout) | every pin within limits | run 36: pass (run 35: two scorer pins over by 7 ps) | timing group on run 36 | met |
+| Antenna | nothing over the ratio | runs 35 and 36: pass | sign-off antenna group on run 36 | met |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench of de27821 | met |
 | Testbench | every run passes, under 40 s | 12 of 12 runs, 17 of 17 items, 30.5 s and 35.1 s in two runs | bench of af163af | met |
 | Coverage | 90% of lines and branches | 99.00% lines, 97.84% branches | de27821 | met |
@@ -87,10 +90,14 @@ The following table gives the targets against the measured results.
 | DRC and LVS | nothing found, pass | run 25: drc 3 of 3, lvs 25 of 25 | whole sign-off on run 25 | met on run 25 |
 | Full sign-off, four modes, three corners | SIGNOFF PASS | run 25: SIGNOFF OPEN (27 passed) | whole sign-off on run 25 | open |
 
-### Sign-off runs on runs 27 to 35
+### Sign-off runs on runs 27 to 36
 
 | Run | Checks | Result |
 |---|---|---|
+| 36 (RTL 1e58c46, flow df20fa9) | timing group | setup -0.560 ns (53 endpoints); hold +0.019 ns; electrical, parasitics, clocks, corners, sdc, constrained, exceptions pass |
+| 36 | antenna | pass |
+| 36 | routing | open: the top_layer item again counts the 51 ports on the bond pads' TopMetal2 (tool row) |
+| main 1e58c46 (bench af163af) | lock, design, bench, coverage, mutants | pass |
 | 35 (RTL a4bad88, flow 7a25af9) | timing group | setup -1.246 ns (80 endpoints); hold +0.012 ns; electrical 33 of 37 (two slews by 7 ps); parasitics, clocks, corners, sdc, constrained, exceptions pass |
 | 35 | power and ir | pass: 138.8 mW on the virus window; VDD 10.6 mV, VSS 9.27 mV |
 | 35 | antenna | pass |
@@ -117,6 +124,7 @@ fix (bench commit efe24f1):
 | 2bf1664, 6643215 | previous-row heads retired while the row streams; lost pixels set STATUS.PIX_LOSS and count in PIXEL_DROP, rows keep their framing | design review F2 and F3; `test=exhaust` and `test=lines` failed on b4292e8 |
 | b57a7f5 | record merges exact past 65,535 pixels | design review F5; `test=wrap` failed on b4292e8 |
 | a4bad88 | W*AX^2 split into partial products, taken out a stage later | run 29: 3.3 ns setup miss at global route |
+| 1e58c46 | op queue gate enables from the queue's own state (an entry also loads while its content is dead); row counter one cycle behind a registered row step, with the lists' parity kept at issue | run 35: -1.246 ns from the merge rule's op_valid to the queue's gate copies and -0.90 ns from free_head to op_row, both across rows 2 and 3; no cycle of latency added, bench, coverage and mutants unchanged |
 
 Synthesis of a4bad88 gives 63,608 cells (59,120 at b4292e8); the F5 fix
 adds about 4,200 to the record unit. The changed labeler specification
@@ -137,25 +145,25 @@ on its bad input (`make checks-bad`); the pinout table and its check,
 the integration notes (`doc/integration.rst`), the monitor's view, the
 IR stage at 1.25 times virus power with maps (`runs/ir_1p25.rst`, no
 hot spot near its limit, run 35), the power flow and a virus that draws
-more than every other bench run (`runs/power_virus.rst`). On run 35:
+more than every other bench run (`runs/power_virus.rst`). On run 36:
 hold in every mode and corner, clocks (pin slew and port skew),
-insertion, SRAM advance, utilization, hold share, IR at both scales and
-at the clock cells, and antenna. Electrical passed on run 31.
+electrical, insertion, SRAM advance, utilization, hold share, routing
+layers and antenna; IR at both scales and at the clock cells on run 35.
 
 ### What is open
 
-- Setup: -1.246 ns on run 35 (80 endpoints). The F5 correction class
-  of run 31 (-1.179 ns) is gone behind its fence; what is left is the
-  op queue's clock gate enables (queue_push, formed 6.2 ns into the
-  cycle, reaches gate copies in channel A) and the row counter's path
-  from the free list, both across rows 2 and 3. Three placement
-  attempts (runs 33 to 35) did not close it; the next step is in the
-  RTL (queue entries on an enable multiplexer, or queue_push a cycle
-  earlier).
-- Clock skew, 0.994 ns slow and 0.685 ns fast on run 35 (0.801 and
-  0.565 on run 31). The regional trees' means differ by 0.4 ns and
-  channels B and C spread 0.6 ns inside their own trees.
-- Electrical on run 35: two scorer pins over their slew limit by 7 ps.
+- Setup: -0.560 ns on run 36 (53 endpoints). The op queue's gate
+  enables and the row counter of run 35 (-1.246 ns) are gone with the
+  RTL of 1e58c46 and the trunk balance. Left: the run builder's pixel
+  buffer read (its 772 entry registers stood in channel A, the builder
+  in channel B, and the read multiplexer crossed rows 2 and 3 round
+  their west end, -0.56 ns), the record unit's 96-bit accumulate
+  (-0.38 ns) and record reads from rec4 and rec1, whose capture
+  registers are clocked up to 0.43 ns before the SRAM (-0.20 ns).
+- Clock skew, 0.706 ns slow on run 36 (0.579 ns fast, met). The
+  regional roots now meet (means 2.58 to 2.65 ns); the skew comes from
+  the tails: channel C's scorer queue at 2.43 ns and a scorer subtree
+  behind a gate copy with a 0.57 pF first net at 3.14 ns.
 - The power virus leads `test=exhaust` by 1.1% only (run 31), and the
   exhaust run's labeler still draws more than the virus's.
 - Comb teeth that alternate with ridges of their own, with runs three
@@ -166,7 +174,7 @@ at the clock cells, and antenna. Electrical passed on run 31.
   (reported, never silent).
 - No whole sign-off on the current flow and RTL, because setup does
   not close; DRC and LVS are run 25's. Antenna and routing were rerun
-  alone on run 35.
+  alone on run 36.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
