@@ -163,6 +163,34 @@ if {"queue" in $fences} {
   fence_create record_queue [list $queue_x $queue_y [expr {$queue_x + 180}] [expr {$queue_y + 140}]] $queue_cells
 }
 
+# The run builder with its 32-entry pixel buffer, in channel B between
+# the merge logic and the record unit, over the label-union macro's pin
+# edge. Left to the placer, its 772 buffer registers and their write side
+# stood in channel A and its read side in channel B, so the buffer's read
+# multiplexer crossed rows 2 and 3 round their west end: in run 36 that
+# put 1.3 ns of repeaters on read_pointer to head_foreground (-0.560 ns,
+# the worst path, and in_run_copy -0.17 ns). The box fills channel B's
+# height, and its width gives the module's cells a density of runs_density.
+# This fence is not in the default set: in run 37 (4,746 cells, 102,800
+# um2 in a 459 by 374 um box) global route needed 32 extra iterations in
+# 57 minutes against run 36's 27 in 8, and was stopped.
+set runs_density 0.6
+if {"runs" in $fences} {
+  set runs_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match u_core/u_labeler/u_runs/* [$inst getName]]} {
+      lappend runs_cells $inst
+    }
+  }
+  lassign [sram_bbox ut] ux0 uy0 ux1 uy1
+  lassign [sram_bbox cs1] cx0 cy0 cx1 cy1
+  set runs_y0 [expr {$uy1 + $macro_halo + 10}]
+  set runs_y1 [expr {$cy0 - $macro_halo - 10}]
+  set runs_width [expr {[fence_cell_area $runs_cells] / ($runs_density * ($runs_y1 - $runs_y0))}]
+  set runs_x0 [expr {($ux0 + $ux1 - $runs_width) / 2}]
+  fence_create label_runs [list $runs_x0 $runs_y0 [expr {$runs_x0 + $runs_width}] $runs_y1] $runs_cells
+}
+
 set placed_cells [dict create]
 foreach inst [$block getInsts] {
   dict set placed_cells $inst 1
@@ -275,9 +303,17 @@ if {$::env(PLACE_REPAIR)} {
 
 # The legalizer stops on a segmentation fault in its padding check when it
 # places groups with cell padding, so the fences are legalized without
-# padding and removed, and a second pass adds the padding.
+# padding and removed, and a second pass adds the padding. The run
+# builder's fence fills channel B's height, so the cells that global
+# placement left in its box leave it sideways, up to half its width (230
+# um): at the default reach (240 um, 500 sites) two cells found no site in
+# run 37's first trial (DPL-0036), so that fence gets a longer reach.
 fence_adopt $placed_cells
-detailed_placement
+if {"runs" in $fences} {
+  detailed_placement -max_displacement {1000 150}
+} else {
+  detailed_placement
+}
 fence_remove
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement

@@ -1,14 +1,15 @@
 .. ============================================================================
-.. routed_chip_8.rst : runs 36 and 37, op queue enables and trunk balance
+.. routed_chip_8.rst : runs 36 to 38, op queue enables and trunk balance
 .. ============================================================================
 
 =====================================================
-Runs 36 and 37: op queue enables and the trunk balance
+Runs 36 to 38: op queue enables and the trunk balance
 =====================================================
 
-Both runs start from synthesis of the RTL of 1e58c46 (run 37 reuses run
-36's synthesis, floorplan, scan replacement and power grid) and run the
-committed flow at eight threads. Sign-off figures come from ``signoff run
+All three runs use the RTL of 1e58c46. Run 36 starts from synthesis; run
+37 reuses its synthesis, floorplan, scan replacement and power grid and
+places afresh; run 38 reuses run 36's database up to the test-mode hold
+stage and starts at global route. Each runs at eight threads. Sign-off figures come from ``signoff run
 --only timing`` with an output folder of its own, and clock figures from
 ``checks/clock_skew.tcl`` on the routed and extracted database.
 
@@ -115,3 +116,27 @@ the regional means were 2.58 to 2.65 ns, and 96% of the sinks lay
 within 0.42 ns; the earliest were channel C's scorer queue and record
 read registers (2.43 ns), the latest a scorer subtree behind a gate copy
 whose first net carries 0.57 pF (3.14 ns).
+
+Run 37: the run builder fenced in channel B (stopped)
+=====================================================
+
+Run 36's worst class was the run builder's pixel buffer: its 772 entry
+registers and their write side stood in channel A, the builder and its
+head registers in channel B, so the buffer's read multiplexer crossed
+rows 2 and 3 round their west end. Run 37 added a fence (``runs`` in
+``flow/place.tcl``) for all of ``u_runs`` over channel B's full height,
+beside the merge logic:
+
+.. code-block:: text
+
+   Fence record_correction: 2589 cells, 37226 um2 in 95332 um2 (39%)
+   Fence label_runs: 4746 cells, 102802 um2 in 171722 um2 (60%) at 1303.2 1205.82 1762.08 1580.04
+
+The first legalization failed on two cells (DPL-0036: the fence's former
+occupants had to leave sideways beyond the legalizer's default reach), so
+that pass got ``-max_displacement {1000 150}`` for this fence (largest
+move 410 um). Global route then needed 32 extra iterations in 57
+minutes (run 36: 27 in 8) and was stopped: channel B could not take the
+builder at that density beside the merge logic and the contrast unit's
+share of the channel. The fence stays in the flow as an option and is
+not in the default set.
