@@ -31,15 +31,13 @@ set trunk_regions   {a vertical b c}
 set trunk_tolerance 0.05
 set trunk_rounds    3
 
-# Delay cells and their delay at the slow corner into a root buffer,
-# rounded up as in the tree stage's latency balancing; sg13g2_buf_2 gave
-# 0.135 to 0.157 ns there in run 36, and a cell is only taken while it
-# fits in the need, so a round falls short rather than over.
+# Delay cells and their delay at the slow corner into a strong buffer,
+# rounded up, as in the tree stage's latency balancing
 set trunk_delay_cells {
   sg13g2_dlygate4sd3_1 0.80
   sg13g2_dlygate4sd2_1 0.50
   sg13g2_dlygate4sd1_1 0.30
-  sg13g2_buf_2         0.16
+  sg13g2_buf_2         0.10
 }
 
 # Rising-edge register and SRAM clock pins below a clock net, through
@@ -116,144 +114,6 @@ proc trunk_delay_cell {cell region index} {
     -buffer_name trunk_delay_${region}_$index -net_name trunk_delay_net_${region}_$index
 }
 
-# Arrival range {min max} of the rising-edge register and SRAM clock pins
-# below each load pin of a clock net, kept in trunk_range by pin name
-proc trunk_ranges {net} {
-  global trunk_range
-  set low  Inf
-  set high -Inf
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin    [[$iterm getMTerm] getName]
-    set name   "[$inst getName]/$pin"
-    if {([string match sg13g2_*df* $master] && $pin eq "CLK") ||
-        ([string match RM_IHPSG13_* $master] && [string match *CLK $pin])} {
-      set arrival [get_property [get_pins $name] arrival_max_rise]
-      set range [list $arrival $arrival]
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] ||
-              ([string match sg13g2_slgcp_* $master] && $pin eq "CLK")} {
-      set output [$inst findITerm [expr {[string match sg13g2_slgcp_* $master] ? "GCLK" : "X"}]]
-      if {[$output getNet] eq "NULL"} {
-        continue
-      }
-      set range [trunk_ranges [$output getNet]]
-    } else {
-      continue
-    }
-    if {[lindex $range 0] == Inf} {
-      continue
-    }
-    set trunk_range($name) $range
-    set low  [expr {min($low, [lindex $range 0])}]
-    set high [expr {max($high, [lindex $range 1])}]
-  }
-  return [list $low $high]
-}
-
-# Subtrees below a net whose latest sink lies before the bound, as
-# {{inst pin} lift}: the whole of such a subtree can be made later by lift without
-# passing the bound. A subtree that straddles the bound is opened.
-proc trunk_early_units {net bound} {
-  global trunk_range trunk_tolerance
-  set units {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set name "[$inst getName]/[[$iterm getMTerm] getName]"
-    if {![info exists trunk_range($name)]} {
-      continue
-    }
-    lassign $trunk_range($name) low high
-    set master [[$inst getMaster] getName]
-    set is_tree [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] ||
-                       [string match sg13g2_slgcp_* $master]}]
-    if {!$is_tree || $low >= $bound - $trunk_tolerance} {
-      continue
-    }
-    if {$high < $bound - $trunk_tolerance} {
-      lappend units [list $inst [[$iterm getMTerm] getName]] [expr {$bound - $high}]
-    } else {
-      set output [$inst findITerm [expr {[string match sg13g2_slgcp_* $master] ? "GCLK" : "X"}]]
-      lappend units {*}[trunk_early_units [$output getNet] $bound]
-    }
-  }
-  return $units
-}
-
-# Delay cells that fit in a lift, largest first
-proc trunk_chain {need} {
-  global trunk_delay_cells trunk_tolerance
-  set chain {}
-  while {$need > $trunk_tolerance} {
-    set cell ""
-    foreach {candidate delay} $trunk_delay_cells {
-      if {$delay <= $need + 0.5 * $trunk_tolerance} {
-        set cell $candidate
-        break
-      }
-    }
-    if {$cell eq ""} {
-      break
-    }
-    lappend chain $cell
-    set need [expr {$need - $delay}]
-  }
-  return $chain
-}
-
-# After the regions meet, the early tail: every subtree that ends before
-# the latest sinks (the 99.9th percentile) less trunk_lift_spread is made
-# later, so that it ends there. Sinks late beyond that percentile are left
-# out of the bound. In run 36 the routed skew (0.706 ns) ran from channel
-# C's scorer queue and record read registers at 2.43 ns to a scorer
-# subtree at 3.14 ns, while 96% of the sinks lay within 0.42 ns.
-set trunk_lift_spread 0.50
-
-proc trunk_lift {report} {
-  global trunk_regions trunk_range trunk_lift_spread
-  set block [ord::get_db_block]
-  array unset trunk_range
-  set arrivals {}
-  foreach region $trunk_regions {
-    set root_net [[[$block findInst clock_trunk_${region}_2] findITerm X] getNet]
-    trunk_ranges $root_net
-    foreach name [trunk_sink_pins $root_net] {
-      lappend arrivals [get_property [get_pins $name] arrival_max_rise]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  set count [llength $arrivals]
-  set late  [lindex $arrivals [expr {int(0.999 * ($count - 1))}]]
-  set bound [expr {$late - $trunk_lift_spread}]
-  puts $report ""
-  puts $report [format "early tail: latest sinks (99.9th percentile) %.3f ns, bound %.3f ns" $late $bound]
-  set inserted 0
-  foreach region $trunk_regions {
-    set root_net [[[$block findInst clock_trunk_${region}_2] findITerm X] getNet]
-    foreach {unit lift} [trunk_early_units $root_net $bound] {
-      lassign $unit inst pin_name
-      set name "[$inst getName]/$pin_name"
-      set pin  [get_pins $name]
-      lassign [$inst getLocation] x y
-      foreach cell [trunk_chain $lift] {
-        insert_buffer -buffer_cell $cell -load_pins $pin \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name trunk_lift_$inserted -net_name trunk_lift_net_$inserted
-        incr inserted
-      }
-      puts $report [format "  %-60s lift %.3f ns" $name $lift]
-    }
-  }
-  puts $report "lift cells inserted: $inserted"
-  return $inserted
-}
-
 proc trunk_balance {report_file} {
   global trunk_regions trunk_tolerance trunk_rounds trunk_delay_cells
   set block  [ord::get_db_block]
@@ -270,11 +130,7 @@ proc trunk_balance {report_file} {
       dict set middles $region [lindex $figures 4]
       puts $report [format "%-10s %6d %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f" $region {*}$figures]
     }
-    # The target is the latest region's middle as first measured, so that
-    # a region that a cell has made a little late is not chased by the rest
-    if {$round == 0} {
-      set target [tcl::mathfunc::max {*}[dict values $middles]]
-    }
+    set target [tcl::mathfunc::max {*}[dict values $middles]]
     if {$round == $trunk_rounds} {
       break
     }
@@ -308,15 +164,6 @@ proc trunk_balance {report_file} {
   }
   puts $report ""
   puts $report "delay cells inserted: $inserted"
-  if {[trunk_lift $report] > 0} {
-    estimate_parasitics -global_routing
-    puts $report ""
-    puts $report "after the lift"
-    puts $report [format "%-10s %6s %7s %7s %7s %7s %7s %7s" region sinks root min p2 middle p98 max]
-    foreach region $trunk_regions {
-      puts $report [format "%-10s %6d %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f" $region {*}[trunk_region_figures $region]]
-    }
-  }
   close $report
   utl::report "Trunk balance: $inserted delay cells at the regional roots"
   return $inserted

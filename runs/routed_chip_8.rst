@@ -140,3 +140,50 @@ minutes (run 36: 27 in 8) and was stopped: channel B could not take the
 builder at that density beside the merge logic and the contrast unit's
 share of the channel. The fence stays in the flow as an option and is
 not in the default set.
+
+Run 38: early-tail lift (not kept)
+==================================
+
+Run 38 took run 36's database at the test-mode hold stage and ran the
+global-route stage of 837a905: the balance aimed at the latest region as
+first measured (one ``sg13g2_buf_2`` for channel A; the vertical region's
+0.134 ns need was below the cell's 0.16 ns and was left), and an
+early-tail lift made subtrees that end before the latest sinks (99.9th
+percentile) less 0.5 ns later. On global-route parasitics the sinks
+spread over only 0.60 ns (2.254 to 2.859 ns), so the lift found eight
+subtrees with 0.05 to 0.07 ns to gain and inserted nothing. The routed
+tails are not seen at global route: routed before the ECO, run 38's
+sinks ran from the scorer's tested_peak registers at 2.230 ns to the
+scorer's remainder subtree at 2.944 ns (0.713 ns), with 98% of the sinks
+within 0.43 ns.
+
+Final database, sign-off's timing group and the project's checks:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C   -0.583 ns, 61 endpoints, 13.24 ns in all (read_pointer to
+                                head_foreground, as in run 36)
+   hold, every mode and corner  +0.024 ns
+   electrical, clocks, corners, parasitics, sdc, constrained, exceptions   pass
+   clock_skew                   0.708 ns slow, 0.605 ns fast (limit 0.6)
+   utilization 53.1%, hold share 2.19%, route layers pass
+
+Run 38 is no better than run 36 on either figure, so the flow keeps run
+36's balance (df20fa9's ``flow/trunk_balance.tcl``); the lift is in the
+history at 837a905.
+
+Where the skew stands
+=====================
+
+Three attempts on the routed skew since run 35 are recorded: the regional
+roots balanced at global route (run 36, 0.994 to 0.706 ns), the balance
+without the chase and an early-tail lift at global route (run 38, 0.708
+ns), and, in the runs before, the tree stage's own latency balancing on
+placement estimates (runs 31 and 35, 0.801 and 0.994 ns). What limits it
+now is a small set of subtrees whose delay only routing shows: a scorer
+subtree behind a clock gate copy whose first net carries 0.57 pF (3.14
+ns in run 36), channel B's contrast write registers (about 3.0 ns), and
+leaves in channel C and the vertical region at 2.23 to 2.43 ns. A fix
+needs routed parasitics: a clock ECO after detailed routing that lifts
+the early leaves and splits the long gated net, or a tree stage that
+keeps gate copies and their first nets short.

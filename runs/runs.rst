@@ -63,6 +63,8 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 34    fences-ties         f095059 (z)  ECO         -1.398    -37.96     +0.035     0         0        1.622 mm2
 35    fence-correction-2  7a25af9 (z)  final       -1.246    -23.72     +0.012     0         0        1.607 mm2
 36    queue-enables       df20fa9 (aa) final       -0.560    -11.06     +0.019     0         0        1.600 mm2
+37    runs-fence          837a905 (aa) global rt.  stopped   --         --         not conv. --       --
+38    tail-lift           837a905 (aa) final       -0.583    -13.24     +0.024     0         0        1.600 mm2
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -180,7 +182,9 @@ area after the repair stage), run 34 from the ECO's own extraction, run
 
 (aa) given in ``routed_chip_8.rst``: RTL of 1e58c46, from sign-off's
 timing group on the final database; cell area from
-``checks/utilization.tcl``.
+``checks/utilization.tcl``. Run 37 (run builder fenced) was stopped in
+global route, not converging; run 38 is run 36's database from global
+route with the early-tail lift.
 
 In runs 9, 12 and 15 the WNS is that of the overlay outputs against the
 forwarded clock, judged with ideal clocks (about -1.78 ns in every run);

@@ -12,7 +12,7 @@ previous part.
 
 ![routed chip](runs/bfd_chip_routed.png)
 
-The picture is the routed chip of run 35 (`runs/routed_chip_7.rst`),
+The picture is the routed chip of run 36 (`runs/routed_chip_8.rst`),
 drawn by `flow/layout_picture.tcl`: pad ring, SRAM rows with their pins
 facing the logic channels, the monitor keep-out in the south-west
 corner, and the signal routing. The routed clock trunk and upper tree
@@ -42,17 +42,21 @@ row names another run or commit.
   (+0.019 ns), and setup misses by **-0.560 ns** on 53 endpoints: the
   run builder's pixel buffer read across rows 2 and 3, the record
   unit's 96-bit accumulate and record reads from rec4 and rec1. Run 35's
-  op queue and row counter classes (-1.246 ns) are gone. Runs 36 and 37
-  are in `runs/routed_chip_8.rst`.
+  op queue and row counter classes (-1.246 ns) are gone. Run 37 (the
+  run builder fenced in channel B) was stopped in global route, and
+  run 38 (an early-tail clock lift at global route) came out no better
+  (-0.583 ns, skew 0.708 ns); runs 36 to 38 are in
+  `runs/routed_chip_8.rst`. The committed flow is run 36's (the fence
+  stays as an option, the lift only in the history at 837a905).
 - The last whole `signoff run --record` is run 25's (flow of e356c4e,
   RTL of b4292e8): SIGNOFF OPEN with 27 checks passed; `runs/signoff.csv`
   is its record. No whole run was made on runs 31 to 36, because their
   setup does not close.
 - Own checks on run 36: clock insertion 3.136 ns and SRAM advance
   (0.150 ns at most) met; skew 0.706 ns slow (against 0.6) and 0.579 ns
-  fast (met); utilization 53.1%; hold share 2.19%; routing layers pass.
-  Scan shift, reset X, clock-cell IR, pinout and views were last run on
-  run 35 (pass).
+  fast (met); utilization 53.1%; hold share 2.19%; routing layers,
+  scan shift (five chains of 2,465 and 2,466), reset X (0 of 15
+  unknown), pinout and views pass.
 - Power and IR on run 35 with the virus of af163af: sign-off's power
   item 138.8 mW, its ir item 10.6 mV (VDD) and 9.27 mV (VSS) at 1.0
   times; the IR stage (`flow/ir.tcl`, called as `make ir` calls it) at
@@ -73,8 +77,8 @@ The following table gives the targets against the measured results.
 | SRAM clock advance | at most 0.3 ns | run 36: 0.150 ns at most (run 35: 0.295) | checks clock_skew | met |
 | Clock pin slew, typical corner; port skew in capture and shift | 150 ps; 1.2 ns | runs 35 and 36: both pass | timing group on run 36 | met |
 | Hold buffers | under 10% of cell area | run 36: 2.19% (run 35: 2.44%) | checks hold_share | met |
-| Scan chains | five, balanced within one flop | run 35: five chains of 2,465, flushed in 2,665 shifts at 40 ns | checks scan_shift | met |
-| Reset X check | no control output unknown after reset | run 35: 0 of 15 unknown | checks reset_xprop | met |
+| Scan chains | five, balanced within one flop | run 36: five chains of 2,465 and 2,466, flushed in 2,666 shifts at 40 ns | checks scan_shift | met |
+| Reset X check | no control output unknown after reset | run 36: 0 of 15 unknown | checks reset_xprop | met |
 | Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 36: 0 of 83,559 routed nets; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
 | Electrical (slew, capacitance, fanout) | every pin within limits | run 36: pass (run 35: two scorer pins over by 7 ps) | timing group on run 36 | met |
 | Antenna | nothing over the ratio | runs 35 and 36: pass | sign-off antenna group on run 36 | met |
@@ -160,10 +164,17 @@ layers and antenna; IR at both scales and at the clock cells on run 35.
   their west end, -0.56 ns), the record unit's 96-bit accumulate
   (-0.38 ns) and record reads from rec4 and rec1, whose capture
   registers are clocked up to 0.43 ns before the SRAM (-0.20 ns).
+  A fence for the whole run builder in channel B (run 37) congested
+  global route and was stopped; the next step is to keep the pixel
+  buffer's read side and its entries together without filling channel
+  B, or to register the read multiplexer's output at the entries.
 - Clock skew, 0.706 ns slow on run 36 (0.579 ns fast, met). The
   regional roots now meet (means 2.58 to 2.65 ns); the skew comes from
   the tails: channel C's scorer queue at 2.43 ns and a scorer subtree
-  behind a gate copy with a 0.57 pF first net at 3.14 ns.
+  behind a gate copy with a 0.57 pF first net at 3.14 ns. A lift of
+  early subtrees at global route (run 38) did not reach them, since
+  global-route parasitics do not show the tails; the fix needs a clock
+  ECO on the routed database (`runs/routed_chip_8.rst`, last section).
 - The power virus leads `test=exhaust` by 1.1% only (run 31), and the
   exhaust run's labeler still draws more than the virus's.
 - Comb teeth that alternate with ridges of their own, with runs three
