@@ -15,9 +15,9 @@ specification and the interface description (``doc/interface.rst``).
 
 The hand-off database is run 25 (the flow of e356c4e), on which the
 whole sign-off run ended with SIGNOFF OPEN. The power and IR figures
-(section 8) and the open rows (section 9) come from run 35, the database
-of the current flow, on which sign-off's timing, power and ir items were
-run but no whole sign-off. The chip is not signed off. Its open items
+(section 8) and the open rows (section 9) come from run 36, the database
+of the current flow, on which sign-off's timing, power, ir, antenna and
+routing items were run but no whole sign-off. The chip is not signed off. Its open items
 are listed in section 9. Every figure below names the
 run or check that gave it. Figures marked *estimate* rest on an abstract
 or corner-free model.
@@ -307,39 +307,39 @@ only.
 ==============
 
 The following table gives the power and static IR figures of sign-off's
-power and ir items on run 35 (flow of 7a25af9), at the typical corner on
-the power virus (run ``test=workload`` of the bench of af163af, steady
-section from 92,640 to 829,928 ns), beside run 25's whole sign-off with
-the earlier virus image.
+power and ir items on run 36 (flow of df20fa9, RTL of 1e58c46), at the
+typical corner on the power virus (run ``test=workload`` of the bench of
+af163af, steady section from 92,640 to 829,928 ns), beside run 35 and
+run 25's whole sign-off with the earlier virus image.
 
-============================== ================= ================= ===================
-Figure                         Run 35            Run 25            Limit
-============================== ================= ================= ===================
-Total power                    138.8 mW          123.6 mW          none
-Clock cells                    40.4 mW           40.2 mW
-SRAM macros                    28.7 mW           25.3 mW           (*estimate*, from the macros' Liberty)
-Pads                           14.5 mW           11.7 mW
-Leakage                        0.03 mW           0.03 mW
-VDD drop at 1.0 times          10.6 mV (0.88%)   10.1 mV (0.84%)   19.2 mV (1.6%)
-VSS drop at 1.0 times          9.27 mV (0.77%)   8.91 mV (0.74%)   19.2 mV (1.6%)
-============================== ================= ================= ===================
+============================== ================= ================= ================= ===================
+Figure                         Run 36            Run 35            Run 25            Limit
+============================== ================= ================= ================= ===================
+Total power                    140.1 mW          138.8 mW          123.6 mW          none
+Clock cells                    42.4 mW           40.4 mW           40.2 mW
+SRAM macros                    28.7 mW           28.7 mW           25.3 mW           (*estimate*, from the macros' Liberty)
+Pads                           14.1 mW           14.5 mW           11.7 mW
+Leakage                        0.03 mW           0.03 mW           0.03 mW
+VDD drop at 1.0 times          11.4 mV (0.95%)   10.6 mV (0.88%)   10.1 mV (0.84%)   19.2 mV (1.6%)
+VSS drop at 1.0 times          9.37 mV (0.78%)   9.27 mV (0.77%)   8.91 mV (0.74%)   19.2 mV (1.6%)
+============================== ================= ================= ================= ===================
 
 The following table gives the static drop at 1.25 times the power-virus
 power, as specification 13.4 states the limits, from ``flow/ir.tcl`` on
-run 35's final database with sign-off's instance power of that run
-(``runs/ir_1p25.rst``, section 7). Pad cells are left out, as in
+run 36's final database with sign-off's instance power of that run
+(``runs/ir_1p25.rst``, section 8). Pad cells are left out, as in
 sign-off's own analysis. The SRAM figures rest on the macros' typical
 Liberty and are estimates.
 
 ============================== ================= =========================================
-Figure at 1.25 times           Run 35            Limit
+Figure at 1.25 times           Run 36            Limit
 ============================== ================= =========================================
-Power solved                   155.4 mW          none
-VDD worst drop                 12.96 mV (1.08%)  24 mV (2%)
-VSS worst drop                 11.56 mV (0.96%)  24 mV (2%)
-Worst clock buffer             12.96 mV (VDD)    18 mV
-Worst clock gate               12.76 mV (VDD)    18 mV
-Monitor corner square          4.86 mV (VDD)     none
+Power solved                   157.6 mW          none
+VDD worst drop                 13.95 mV (1.16%)  24 mV (2%)
+VSS worst drop                 11.68 mV (0.97%)  24 mV (2%)
+Worst clock buffer             13.95 mV (VDD)    18 mV
+Worst clock gate               13.10 mV (VDD)    18 mV
+Monitor corner square          4.94 mV (VDD)     none
 ============================== ================= =========================================
 
 The IR analysis leaves out the pads' own current and does not analyse
@@ -351,20 +351,18 @@ estimate, and the analog pads with none.
 ===================
 
 The chip is not signed off. The following table gives the open rows of
-``signoff/pending`` at run 35 (flow of 7a25af9).
+``signoff/pending`` at run 36 (flow of df20fa9).
 
 =================== =============================================================================
 Row                 State
 =================== =============================================================================
-slack               func and mbist setup -1.246 ns at the slow corner (80 endpoints), the op
-                    queue's clock gate enables and the row counter across rows 2 and 3; run 31
-                    -1.179 ns
-electrical          two scorer pins over their slew limit by 7 ps at the slow corner (run 31
-                    passed)
+slack               func and mbist setup -0.560 ns at the slow corner (53 endpoints), the run
+                    builder's pixel buffer read across rows 2 and 3, the record unit's
+                    accumulate and record reads from rec4 and rec1; run 35 -1.246 ns
 routing             a fault of the sign-off command: the 51 signal ports on the bond pads'
                     TopMetal2 count as routing above Metal5
-clock_skew          skew 0.994 ns at the slow corner and 0.685 ns at the fast corner against
-                    0.6 ns; insertion 3.223 ns and SRAM advance 0.295 ns are met
+clock_skew          skew 0.706 ns at the slow corner against 0.6 ns (0.579 ns at the fast
+                    corner, met); insertion 3.136 ns and SRAM advance 0.150 ns are met
 =================== =============================================================================
 
 The following limits apply to the hand-off views.

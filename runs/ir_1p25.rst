@@ -254,3 +254,33 @@ The worst VDD pin is a leaf clock buffer at the east end of rows 2 and
 rails keep about half of their limit, so no strap or via was added and
 no clock buffer was moved. ``checks/clock_ir`` passes on these reports
 (VDD 12.96 mV, VSS 11.56 mV, 3,984 clock cells).
+
+8 Run 36
+========
+
+The stage was run on run 36's final database (flow of df20fa9, RTL of
+1e58c46) with the instance power of sign-off's power item on that
+database (``signoff run --only power,ir``, same virus window), both rails
+with ``flow/ir.tcl`` called directly, and the maps drawn with
+``flow/ir_map.py`` (``ir_1p25_r36_vdd.png``, ``ir_1p25_r36_vss.png``).
+
+============================== ================ ================ ==============
+Figure                         Run 35           Run 36           Limit
+============================== ================ ================ ==============
+Sign-off power, typical        138.8 mW         140.1 mW         none
+Power solved (1.25 times)      155.4 mW         157.6 mW         none
+VDD worst pin                  12.96 mV         13.95 mV         24 mV
+VSS worst pin                  11.56 mV         11.68 mV         24 mV
+Worst clock buffer             12.96 mV         13.95 mV (VDD)   18 mV
+Worst clock gate               12.76 mV         13.10 mV (VDD)   18 mV
+Monitor corner square          4.86 mV          4.94 mV (VDD)    none
+Sign-off ir item, VDD, 1.0x    10.6 mV          11.4 mV (0.95%)  19.2 mV
+Sign-off ir item, VSS, 1.0x    9.27 mV          9.37 mV (0.78%)  19.2 mV
+============================== ================ ================ ==============
+
+The worst VDD pin is a tree buffer of the vertical region at the east
+end of rows 2 and 3 (2858.6, 2022.8), the worst VSS pin the trunk buffer
+``clock_trunk_c_1`` in channel B (1890.0, 1549.4). Both rails keep more
+than 40% of their limit, so no strap, via or clock buffer was changed.
+``checks/clock_ir`` passes on these reports (VDD 13.95 mV, VSS 11.68 mV,
+3,918 clock cells).

@@ -57,10 +57,11 @@ row names another run or commit.
   fast (met); utilization 53.1%; hold share 2.19%; routing layers,
   scan shift (five chains of 2,465 and 2,466), reset X (0 of 15
   unknown), pinout and views pass.
-- Power and IR on run 35 with the virus of af163af: sign-off's power
-  item 138.8 mW, its ir item 10.6 mV (VDD) and 9.27 mV (VSS) at 1.0
+- Power and IR on run 36 with the virus of af163af: sign-off's power
+  item 140.1 mW, its ir item 11.4 mV (VDD) and 9.37 mV (VSS) at 1.0
   times; the IR stage (`flow/ir.tcl`, called as `make ir` calls it) at
-  1.25 times 12.96 mV and 11.56 mV (`runs/ir_1p25.rst`, section 7).
+  1.25 times 13.95 mV and 11.68 mV, clock cells 13.95 mV at most
+  (`runs/ir_1p25.rst`, section 8).
 
 The following table gives the targets against the measured results.
 
@@ -88,17 +89,19 @@ The following table gives the targets against the measured results.
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | de27821 | met |
 | Labeler pixel buffer (specification 8.4) | no loss on legal images | bound of 27 entries under the conditions of 8.4; the F2 image peaks at 1 entry; denser legal images can lose pixels, always reported | `runs/label_buffer_search.rst` | open for the images 8.4 lists |
 | Power virus is the worst bench run | more power than every run | run 31, bench of af163af: workload 138.90 mW steady, 142.17 mW in its busiest 40 us; next `test=exhaust` 137.40 mW in its busiest 40 us | `runs/power_virus.rst` | met on run 31 |
-| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 35: VDD 10.6 mV, VSS 9.27 mV (run 25: 10.1, 8.91) | sign-off power and ir items on run 35 | met |
-| Static IR per rail at 1.25 times virus power | 2% (24 mV) | run 35: VDD 12.96 mV (1.08%), VSS 11.56 mV (0.96%) | `flow/ir.tcl` on run 35 (`runs/ir_1p25.rst`, section 7) | met |
-| IR at clock buffers and gates, 1.25 times | 18 mV | run 35: 12.96 mV (buffer), 12.76 mV (gate) | checks clock_ir on run 35 | met |
+| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 36: VDD 11.4 mV, VSS 9.37 mV (run 35: 10.6, 9.27) | sign-off power and ir items on run 36 | met |
+| Static IR per rail at 1.25 times virus power | 2% (24 mV) | run 36: VDD 13.95 mV (1.16%), VSS 11.68 mV (0.97%) | `flow/ir.tcl` on run 36 (`runs/ir_1p25.rst`, section 8) | met |
+| IR at clock buffers and gates, 1.25 times | 18 mV | run 36: 13.95 mV (buffer), 13.10 mV (gate) | checks clock_ir on run 36 | met |
 | DRC and LVS | nothing found, pass | run 25: drc 3 of 3, lvs 25 of 25 | whole sign-off on run 25 | met on run 25 |
 | Full sign-off, four modes, three corners | SIGNOFF PASS | run 25: SIGNOFF OPEN (27 passed) | whole sign-off on run 25 | open |
 
-### Sign-off runs on runs 27 to 36
+### Sign-off runs on runs 27 to 38
 
 | Run | Checks | Result |
 |---|---|---|
+| 38 (RTL 1e58c46, flow 837a905) | timing group | setup -0.583 ns (61 endpoints); hold +0.024 ns; electrical, parasitics, clocks, corners, sdc, constrained, exceptions pass |
 | 36 (RTL 1e58c46, flow df20fa9) | timing group | setup -0.560 ns (53 endpoints); hold +0.019 ns; electrical, parasitics, clocks, corners, sdc, constrained, exceptions pass |
+| 36 | power and ir | pass: 140.1 mW on the virus window; VDD 11.4 mV, VSS 9.37 mV |
 | 36 | antenna | pass |
 | 36 | routing | open: the top_layer item again counts the 51 ports on the bond pads' TopMetal2 (tool row) |
 | main 1e58c46 (bench af163af) | lock, design, bench, coverage, mutants | pass |
@@ -148,11 +151,11 @@ that checks its ruled nets; the project's own checks, each seen to fail
 on its bad input (`make checks-bad`); the pinout table and its check,
 the integration notes (`doc/integration.rst`), the monitor's view, the
 IR stage at 1.25 times virus power with maps (`runs/ir_1p25.rst`, no
-hot spot near its limit, run 35), the power flow and a virus that draws
+hot spot near its limit, runs 35 and 36), the power flow and a virus that draws
 more than every other bench run (`runs/power_virus.rst`). On run 36:
 hold in every mode and corner, clocks (pin slew and port skew),
 electrical, insertion, SRAM advance, utilization, hold share, routing
-layers and antenna; IR at both scales and at the clock cells on run 35.
+layers, antenna, and IR at both scales and at the clock cells.
 
 ### What is open
 
