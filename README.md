@@ -50,7 +50,7 @@ row names another run or commit.
   stays as an option, the lift only in the history at 837a905).
 - The last whole `signoff run --record` is run 25's (flow of e356c4e,
   RTL of b4292e8): SIGNOFF OPEN with 27 checks passed; `runs/signoff.csv`
-  is its record. No whole run was made on runs 31 to 36, because their
+  is its record. No whole run was made on runs 31 to 38, because their
   setup does not close.
 - Own checks on run 36: clock insertion 3.136 ns and SRAM advance
   (0.150 ns at most) met; skew 0.706 ns slow (against 0.6) and 0.579 ns
@@ -196,6 +196,11 @@ layers, antenna, and IR at both scales and at the clock cells.
 
 Known weaknesses, from probes, checks and reading:
 
+- The op queue of 1e58c46 loads an entry while its content is dead.
+  That it holds the same operations as before rests on the argument in
+  the RTL comment and the commit, and on the bench (12 runs) and both
+  mutant draws passing; no formal equivalence check against a4bad88's
+  queue was run.
 - Some legal images still make the labeler lose pixels: foreground
   denser than one run or label-line event in three columns (ridges two
   columns apart, a checkerboard in long lines), resolutions of three or
