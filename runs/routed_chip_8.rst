@@ -187,3 +187,25 @@ leaves in channel C and the vertical region at 2.23 to 2.43 ns. A fix
 needs routed parasitics: a clock ECO after detailed routing that lifts
 the early leaves and splits the long gated net, or a tree stage that
 keeps gate copies and their first nets short.
+
+Room for useful skew on run 36
+==============================
+
+Read with OpenSTA on run 36's final database and sign-off's slow-corner
+SPEF and constraints (func mode), per register group: worst setup slack
+into the group, out of it, and worst hold slack into it at the slow
+corner (the fast corner was not read here).
+
+.. code-block:: text
+
+   group                                   regs   setup in   setup out   hold in (slow)
+   u_runs/head_foreground*                   22     -0.560      +1.231        +0.347
+   u_records/record_rdata_q*                240     -0.205      +3.206        +0.349
+   u_records/g_accumulator*.accumulator_q*  567     -0.384      -0.346        +0.322
+
+The pixel buffer's head registers and the record read registers have
+setup slack to give on their outputs, so clocking them later (a delay
+cell on their leaf nets, as a scripted ECO on the routed database, with
+hold judged at the fast corner in every mode) would cover their classes.
+The accumulators feed themselves and have none: their class needs a
+faster adder or a stage, in the RTL.
