@@ -36,21 +36,52 @@ set_false_path -hold -to [get_clocks ovl_div]
 # detailed router reads such paths back with diagonal segments. On run 17
 # the stage then stopped with DRT-1010 on macro pin nets, or, with those
 # nets taken afresh, had 666,108 violations after one pass; without the
-# extraction the same reroute had 133. One extraction with the kit's rules
-# serves every corner here; sign-off extracts each corner with its own RC.
+# extraction the same reroute had 133.
+#
+# The extraction is sign-off's: the kit's rules, a resistance for each cut
+# (ohms, as sign-off's extraction sets them), and the capacitance taken 12%
+# up at the slow corner and 12% down at the fast one. With the kit's rules
+# alone for every corner, this session read setup 0.25 to 0.4 ns better
+# than sign-off (run 36: -0.158 against -0.560 ns).
+set extract_cuts   {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set extract_spread {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
 set extract_session {
   read_db $::env(EXTRACT_DATABASE)
+  foreach {layer ohms} $::env(EXTRACT_CUTS) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
   write_spef $::env(EXTRACT_SPEF)
   exit
 }
 
+# A corner's copy of an extracted file, with its capacitance unit scaled
+proc corner_spef {spef corner} {
+  return [file rootname $spef]_$corner.spef
+}
+
+proc write_corner_spefs {spef} {
+  global extract_spread
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  if {[string first "*C_UNIT 1 PF" $text] < 0} {
+    utl::error FLW 69 "No *C_UNIT 1 PF line in $spef."
+  }
+  dict for {corner scale} $extract_spread {
+    set stream [open [corner_spef $spef $corner] w]
+    puts -nonewline $stream [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $stream
+  }
+}
+
 proc extract_and_load {database name} {
-  global build_dir platform_dir report_dir corners extract_session
+  global build_dir platform_dir report_dir corners extract_session extract_cuts
   set spef $build_dir/$name.spef
   file delete $spef
   set ::env(EXTRACT_DATABASE) $database
+  set ::env(EXTRACT_CUTS)     $extract_cuts
   set ::env(EXTRACT_RULES)    $platform_dir/IHP_rcx_patterns.rules
   set ::env(EXTRACT_SPEF)     $spef
   set command [list [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_THREADS) << $extract_session 2>@1]
@@ -63,8 +94,9 @@ proc extract_and_load {database name} {
   if {$status || ![file exists $spef]} {
     utl::error FLW 65 "Extraction of $database failed, see $report_dir/eco_extract_$name.log."
   }
+  write_corner_spefs $spef
   foreach {corner sram_corner io_corner} $corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [corner_spef $spef $corner]
   }
 }
 
@@ -270,7 +302,7 @@ proc start_session {script database spef sdc} {
   global session_start
   set ::env(SESSION_LIBRARIES) [corner_libraries $::env(SESSION_CORNER)]
   set ::env(SESSION_DATABASE)  $database
-  set ::env(SESSION_SPEF)      $spef
+  set ::env(SESSION_SPEF)      [corner_spef $spef $::env(SESSION_CORNER)]
   set ::env(SESSION_SDC)       $sdc
   set command [list [info nameofexecutable] -no_init -no_splash -threads 1 << "$session_start\n$script" 2>@1]
   return [open |$command r]
@@ -616,13 +648,18 @@ set relief_moves {}
 # ----------------------------------------------------------------------------
 
 # A round runs for the forwarded clock delay and for what the routed
-# database still misses: hold at either corner, or slew, capacitance and
-# fanout. Setup misses are left to the RTL, since buffering a routed
-# netlist cannot win back nanoseconds.
+# database still misses: setup at the slow corner, hold at either corner,
+# or slew, capacitance and fanout. Setup is repaired by sizing and pin
+# swaps alone, which keep every net: on run 36's routed database, with
+# sign-off's parasitics, they took the worst slack from -0.560 to -0.205
+# ns (13 cells resized, 7 swapped; sizing alone -0.384). Buffering a routed
+# netlist is left out.
 set hold_margin 0.05
+set setup_margin 0.10
+set setup_worst [sta::worst_slack -corner $slow_corner -max]
 set hold_misses [sta::endpoint_violation_count min]
 set design_misses [design_miss_count]
-utl::report "Hold misses: $hold_misses, slew, capacitance and fanout misses: $design_misses"
+utl::report "Setup worst [format %.3f $setup_worst] ns, hold misses: $hold_misses, slew, capacitance and fanout misses: $design_misses"
 
 set changed 0
 set rerouted {}
@@ -632,12 +669,16 @@ set largest_move 0.0
 set largest_mover none
 set delay_gate ""
 set delay_cells {}
-set round_run [expr {$best_count ne "none" || $hold_misses > 0 || $design_misses > 0 || [llength $test_pins] > 0 ||
-                     [llength $electrical_pins] > 0}]
+set round_run [expr {$best_count ne "none" || $setup_worst < $setup_margin || $hold_misses > 0 || $design_misses > 0 ||
+                     [llength $test_pins] > 0 || [llength $electrical_pins] > 0}]
 if {$round_run} {
   set placed {}
+  set connected {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set connected [$inst getName] [lmap iterm [$inst getITerms] {
+      expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
+    }]
   }
 
   # Slew and capacitance are repaired with a margin whenever the round
@@ -646,6 +687,11 @@ if {$round_run} {
   # slew 0.70 ns against 0.60, an SRAM output load 75 fF against 64).
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
+  if {$setup_worst < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -skip_buffering \
+      -skip_gate_cloning -skip_buffer_removal -max_passes 50
+    utl::report [format "Setup after sizing: %.3f ns" [sta::worst_slack -corner $slow_corner -max]]
+  }
   # The buffer cap ends hold repair with an error (RSZ-0060). The cells it
   # has inserted stay, and what is left shows in the summary.
   if {$hold_misses > 0 && [catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2} message]} {
@@ -753,10 +799,14 @@ if {$round_run} {
 
   # Wires of every net on a new, resized or moved cell are removed, so that
   # the router takes them afresh.
+  # A pin swap keeps the cell and moves nets between its pins.
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name] &&
-        [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] &&
+        [dict get $connected $name] eq [lmap iterm [$inst getITerms] {
+          expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
+        }]} {
       continue
     }
     foreach iterm [$inst getITerms] {
