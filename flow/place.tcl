@@ -191,6 +191,58 @@ if {"runs" in $fences} {
   fence_create label_runs [list $runs_x0 $runs_y0 [expr {$runs_x0 + $runs_width}] $runs_y1] $runs_cells
 }
 
+# rec4's read data registers, against the macro's output pins in channel
+# C. Left to the placer they stood with their loads, 1.0 to 1.6 mm east of
+# the pins, and the read missed setup (run 36: A_DOUT[0] to
+# record_rdata_q[128], -0.20 ns, 0.76 ns of it in repeaters), while their
+# own outputs had 3.2 ns to spare. The other record SRAMs' read registers
+# stood within 0.35 mm of their pins. The box lies off the pin edge, 30 um
+# deep, at a density of 0.4.
+if {"reads" in $fences} {
+  set read_cells {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp "^${records}record_rdata_q\\\[(\\d+)\\\]" $name -> bit] && $bit >= 128 && $bit < 160 &&
+        [fence_is_register $inst]} {
+      lappend read_cells $inst
+    }
+  }
+  set macro ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && [string match "*/u_rec4/u_macro" [$inst getName]]} {
+      set macro $inst
+    }
+  }
+  if {$macro eq "" || [llength $read_cells] != 32} {
+    utl::error FLW 81 "Read fence: rec4 or its 32 read registers not found ([llength $read_cells])."
+  }
+  set pin_x 0.0
+  set pin_y 0.0
+  set pin_count 0
+  foreach iterm [$macro getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      set pin_x [expr {$pin_x + [ord::dbu_to_microns $x]}]
+      set pin_y [expr {$pin_y + [ord::dbu_to_microns $y]}]
+      incr pin_count
+    }
+  }
+  set pin_x [expr {$pin_x / $pin_count}]
+  set pin_y [expr {$pin_y / $pin_count}]
+  lassign [sram_bbox rec4] x0 y0 x1 y1
+  set read_depth 30.0
+  set read_width [expr {[fence_cell_area $read_cells] / (0.4 * $read_depth)}]
+  if {$pin_y - $y0 < $y1 - $pin_y} {
+    set read_y1 [expr {$y0 - $macro_halo - 5}]
+    set read_y0 [expr {$read_y1 - $read_depth}]
+  } else {
+    set read_y0 [expr {$y1 + $macro_halo + 5}]
+    set read_y1 [expr {$read_y0 + $read_depth}]
+  }
+  set read_x0 [expr {max($x0, $pin_x - $read_width / 2)}]
+  fence_create record_read4 [list $read_x0 $read_y0 [expr {$read_x0 + $read_width}] $read_y1] $read_cells
+}
+
 set placed_cells [dict create]
 foreach inst [$block getInsts] {
   dict set placed_cells $inst 1
