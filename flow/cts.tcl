@@ -1090,60 +1090,13 @@ proc place_buffer {name x y} {
   return $buffer
 }
 
-# A tap wire that has to pass a row of macros is routed round it: rec1's
-# tap, fed from channel B and standing in channel A, came 0.47 ns later
-# than planned at the routed slow corner (run 36: 0.317 ns after its
-# registers against an advance of 0.15 ns aimed at). A driver counts as
-# clear when one of the two L-shaped wires to the tap misses every macro
-# and its halo.
-set tap_macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set box [$inst getBBox]
-    set halo [ord::microns_to_dbu 5.0]
-    lappend tap_macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                                  [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
-
-proc segment_hits_macro {x0 y0 x1 y1} {
-  global tap_macro_boxes
-  set low_x  [expr {min($x0, $x1)}]
-  set high_x [expr {max($x0, $x1)}]
-  set low_y  [expr {min($y0, $y1)}]
-  set high_y [expr {max($y0, $y1)}]
-  foreach box $tap_macro_boxes {
-    lassign $box box_x0 box_y0 box_x1 box_y1
-    if {$high_x >= $box_x0 && $low_x <= $box_x1 && $high_y >= $box_y0 && $low_y <= $box_y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc tap_wire_clear {driver x y} {
-  lassign [centre $driver] driver_x driver_y
-  return [expr {(![segment_hits_macro $driver_x $driver_y $driver_x $y] && ![segment_hits_macro $driver_x $y $x $y]) ||
-                (![segment_hits_macro $driver_x $driver_y $x $driver_y] && ![segment_hits_macro $x $driver_y $x $y])}]
-}
-
 proc tap {name pins x y target {region ""}} {
   global tree_drivers driver_region tap_wire_delay feed_span feed_delay
-  set in_region $tree_drivers
+  set candidates $tree_drivers
   if {$region ne ""} {
-    set in_region [lmap driver $tree_drivers {
+    set candidates [lmap driver $tree_drivers {
       expr {$driver_region($driver) eq $region ? $driver : [continue]}
     }]
-  }
-  set candidates [lmap driver $in_region {expr {[tap_wire_clear $driver $x $y] ? $driver : [continue]}}]
-  if {[llength $candidates] == 0} {
-    set candidates [lmap driver $tree_drivers {expr {[tap_wire_clear $driver $x $y] ? $driver : [continue]}}]
-    if {[llength $candidates] > 0} {
-      utl::report "Tap $name: no clear wire from region $region, taken from any region"
-    }
-  }
-  if {[llength $candidates] == 0} {
-    set candidates $in_region
   }
   if {[llength $candidates] == 0} {
     set candidates $tree_drivers
