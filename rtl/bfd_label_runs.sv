@@ -54,18 +54,6 @@ module bfd_label_runs (
     else
       pipe_rst_n_local <= pipe_rst_n;
 
-  // The pixel buffer's write and read sides take a copy of their own: the
-  // buffer's registers and the run builder are placed apart, and a shared
-  // reset crossed between them twice on the way to the builder's in-run
-  // copies (run 36: in_run_copy, -0.17 ns).
-  logic pipe_rst_n_buffer;
-
-  (* keep *) always_ff @(posedge clk or negedge rst_n_core)
-    if (!rst_n_core)
-      pipe_rst_n_buffer <= 1'b0;
-    else
-      pipe_rst_n_buffer <= pipe_rst_n;
-
   localparam int DEPTH = 32;
 
   // Parallel-prefix sum; the mapper keeps its depth where a plain adder
@@ -105,8 +93,6 @@ module bfd_label_runs (
   logic [19:0] buffer_entry [DEPTH];
   logic [4:0]  write_pointer;
   logic [4:0]  read_pointer;
-  localparam int READ_COPIES = 5;
-  logic [4:0]  read_select [READ_COPIES];
   logic [5:0]  buffer_level;
   logic        buffer_pop;
   logic        pixel_pop;
@@ -180,7 +166,7 @@ module bfd_label_runs (
       buffer_level  <= '0;
       span_count    <= '0;
       span_first    <= 1'b0;
-    end else if (!pipe_rst_n_buffer) begin
+    end else if (!pipe_rst_n_local) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       buffer_level  <= '0;
@@ -210,7 +196,7 @@ module bfd_label_runs (
       marker_first     <= 1'b0;
       pixel_drop       <= 1'b0;
       pixel_drop_count <= '0;
-    end else if (!pipe_rst_n_buffer) begin
+    end else if (!pipe_rst_n_local) begin
       cut              <= 1'b0;
       cut_first        <= 1'b0;
       marker_count     <= '0;
@@ -287,39 +273,7 @@ module bfd_label_runs (
   logic [FIRST_COPIES-1:0]  head_pixel_first;
   logic [2:0]               head_first;
 
-  // The read multiplexer takes its select from kept copies of the read
-  // pointer, one for the foreground bit alone, since that bit crosses to the
-  // builder's select copies in the other channel. Fed from one pointer, the
-  // 640-leaf multiplexer was reached through a buffer tree of 3.8 ns (run
-  // 36: read_pointer to head_foreground, -0.56 ns).
-  function automatic int read_copy(input int bit_index);
-    if (bit_index == 13)
-      return 0;
-    else if (bit_index > 13)
-      return 1;
-    else
-      return 2 + bit_index * 3 / 13;
-  endfunction
-
-  for (genvar copy = 0; copy < READ_COPIES; copy++) begin : g_read_select
-    (* keep *) always_ff @(posedge clk or negedge rst_n_core)
-      if (!rst_n_core)
-        read_select[copy] <= '0;
-      else if (!pipe_rst_n_buffer)
-        read_select[copy] <= '0;
-      else if (buffer_pop)
-        read_select[copy] <= read_select[copy] + 5'd1;
-  end
-
-  always_comb
-    for (int b = 0; b < 20; b++)
-      next_entry[b] = buffer_entry[read_select[read_copy(b)]][b];
-
-  // Every copy equals the pointer
-  always_ff @(posedge clk)
-    for (int copy = 0; copy < READ_COPIES; copy++)
-      assert (read_select[copy] == read_pointer)
-        else $error("labeler read select copy %0d differs from the read pointer", copy);
+  assign next_entry                               = buffer_entry[read_pointer];
   assign {next_first, next_span, next_foreground} = next_entry[19:13];
 
   always_ff @(posedge head_clk)
