@@ -243,38 +243,6 @@ if {"reads" in $fences} {
   fence_create record_read4 [list $read_x0 $read_y0 [expr {$read_x0 + $read_width}] $read_y1] $read_cells
 }
 
-# The run builder's pixel buffer: its entry registers and their clock gates
-# in channel A, where the detector side writes them, against the top of
-# rows 2 and 3 at the entries' mean column. With a read pointer copy for
-# each group of bits (RTL of 33e3432) the placer pulled the bits that the
-# builder reads first towards channel B: in run 42 the entries stood on
-# both sides of rows 2 and 3, each entry's gated clock tree crossed the
-# rows, and the shift path between entries missed hold by 0.8 ns at the
-# fast corner before the ECO (503 endpoints). The box gives the cells a
-# density of 0.5 over 160 um of height.
-if {"buffer" in $fences} {
-  set buffer_cells {}
-  set sum_x 0.0
-  foreach inst [$block getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    if {([string match "u_core/u_labeler/u_runs/g_entry\\\[*\\\].entry_q*" $name] && [fence_is_register $inst]) ||
-        [string match "u_core/u_labeler/u_runs/g_entry\\\[*\\\].u_gate/*" $name]} {
-      lappend buffer_cells $inst
-      set sum_x [expr {$sum_x + [ord::dbu_to_microns [lindex [$inst getLocation] 0]]}]
-    }
-  }
-  if {[llength $buffer_cells] < 640} {
-    utl::error FLW 82 "Pixel buffer fence: [llength $buffer_cells] cells found, 640 registers and 32 gates expected."
-  }
-  lassign [sram_bbox lb3] bx0 by0 bx1 by1
-  set buffer_height 160.0
-  set buffer_width  [expr {[fence_cell_area $buffer_cells] / (0.5 * $buffer_height)}]
-  set buffer_y0 [expr {$by1 + $macro_halo + 10}]
-  set buffer_x0 [expr {$sum_x / [llength $buffer_cells] - $buffer_width / 2}]
-  fence_create label_buffer [list $buffer_x0 $buffer_y0 [expr {$buffer_x0 + $buffer_width}] \
-    [expr {$buffer_y0 + $buffer_height}]] $buffer_cells
-}
-
 set placed_cells [dict create]
 foreach inst [$block getInsts] {
   dict set placed_cells $inst 1
