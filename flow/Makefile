@@ -16,7 +16,7 @@ ABC_PERIOD_PS ?= 8333
 PLACE_TIMING  ?= 0
 PLACE_REPAIR  ?= 1
 # Placement fences (flow/fence.tcl, set in flow/place.tcl)
-FENCES        ?= correction reads
+FENCES        ?= correction
 
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -197,7 +197,10 @@ if {"runs" in $fences} {
 # record_rdata_q[128], -0.20 ns, 0.76 ns of it in repeaters), while their
 # own outputs had 3.2 ns to spare. The other record SRAMs' read registers
 # stood within 0.35 mm of their pins. The box lies off the pin edge, 30 um
-# deep, at a density of 0.4.
+# deep, at a density of 0.4. This fence is not in the default set: in run
+# 44 it took rec4's reads off the list, but rec1's reads, which it does not
+# touch, came out at -0.55 ns and the chip no better than run 36 through
+# the same ECO (run 46), which the flow keeps.
 if {"reads" in $fences} {
   set read_cells {}
   foreach inst [$block getInsts] {
