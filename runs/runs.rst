@@ -65,6 +65,15 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 36    queue-enables       df20fa9 (aa) final       -0.560    -11.06     +0.019     0         0        1.600 mm2
 37    runs-fence          837a905 (aa) global rt.  stopped   --         --         not conv. --       --
 38    tail-lift           837a905 (aa) final       -0.583    -13.24     +0.024     0         0        1.600 mm2
+36e   eco-correlated      d3e8ded (ab) final       -0.346    -4.73      +0.047     0         0        --
+39    runs-copies-prefix  (ab)         placement   (ab)      --         --         --        --       65,226 cells
+40    no-generic-abc      (ab)         placement   -2.858    --         --         --        --       69,122 cells
+41    prefix-abc-off      (ab)         placement   -0.510    --         --         --        --       66,414 cells
+42    runs-copies         d5d0eb5 (ab) final       -6.312    -203.6     +0.012     0         0        --
+43    buffer-fence        75171d2 (ab) global rt.  stopped   --         --         not conv. --       --
+44    reads-fence         0301ce5 (ab) final       -0.551    -21.33     +0.040     0         0        --
+45    select-taps         0301ce5 (ab) ECO         (ab)      --         --         0         --       --
+46    eco-committed       f45ec83 (ab) final       -0.346    -4.73      +0.047     0         0        --
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -186,6 +195,19 @@ timing group on the final database; cell area from
 global route, not converging; run 38 is run 36's database from global
 route with the early-tail lift.
 
+(ab) given in ``routed_chip_9.rst``. Run 36e is run 36's routed database
+through the ECO of d3e8ded (sign-off's extraction, sizing and pin swaps),
+figures from sign-off's timing group. Runs 39 to 41 are trials at
+placement whose RTL (the accumulate adders in a module of their own) was
+not landed; their WNS leaves out the overlay outputs, run 39 had no
+register group below -0.66 ns. Run 42 is the RTL of 33e3432 with the
+flow of d5d0eb5; its setup is that of scan paths between pixel buffer
+entries after 498 hold cells, its electrical item fails. Run 43 was
+stopped in global route. Runs 44 to 46 use the RTL of 1e58c46; run 45
+was stopped after the ECO's sizing (-0.743 ns there); run 46 is run 36's
+database rebuilt by the committed flow and its ECO, the reference of the
+README.
+
 In runs 9, 12 and 15 the WNS is that of the overlay outputs against the
 forwarded clock, judged with ideal clocks (about -1.78 ns in every run);
 the worst register path of the clk group is -0.87, -0.10 and -0.17 ns.
@@ -201,4 +223,5 @@ Records: runs 1 and 2 in ``synthesis_size.rst``, run 3 in
 in ``routed_chip_2.rst``, runs 19 to 23 in ``routed_chip_3.rst``, runs
 24 to 24i in ``routed_chip_4.rst``, runs 25 and 26 in
 ``routed_chip_5.rst``, runs 27 to 31 in ``routed_chip_6.rst``, runs 32
-to 35 in ``routed_chip_7.rst``, runs 36 and 37 in ``routed_chip_8.rst``.
+to 35 in ``routed_chip_7.rst``, runs 36 to 38 in ``routed_chip_8.rst``, runs
+36e and 39 to 44 in ``routed_chip_9.rst``.

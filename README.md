@@ -12,7 +12,7 @@ previous part.
 
 ![routed chip](runs/bfd_chip_routed.png)
 
-The picture is the routed chip of run 36 (`runs/routed_chip_8.rst`),
+The picture is the routed chip of run 46 (`runs/routed_chip_9.rst`),
 drawn by `flow/layout_picture.tcl`: pad ring, SRAM rows with their pins
 facing the logic channels, the monitor keep-out in the south-west
 corner, and the signal routing. The routed clock trunk and upper tree
@@ -22,8 +22,9 @@ levels of run 31 are in `runs/clock_tree_routed.png`
 ## State
 
 The design is **not signed off**. Figures below come from the flow of
-df20fa9 (run 36), the RTL of 1e58c46 and the bench of af163af unless a
-row names another run or commit.
+f45ec83 (run 46: run 36's database rebuilt by that flow, then its ECO),
+the RTL of 1e58c46 and the bench of af163af unless a row names another
+run or commit.
 
 - RTL freeze is declared again at a4bad88, which fixes design review
   faults F2, F3 and F5, and 1e58c46 changes the record unit's op queue
@@ -32,7 +33,23 @@ row names another run or commit.
   af163af: 12 of 12 bench runs pass (17 of 17 items), coverage 99.00%
   of lines and 97.84% of branches, mutants 26 of 30 and 16 of 20 in
   control (sign-off `--only lock,design,bench,coverage,mutants`).
-- Run 36 is that RTL through the committed flow, with the clock trunk
+- Run 46 is run 36's database, which the committed flow rebuilds stage
+  for stage (every content stamp up to detailed routing matched), taken
+  through the ECO of d3e8ded. That ECO extracts as sign-off does (a
+  resistance per cut, capacitance 1.12 / 0.88 at the slow and fast
+  corners) and runs a setup round of sizing and pin swaps: its own
+  figure and sign-off's now agree (run 36 read 0.4 ns apart). Sign-off's
+  timing group on run 46: setup **-0.346 ns** on 39 endpoints (run 36:
+  -0.560 ns on 53), in the record unit's accumulate loop (from its
+  select registers, -0.346 ns), rec4's reads (-0.203 ns) and rec1's
+  reads (-0.161 ns); hold +0.047 ns; parasitics, electrical, clocks,
+  corners, sdc, constrained and exceptions pass. The run builder's
+  pixel buffer read (-0.56 ns on run 36) is gone after the ECO's sizing.
+  Runs 39 to 45 tried the classes at their causes (read pointer copies,
+  prefix adders kept from the generic ABC pass, read and buffer fences,
+  SRAM and select taps); none came out better, and why is in
+  `runs/routed_chip_9.rst`.
+- Run 36 is that RTL through the flow of df20fa9, with the clock trunk
   of specification 13.4 and its regional roots balanced at global route
   (`flow/trunk_balance.tcl`), the placement fence for the record unit's
   F5 correction and shared tie cells, to a routed, filled and sealed GDS
@@ -50,13 +67,13 @@ row names another run or commit.
   stays as an option, the lift only in the history at 837a905).
 - The last whole `signoff run --record` is run 25's (flow of e356c4e,
   RTL of b4292e8): SIGNOFF OPEN with 27 checks passed; `runs/signoff.csv`
-  is its record. No whole run was made on runs 31 to 38, because their
+  is its record. No whole run was made on runs 31 to 46, because their
   setup does not close.
-- Own checks on run 36: clock insertion 3.136 ns and SRAM advance
-  (0.150 ns at most) met; skew 0.706 ns slow (against 0.6) and 0.579 ns
-  fast (met); utilization 53.1%; hold share 2.19%; routing layers,
-  scan shift (five chains of 2,465 and 2,466), reset X (0 of 15
-  unknown), pinout and views pass.
+- Own checks on run 46: clock insertion 3.145 ns and SRAM advance
+  (0.152 ns at most) met; skew 0.722 ns slow (against 0.6) and 0.586 ns
+  fast (met); utilization 53.1%; hold share 2.20%; routing layers pass.
+  On run 36: scan shift (five chains of 2,465 and 2,466), reset X (0 of
+  15 unknown), pinout and views pass.
 - Power and IR on run 36 with the virus of af163af: sign-off's power
   item 140.1 mW, its ir item 11.4 mV (VDD) and 9.37 mV (VSS) at 1.0
   times; the IR stage (`flow/ir.tcl`, called as `make ir` calls it) at
@@ -69,19 +86,19 @@ The following table gives the targets against the measured results.
 |---|---|---|---|---|
 | Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining; 63,608 with F2, F3 and F5 fixed | runs 2, 15 and 31 | off by 99%, estimate corrected |
 | Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass | whole sign-off on run 25 | met |
-| Routed setup, every mode, slow corner | no negative slack | run 36: -0.560 ns (53 endpoints, pixel buffer read, accumulate, record reads); run 35: -1.246 ns; run 28 (RTL of b4292e8): -0.184 ns | timing group on runs 36, 35 and 28 | open |
-| Routed hold and removal, every mode and corner | no negative slack | run 36: +0.019 ns (run 35: +0.012 ns) | timing group on run 36 | met |
-| Overlay outputs, every mode | met | no overlay output fails (runs 25 to 36) | timing group on run 36 | met |
-| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | run 36: 53.1% (run 35: 53.1% with shared tie cells; run 31: 54.1%) | checks utilization | met |
-| Clock insertion from the clk pad, routed | 3.5 ns | run 36: 3.136 ns (run 35: 3.223) | checks clock_skew | met |
-| Clock skew, SRAM pins included | 0.6 ns, slow and fast | run 36: 0.706 ns slow, 0.579 ns fast; run 35: 0.994, 0.685 | checks clock_skew | open (slow corner) |
-| SRAM clock advance | at most 0.3 ns | run 36: 0.150 ns at most (run 35: 0.295) | checks clock_skew | met |
+| Routed setup, every mode, slow corner | no negative slack | run 46: -0.346 ns (39 endpoints: accumulate loop, rec4 and rec1 reads); run 36: -0.560 ns; run 28 (RTL of b4292e8): -0.184 ns | timing group on runs 46, 36 and 28 | open |
+| Routed hold and removal, every mode and corner | no negative slack | run 46: +0.047 ns (run 36: +0.019 ns) | timing group on run 46 | met |
+| Overlay outputs, every mode | met | no overlay output fails (runs 25 to 46) | timing group on run 46 | met |
+| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | run 46: 53.1% (run 36: 53.1%; run 31: 54.1%) | checks utilization | met |
+| Clock insertion from the clk pad, routed | 3.5 ns | run 46: 3.145 ns (run 36: 3.136) | checks clock_skew | met |
+| Clock skew, SRAM pins included | 0.6 ns, slow and fast | run 46: 0.722 ns slow, 0.586 ns fast; run 36: 0.706, 0.579; run 35: 0.994, 0.685 | checks clock_skew | open (slow corner) |
+| SRAM clock advance | at most 0.3 ns | run 46: 0.152 ns at most (run 36: 0.150) | checks clock_skew | met |
 | Clock pin slew, typical corner; port skew in capture and shift | 150 ps; 1.2 ns | runs 35 and 36: both pass | timing group on run 36 | met |
-| Hold buffers | under 10% of cell area | run 36: 2.19% (run 35: 2.44%) | checks hold_share | met |
+| Hold buffers | under 10% of cell area | run 46: 2.20% (run 36: 2.19%) | checks hold_share | met |
 | Scan chains | five, balanced within one flop | run 36: five chains of 2,465 and 2,466, flushed in 2,666 shifts at 40 ns | checks scan_shift | met |
 | Reset X check | no control output unknown after reset | run 36: 0 of 15 unknown | checks reset_xprop | met |
-| Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 36: 0 of 83,559 routed nets; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
-| Electrical (slew, capacitance, fanout) | every pin within limits | run 36: pass (run 35: two scorer pins over by 7 ps) | timing group on run 36 | met |
+| Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 46: 0 of 83,622 routed nets; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
+| Electrical (slew, capacitance, fanout) | every pin within limits | run 46: pass (run 44: four tied SRAM pins at 0.41 ns against 0.38 at the fast corner) | timing group on run 46 | met |
 | Antenna | nothing over the ratio | runs 35 and 36: pass | sign-off antenna group on run 36 | met |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench of de27821 | met |
 | Testbench | every run passes, under 40 s | 12 of 12 runs, 17 of 17 items, 30.5 s and 35.1 s in two runs | bench of af163af | met |
@@ -95,10 +112,16 @@ The following table gives the targets against the measured results.
 | DRC and LVS | nothing found, pass | run 25: drc 3 of 3, lvs 25 of 25 | whole sign-off on run 25 | met on run 25 |
 | Full sign-off, four modes, three corners | SIGNOFF PASS | run 25: SIGNOFF OPEN (27 passed) | whole sign-off on run 25 | open |
 
-### Sign-off runs on runs 27 to 38
+### Sign-off runs on runs 27 to 46
 
 | Run | Checks | Result |
 |---|---|---|
+| 46 (RTL 1e58c46, flow f45ec83: run 36's database and the ECO of d3e8ded) | timing group | setup -0.346 ns (39 endpoints, 4.728 ns); hold +0.047 ns; electrical, parasitics, clocks, corners, sdc, constrained, exceptions pass |
+| 44 (RTL 1e58c46, flow 0301ce5, rec4 read fence) | timing group | setup -0.551 ns (70 endpoints, rec1's reads); hold +0.040 ns; electrical 33 of 37 (four tied SRAM pins at the fast corner) |
+| 42 (RTL 33e3432, flow d5d0eb5) | timing group | setup -6.312 ns (scan paths between pixel buffer entries after 498 hold cells); electrical fails (entry gates up to 785 fF) |
+| 36e (run 36's database, ECO of d3e8ded at six threads) | timing group | setup -0.346 ns; hold +0.047 ns; as run 46 |
+| main 33e3432 | lock, design, bench, coverage, mutants | pass: 17 of 17, 99.01% / 97.85%, 26 of 30 and 16 of 20 (RTL taken out again by d06bdd0) |
+| RTL with the accumulate adders in a kept module (not landed) | lock, design, bench, coverage, mutants | mutants fail: 25 of 30 (bar 85%), survivor in the count adder's carry into bit 23 |
 | 38 (RTL 1e58c46, flow 837a905) | timing group | setup -0.583 ns (61 endpoints); hold +0.024 ns; electrical, parasitics, clocks, corners, sdc, constrained, exceptions pass |
 | 36 (RTL 1e58c46, flow df20fa9) | timing group | setup -0.560 ns (53 endpoints); hold +0.019 ns; electrical, parasitics, clocks, corners, sdc, constrained, exceptions pass |
 | 36 | power and ir | pass: 140.1 mW on the virus window; VDD 11.4 mV, VSS 9.37 mV |
@@ -131,6 +154,7 @@ fix (bench commit efe24f1):
 | 2bf1664, 6643215 | previous-row heads retired while the row streams; lost pixels set STATUS.PIX_LOSS and count in PIXEL_DROP, rows keep their framing | design review F2 and F3; `test=exhaust` and `test=lines` failed on b4292e8 |
 | b57a7f5 | record merges exact past 65,535 pixels | design review F5; `test=wrap` failed on b4292e8 |
 | a4bad88 | W*AX^2 split into partial products, taken out a stage later | run 29: 3.3 ns setup miss at global route |
+| 33e3432, d06bdd0 | pixel buffer read by five kept read pointer copies, buffer side with its own reset copy; taken out again | run 36: read_pointer to head_foreground -0.56 ns through a 3.8 ns buffer tree; through the flow the entries split over rows 2 and 3 (run 42) and fenced they did not route (run 43), so the RTL is 1e58c46's |
 | 1e58c46 | op queue gate enables from the queue's own state (an entry also loads while its content is dead); row counter one cycle behind a registered row step, with the lists' parity kept at issue | run 35: -1.246 ns from the merge rule's op_valid to the queue's gate copies and -0.90 ns from free_head to op_row, both across rows 2 and 3; no cycle of latency added, bench, coverage and mutants unchanged |
 
 Synthesis of a4bad88 gives 63,608 cells (59,120 at b4292e8); the F5 fix
@@ -152,26 +176,32 @@ on its bad input (`make checks-bad`); the pinout table and its check,
 the integration notes (`doc/integration.rst`), the monitor's view, the
 IR stage at 1.25 times virus power with maps (`runs/ir_1p25.rst`, no
 hot spot near its limit, runs 35 and 36), the power flow and a virus that draws
-more than every other bench run (`runs/power_virus.rst`). On run 36:
-hold in every mode and corner, clocks (pin slew and port skew),
-electrical, insertion, SRAM advance, utilization, hold share, routing
-layers, antenna, and IR at both scales and at the clock cells.
+more than every other bench run (`runs/power_virus.rst`). The ECO
+extracts as sign-off does and its setup figure agrees with sign-off's
+(runs 36e and 46). On run 46: hold in every mode and corner, clocks (pin
+slew and port skew), electrical, insertion, SRAM advance, utilization,
+hold share and routing layers; on run 36: antenna, and IR at both scales
+and at the clock cells.
 
 ### What is open
 
-- Setup: -0.560 ns on run 36 (53 endpoints). The op queue's gate
-  enables and the row counter of run 35 (-1.246 ns) are gone with the
-  RTL of 1e58c46 and the trunk balance. Left: the run builder's pixel
-  buffer read (its 772 entry registers stood in channel A, the builder
-  in channel B, and the read multiplexer crossed rows 2 and 3 round
-  their west end, -0.56 ns), the record unit's 96-bit accumulate
-  (-0.38 ns) and record reads from rec4 and rec1, whose capture
-  registers are clocked up to 0.43 ns before the SRAM (-0.20 ns).
-  A fence for the whole run builder in channel B (run 37) congested
-  global route and was stopped; the next step is to keep the pixel
-  buffer's read side and its entries together without filling channel
-  B, or to register the read multiplexer's output at the entries.
-- Clock skew, 0.706 ns slow on run 36 (0.579 ns fast, met). The
+- Setup: -0.346 ns on run 46 (39 endpoints), from the record unit's
+  accumulate loop: its select registers (final_other, final_target,
+  final_merge) through the other/addend multiplexers and the 26-bit
+  count sum into the accumulators, whose own loop misses by 0.056 ns.
+  The count sum is a parallel-prefix function that the generic
+  synthesis pass rebuilds as a chain (80 timing points for bit 25);
+  kept in a module of its own and out of that pass it took 2.16 ns
+  instead of 4.81 at synthesis, but that RTL left a mutant alive that
+  the bench cannot reach (the carry into bit 23 needs 8.4 million pixels
+  in one row group), so it was not landed. Also left: rec4's reads
+  (-0.203 ns; a fence at its pins takes them off, run 44) and rec1's
+  reads (-0.161 ns; its tap crosses rows 2 and 3). Three attempts on the
+  accumulate class (prefix module, select taps, sizing) are recorded in
+  `runs/routed_chip_9.rst`; next are a bench run that reaches the count
+  carries with the prefix module, or an RTL stage in the loop.
+- Clock skew, 0.722 ns slow on run 46, 0.706 ns on run 36 (0.586 and
+  0.579 ns fast, met). The
   regional roots now meet (means 2.58 to 2.65 ns); the skew comes from
   the tails: channel C's scorer queue at 2.43 ns and a scorer subtree
   behind a gate copy with a 0.57 pF first net at 3.14 ns. A lift of
@@ -188,13 +218,22 @@ layers, antenna, and IR at both scales and at the clock cells.
   (reported, never silent).
 - No whole sign-off on the current flow and RTL, because setup does
   not close; DRC and LVS are run 25's. Antenna and routing were rerun
-  alone on run 36.
+  alone on run 36, power and IR too; run 46 differs from run 36 by its
+  ECO only.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
 - Release 1.0 is not made: no release run, no tag.
 
 Known weaknesses, from probes, checks and reading:
+
+- No bench run makes an accumulator's count carry past bit 22: that
+  needs a row group whose absorbed records hold 8.4 million pixels or
+  more (128 records near 65,535 pixels each), a frame of about 5,000
+  full lines. The mutant draw on an RTL with the accumulate adders in a
+  module of their own found it (mutant 9 of that draw, the count
+  adder's carry into bit 23 stuck at 0); the draw on the landed RTL
+  (1e58c46), where the same logic is a function, did not pick it.
 
 - The op queue of 1e58c46 loads an entry while its content is dead.
   That it holds the same operations as before rests on the argument in
