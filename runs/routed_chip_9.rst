@@ -181,3 +181,32 @@ the committed flow (f45ec83), whose place.tcl adds only the read fence
 option that the default fences do not run; run 46 itself used df20fa9's
 place.tcl, the stamps of which its database carried: rec4's read fence stays an option
 (``FENCES=correction reads``), since run 44 came out no better.
+
+Runs 47 and 48: more from the ECO
+=================================
+
+Both start from run 46's routed database at eight threads.
+
+* Run 47 lets the ECO's setup round buffer as well
+  (``-sequence sizeup,swap,buffer``): it inserted no buffer and resized
+  and swapped the same cells as run 46, so it was stopped after the ECO.
+* Run 48 adds a second setup round after the first round's reroute and
+  extraction. Offline, on run 46's final database with sign-off's SPEF,
+  such a round took the accumulate loop from -0.346 to -0.184 ns (one
+  cell resized, five swapped). In the flow it made the same moves and
+  rerouted 38 nets, and the extracted result was -0.338 ns (hold +0.047
+  ns): the swaps' gain, judged on the old wires, did not survive their
+  reroute. The round is not kept.
+
+Where setup stands
+==================
+
+Three kinds of attempt on the accumulate class are recorded: at its
+logic (prefix adders kept from the generic ABC pass, runs 39 and 41,
+2.16 against 4.81 ns at synthesis, not landed for the bench gap above),
+at its clock (early select taps, run 45, worse), and by sizing on
+sign-off's parasitics (runs 46 to 48, -0.384 to -0.346 ns). What limits
+it is the 26-bit count sum built as a chain inside the record unit's
+one-cycle loop. The way on is the prefix module with a bench run that
+reaches the count's carries past bit 22, or a register stage in the
+loop with the specification's latency changed to match.

@@ -74,6 +74,8 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 44    reads-fence         0301ce5 (ab) final       -0.551    -21.33     +0.040     0         0        --
 45    select-taps         0301ce5 (ab) ECO         (ab)      --         --         0         --       --
 46    eco-committed       f45ec83 (ab) final       -0.346    -4.73      +0.047     0         0        --
+47    eco-buffering       (ab)         ECO         (ab)      --         --         0         --       --
+48    eco-second-round    (ab)         final       -0.338    -4.72      +0.047     0         0        --
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -206,7 +208,9 @@ entries after 498 hold cells, its electrical item fails. Run 43 was
 stopped in global route. Runs 44 to 46 use the RTL of 1e58c46; run 45
 was stopped after the ECO's sizing (-0.743 ns there); run 46 is run 36's
 database rebuilt by the committed flow and its ECO, the reference of the
-README.
+README. Runs 47 and 48 are ECO trials on run 46's routed database, not
+kept (run 48's figures are the ECO's own, which matched sign-off's on
+runs 36e and 46).
 
 In runs 9, 12 and 15 the WNS is that of the overlay outputs against the
 forwarded clock, judged with ideal clocks (about -1.78 ns in every run);

@@ -71,9 +71,9 @@ run or commit.
   setup does not close.
 - Own checks on run 46: clock insertion 3.145 ns and SRAM advance
   (0.152 ns at most) met; skew 0.722 ns slow (against 0.6) and 0.586 ns
-  fast (met); utilization 53.1%; hold share 2.20%; routing layers pass.
-  On run 36: scan shift (five chains of 2,465 and 2,466), reset X (0 of
-  15 unknown), pinout and views pass.
+  fast (met); utilization 53.1%; hold share 2.20%; routing layers, scan
+  shift (five chains of 2,465 and 2,466), reset X (0 of 15 unknown),
+  pinout and views pass.
 - Power and IR on run 36 with the virus of af163af: sign-off's power
   item 140.1 mW, its ir item 11.4 mV (VDD) and 9.37 mV (VSS) at 1.0
   times; the IR stage (`flow/ir.tcl`, called as `make ir` calls it) at
@@ -95,8 +95,8 @@ The following table gives the targets against the measured results.
 | SRAM clock advance | at most 0.3 ns | run 46: 0.152 ns at most (run 36: 0.150) | checks clock_skew | met |
 | Clock pin slew, typical corner; port skew in capture and shift | 150 ps; 1.2 ns | runs 35 and 36: both pass | timing group on run 36 | met |
 | Hold buffers | under 10% of cell area | run 46: 2.20% (run 36: 2.19%) | checks hold_share | met |
-| Scan chains | five, balanced within one flop | run 36: five chains of 2,465 and 2,466, flushed in 2,666 shifts at 40 ns | checks scan_shift | met |
-| Reset X check | no control output unknown after reset | run 36: 0 of 15 unknown | checks reset_xprop | met |
+| Scan chains | five, balanced within one flop | run 46: five chains of 2,465 and 2,466, flushed in 2,666 shifts at 40 ns | checks scan_shift | met |
+| Reset X check | no control output unknown after reset | run 46: 0 of 15 unknown | checks reset_xprop | met |
 | Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 46: 0 of 83,622 routed nets; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
 | Electrical (slew, capacitance, fanout) | every pin within limits | run 46: pass (run 44: four tied SRAM pins at 0.41 ns against 0.38 at the fast corner) | timing group on run 46 | met |
 | Antenna | nothing over the ratio | runs 35 and 36: pass | sign-off antenna group on run 36 | met |
@@ -180,7 +180,8 @@ more than every other bench run (`runs/power_virus.rst`). The ECO
 extracts as sign-off does and its setup figure agrees with sign-off's
 (runs 36e and 46). On run 46: hold in every mode and corner, clocks (pin
 slew and port skew), electrical, insertion, SRAM advance, utilization,
-hold share and routing layers; on run 36: antenna, and IR at both scales
+hold share, routing layers, scan shift, reset X, pinout and views; on
+run 36: antenna, and IR at both scales
 and at the clock cells.
 
 ### What is open
