@@ -74,11 +74,12 @@ run or commit.
   fast (met); utilization 53.1%; hold share 2.20%; routing layers, scan
   shift (five chains of 2,465 and 2,466), reset X (0 of 15 unknown),
   pinout and views pass.
-- Power and IR on run 36 with the virus of af163af: sign-off's power
-  item 140.1 mW, its ir item 11.4 mV (VDD) and 9.37 mV (VSS) at 1.0
-  times; the IR stage (`flow/ir.tcl`, called as `make ir` calls it) at
-  1.25 times 13.95 mV and 11.68 mV, clock cells 13.95 mV at most
-  (`runs/ir_1p25.rst`, section 8).
+- Power and IR with the virus of af163af: sign-off's power item 140.21
+  mW on run 46 (140.1 mW on run 36), its ir item 11.4 mV (VDD) and 9.38
+  mV (VSS) at 1.0 times on run 46; on run 36 the IR stage
+  (`flow/ir.tcl`, called as `make ir` calls it) at 1.25 times 13.95 mV
+  and 11.68 mV, clock cells 13.95 mV at most (`runs/ir_1p25.rst`,
+  section 8).
 
 The following table gives the targets against the measured results.
 
@@ -106,7 +107,7 @@ The following table gives the targets against the measured results.
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | de27821 | met |
 | Labeler pixel buffer (specification 8.4) | no loss on legal images | bound of 27 entries under the conditions of 8.4; the F2 image peaks at 1 entry; denser legal images can lose pixels, always reported | `runs/label_buffer_search.rst` | open for the images 8.4 lists |
 | Power virus is the worst bench run | more power than every run | run 31, bench of af163af: workload 138.90 mW steady, 142.17 mW in its busiest 40 us; next `test=exhaust` 137.40 mW in its busiest 40 us | `runs/power_virus.rst` | met on run 31 |
-| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 36: VDD 11.4 mV, VSS 9.37 mV (run 35: 10.6, 9.27) | sign-off power and ir items on run 36 | met |
+| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 46: VDD 11.4 mV, VSS 9.38 mV (run 36: 11.4, 9.37) | sign-off power and ir items on run 46 | met |
 | Static IR per rail at 1.25 times virus power | 2% (24 mV) | run 36: VDD 13.95 mV (1.16%), VSS 11.68 mV (0.97%) | `flow/ir.tcl` on run 36 (`runs/ir_1p25.rst`, section 8) | met |
 | IR at clock buffers and gates, 1.25 times | 18 mV | run 36: 13.95 mV (buffer), 13.10 mV (gate) | checks clock_ir on run 36 | met |
 | DRC and LVS | nothing found, pass | run 25: drc 3 of 3, lvs 25 of 25 | whole sign-off on run 25 | met on run 25 |
@@ -116,6 +117,7 @@ The following table gives the targets against the measured results.
 
 | Run | Checks | Result |
 |---|---|---|
+| 46 | power and ir | pass: 140.21 mW on the virus window; VDD 11.4 mV, VSS 9.38 mV |
 | 46 (RTL 1e58c46, flow f45ec83: run 36's database and the ECO of d3e8ded) | timing group | setup -0.346 ns (39 endpoints, 4.728 ns); hold +0.047 ns; electrical, parasitics, clocks, corners, sdc, constrained, exceptions pass |
 | 44 (RTL 1e58c46, flow 0301ce5, rec4 read fence) | timing group | setup -0.551 ns (70 endpoints, rec1's reads); hold +0.040 ns; electrical 33 of 37 (four tied SRAM pins at the fast corner) |
 | 42 (RTL 33e3432, flow d5d0eb5) | timing group | setup -6.312 ns (scan paths between pixel buffer entries after 498 hold cells); electrical fails (entry gates up to 785 fF) |
