@@ -15,9 +15,10 @@ specification and the interface description (``doc/interface.rst``).
 
 The hand-off database is run 25 (the flow of e356c4e), on which the
 whole sign-off run ended with SIGNOFF OPEN. The power and IR figures
-(section 8) and the open rows (section 9) come from run 36, the database
-of the current flow, on which sign-off's timing, power, ir, antenna and
-routing items were run but no whole sign-off. The chip is not signed off. Its open items
+(section 8) and the open rows (section 9) come from run 46, the database
+of the current flow (run 36's database through the ECO of d3e8ded), on
+which sign-off's timing, power and ir items were run, and from run 36
+(antenna, routing, IR at 1.25 times), but no whole sign-off. The chip is not signed off. Its open items
 are listed in section 9. Every figure below names the
 run or check that gave it. Figures marked *estimate* rest on an abstract
 or corner-free model.
@@ -307,21 +308,21 @@ only.
 ==============
 
 The following table gives the power and static IR figures of sign-off's
-power and ir items on run 36 (flow of df20fa9, RTL of 1e58c46), at the
-typical corner on the power virus (run ``test=workload`` of the bench of
-af163af, steady section from 92,640 to 829,928 ns), beside run 35 and
-run 25's whole sign-off with the earlier virus image.
+power and ir items on run 46 (flow of f45ec83, RTL of 1e58c46) and run
+36 (flow of df20fa9), at the typical corner on the power virus (run
+``test=workload`` of the bench of af163af, steady section from 92,640 to
+829,928 ns), beside run 25's whole sign-off with the earlier virus image.
 
 ============================== ================= ================= ================= ===================
-Figure                         Run 36            Run 35            Run 25            Limit
+Figure                         Run 46            Run 36            Run 25            Limit
 ============================== ================= ================= ================= ===================
-Total power                    140.1 mW          138.8 mW          123.6 mW          none
-Clock cells                    42.4 mW           40.4 mW           40.2 mW
+Total power                    140.2 mW          140.1 mW          123.6 mW          none
+Clock cells                    42.4 mW           42.4 mW           40.2 mW
 SRAM macros                    28.7 mW           28.7 mW           25.3 mW           (*estimate*, from the macros' Liberty)
-Pads                           14.1 mW           14.5 mW           11.7 mW
+Pads                           14.1 mW           14.1 mW           11.7 mW
 Leakage                        0.03 mW           0.03 mW           0.03 mW
-VDD drop at 1.0 times          11.4 mV (0.95%)   10.6 mV (0.88%)   10.1 mV (0.84%)   19.2 mV (1.6%)
-VSS drop at 1.0 times          9.37 mV (0.78%)   9.27 mV (0.77%)   8.91 mV (0.74%)   19.2 mV (1.6%)
+VDD drop at 1.0 times          11.4 mV (0.95%)   11.4 mV (0.95%)   10.1 mV (0.84%)   19.2 mV (1.6%)
+VSS drop at 1.0 times          9.38 mV (0.78%)   9.37 mV (0.78%)   8.91 mV (0.74%)   19.2 mV (1.6%)
 ============================== ================= ================= ================= ===================
 
 The following table gives the static drop at 1.25 times the power-virus
@@ -351,18 +352,18 @@ estimate, and the analog pads with none.
 ===================
 
 The chip is not signed off. The following table gives the open rows of
-``signoff/pending`` at run 36 (flow of df20fa9).
+``signoff/pending`` at run 46 (flow of f45ec83).
 
 =================== =============================================================================
 Row                 State
 =================== =============================================================================
-slack               func and mbist setup -0.560 ns at the slow corner (53 endpoints), the run
-                    builder's pixel buffer read across rows 2 and 3, the record unit's
-                    accumulate and record reads from rec4 and rec1; run 35 -1.246 ns
+slack               func and mbist setup -0.346 ns at the slow corner (39 endpoints), the
+                    record unit's accumulate loop and record reads from rec4 and rec1;
+                    run 36 -0.560 ns
 routing             a fault of the sign-off command: the 51 signal ports on the bond pads'
                     TopMetal2 count as routing above Metal5
-clock_skew          skew 0.706 ns at the slow corner against 0.6 ns (0.579 ns at the fast
-                    corner, met); insertion 3.136 ns and SRAM advance 0.150 ns are met
+clock_skew          skew 0.722 ns at the slow corner against 0.6 ns (0.586 ns at the fast
+                    corner, met); insertion 3.145 ns and SRAM advance 0.152 ns are met
 =================== =============================================================================
 
 The following limits apply to the hand-off views.
