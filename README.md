@@ -100,7 +100,7 @@ The following table gives the targets against the measured results.
 | Reset X check | no control output unknown after reset | run 46: 0 of 15 unknown | checks reset_xprop | met |
 | Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 46: 0 of 83,622 routed nets; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
 | Electrical (slew, capacitance, fanout) | every pin within limits | run 46: pass (run 44: four tied SRAM pins at 0.41 ns against 0.38 at the fast corner) | timing group on run 46 | met |
-| Antenna | nothing over the ratio | runs 35 and 36: pass | sign-off antenna group on run 36 | met |
+| Antenna | nothing over the ratio | runs 36 and 46: pass | sign-off antenna group on run 46 | met |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench of de27821 | met |
 | Testbench | every run passes, under 40 s | 12 of 12 runs, 17 of 17 items, 30.5 s and 35.1 s in two runs | bench of af163af | met |
 | Coverage | 90% of lines and branches | 99.00% lines, 97.84% branches | de27821 | met |
@@ -118,6 +118,8 @@ The following table gives the targets against the measured results.
 | Run | Checks | Result |
 |---|---|---|
 | 46 | power and ir | pass: 140.21 mW on the virus window; VDD 11.4 mV, VSS 9.38 mV |
+| 46 | antenna | pass |
+| 46 | routing | open: the top_layer item again counts the 51 ports on the bond pads' TopMetal2 (tool row) |
 | 46 (RTL 1e58c46, flow f45ec83: run 36's database and the ECO of d3e8ded) | timing group | setup -0.346 ns (39 endpoints, 4.728 ns); hold +0.047 ns; electrical, parasitics, clocks, corners, sdc, constrained, exceptions pass |
 | 44 (RTL 1e58c46, flow 0301ce5, rec4 read fence) | timing group | setup -0.551 ns (70 endpoints, rec1's reads); hold +0.040 ns; electrical 33 of 37 (four tied SRAM pins at the fast corner) |
 | 42 (RTL 33e3432, flow d5d0eb5) | timing group | setup -6.312 ns (scan paths between pixel buffer entries after 498 hold cells); electrical fails (entry gates up to 785 fF) |
@@ -182,8 +184,8 @@ more than every other bench run (`runs/power_virus.rst`). The ECO
 extracts as sign-off does and its setup figure agrees with sign-off's
 (runs 36e and 46). On run 46: hold in every mode and corner, clocks (pin
 slew and port skew), electrical, insertion, SRAM advance, utilization,
-hold share, routing layers, scan shift, reset X, pinout and views; on
-run 36: antenna, and IR at both scales
+hold share, routing layers, scan shift, reset X, pinout, views,
+antenna and IR at 1.0 times; on run 36: IR at 1.25 times
 and at the clock cells.
 
 ### What is open
@@ -220,9 +222,9 @@ and at the clock cells.
 - Legal images that 8.4 lists can still overflow the labeler's buffer
   (reported, never silent).
 - No whole sign-off on the current flow and RTL, because setup does
-  not close; DRC and LVS are run 25's. Antenna and routing were rerun
-  alone on run 36, power and IR too; run 46 differs from run 36 by its
-  ECO only.
+  not close; DRC and LVS are run 25's. Antenna, routing, power and IR
+  were rerun alone on run 46, which differs from run 36 by its ECO
+  only.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
