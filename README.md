@@ -45,9 +45,10 @@ run or commit.
   reads (-0.161 ns); hold +0.047 ns; parasitics, electrical, clocks,
   corners, sdc, constrained and exceptions pass. The run builder's
   pixel buffer read (-0.56 ns on run 36) is gone after the ECO's sizing.
-  Runs 39 to 45 tried the classes at their causes (read pointer copies,
-  prefix adders kept from the generic ABC pass, read and buffer fences,
-  SRAM and select taps); none came out better, and why is in
+  Runs 39 to 45, 47 and 48 tried the classes at their causes (read
+  pointer copies, prefix adders kept from the generic ABC pass, read and
+  buffer fences, SRAM and select taps, ECO buffering and a second ECO
+  round); none came out better than run 46, and why is in
   `runs/routed_chip_9.rst`.
 - Run 36 is that RTL through the flow of df20fa9, with the clock trunk
   of specification 13.4 and its regional roots balanced at global route
