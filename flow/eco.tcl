@@ -215,6 +215,49 @@ set electrical_pins [lsort -unique $electrical_pins]
 utl::report "Pins over their slew or capacitance limit, extracted, loaded SRAM outputs and slow edges: [llength $electrical_pins]"
 
 # ----------------------------------------------------------------------------
+# Long clock wires
+# ----------------------------------------------------------------------------
+
+# A clock buffer fed by another over a wire that gives it an edge slower
+# than clock_edge_limit at the slow corner, extracted, gets a repeater
+# halfway along that wire. Run 46, with sign-off's parasitics: the feed of
+# rec1's SRAM tap ran 720 um (0.70 ns edge, 0.35 ns of wire, 0.33 ns in the
+# tap buffer), so that the SRAM was clocked 0.32 ns after its registers and
+# its reads missed setup by up to 0.16 ns; the root net of the scorer's
+# clock gate copy 135 reached two buffers 560 and 610 um away with 1.14 ns
+# edges, and the registers below them were the latest sinks of the chip
+# (3.145 ns, skew 0.722 ns against the limit of 0.6 ns).
+set clock_edge_limit 0.45
+set clock_far_pins   {}
+set unread_clock     0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[catch {get_property [get_pins $pin_name] slew_max} slew]} {
+      incr unread_clock
+    } elseif {$slew > $clock_edge_limit} {
+      lappend clock_far_pins $pin_name
+      utl::report [format "Slow clock edge: %s %.3f ns on %s" $pin_name $slew [$net getName]]
+    }
+  }
+}
+if {$unread_clock > 0} {
+  utl::warn FLW 69 "Not read: slew of $unread_clock clock buffer inputs."
+}
+utl::report "Clock buffer inputs over [format %.2f $clock_edge_limit] ns of slew: [llength $clock_far_pins]"
+
+# ----------------------------------------------------------------------------
 # Forwarded clock delay
 # ----------------------------------------------------------------------------
 
@@ -670,7 +713,7 @@ set largest_mover none
 set delay_gate ""
 set delay_cells {}
 set round_run [expr {$best_count ne "none" || $setup_worst < $setup_margin || $hold_misses > 0 || $design_misses > 0 ||
-                     [llength $test_pins] > 0 || [llength $electrical_pins] > 0}]
+                     [llength $test_pins] > 0 || [llength $electrical_pins] > 0 || [llength $clock_far_pins] > 0}]
 if {$round_run} {
   set placed {}
   set connected {}
@@ -686,6 +729,32 @@ if {$round_run} {
   # left here, still had 4 pins over at the slow corner (an SRAM address
   # slew 0.70 ns against 0.60, an SRAM output load 75 fF against 64).
   global_route -start_incremental
+
+  # The clock repeaters go in first, so that the repairs below time the
+  # clock as it will be.
+  set clock_repeaters 0
+  foreach pin_name $clock_far_pins {
+    set iterm  [sta::sta_to_db_pin [get_pins $pin_name]]
+    set driver [[$iterm getNet] getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]]
+    set y [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pin_name] -location [list $x $y] \
+      -buffer_name clock_repeater_$clock_repeaters -net_name clock_repeater_net_$clock_repeaters
+    # The tool appends a number to the names given, so the new net is
+    # taken from the load pin.
+    set repeater_net [$iterm getNet]
+    set repeater     [[$repeater_net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_16 [[$repeater getMaster] getName]]} {
+      utl::error FLW 70 "No clock repeater drives $pin_name."
+    }
+    $repeater_net setSigType CLOCK
+    utl::report "Clock repeater [$repeater getName] at [format {%.1f %.1f} $x $y] um for $pin_name"
+    incr clock_repeaters
+  }
+  utl::report "Clock repeaters: $clock_repeaters"
+
   repair_design -slew_margin 10 -cap_margin 10
   if {$setup_worst < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -skip_buffering \

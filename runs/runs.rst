@@ -76,6 +76,9 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 46    eco-committed       f45ec83 (ab) final       -0.346    -4.73      +0.047     0         0        --
 47    eco-buffering       (ab)         ECO         (ab)      --         --         0         --       --
 48    eco-second-round    (ab)         final       -0.338    -4.72      +0.047     0         0        --
+49    prefix-abc-off-2    (ac)         tree        (ac)      --         --         --        --       64,022 cells
+50    prefix-reads-fence  (ac)         global rt.  stopped   --         --         --        --       64,022 cells
+51    clock-repeaters     (ac)         final       -0.337    -2.82      +0.046     0         0        --
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -212,6 +215,13 @@ README. Runs 47 and 48 are ECO trials on run 46's routed database, not
 kept (run 48's figures are the ECO's own, which matched sign-off's on
 runs 36e and 46).
 
+(ac) given in ``routed_chip_10.rst``. Runs 49 and 50 keep the generic
+ABC pass off the record unit's prefix sums (``flow/synth.tcl``, not
+landed alone); both were stopped in global routing after run 49's tree
+stage had skipped setup repair (-3.82 ns). Run 51 is run 46's routed
+database through the ECO with clock repeaters, figures from sign-off's
+timing group.
+
 In runs 9, 12 and 15 the WNS is that of the overlay outputs against the
 forwarded clock, judged with ideal clocks (about -1.78 ns in every run);
 the worst register path of the clk group is -0.87, -0.10 and -0.17 ns.
@@ -228,4 +238,5 @@ in ``routed_chip_2.rst``, runs 19 to 23 in ``routed_chip_3.rst``, runs
 24 to 24i in ``routed_chip_4.rst``, runs 25 and 26 in
 ``routed_chip_5.rst``, runs 27 to 31 in ``routed_chip_6.rst``, runs 32
 to 35 in ``routed_chip_7.rst``, runs 36 to 38 in ``routed_chip_8.rst``, runs
-36e and 39 to 44 in ``routed_chip_9.rst``.
+36e and 39 to 48 in ``routed_chip_9.rst``, runs 49 to 53 in
+``routed_chip_10.rst``.

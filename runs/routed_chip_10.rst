@@ -1,0 +1,88 @@
+.. ============================================================================
+.. routed_chip_10.rst : runs 49 to 53, clock repeaters in the ECO, prefix sums
+..                      mapped apart
+.. ============================================================================
+
+=====================================================================
+Runs 49 to 53: clock repeaters and the record unit's prefix sums
+=====================================================================
+
+Sign-off figures come from ``signoff run --only timing`` with an output
+folder of its own; clock figures from ``checks/clock_skew.tcl``. Synthesis
+figures come from OpenSTA on ``1_synth.v`` at the slow corner with the flow
+constraints, ideal clocks and no wires. Runs at eight threads unless named.
+
+Long clock wires (run 51)
+=========================
+
+On run 46's final database with sign-off's slow-corner SPEF, two clock
+wires stood out (every input on a clock net with an edge slower than
+0.25 ns was listed; the pads' own nets and the overlay outputs aside):
+
+.. code-block:: text
+
+   pin                                      edge      wire     cause
+   clock_sram_u_rec1/A                      0.70 ns   720 um   feed of rec1's SRAM tap: 0.35 ns of
+                                                               wire, 0.33 ns in the tap buffer;
+                                                               rec1 clocked 0.32 ns after its
+                                                               registers (reads -0.161 ns)
+   clkbuf_2_{0,1}_0_clock_gate_copy_net_135/A 1.14 ns  560, 610 um  root net of a scorer gate
+                                                               copy, 0.638 pF; 0.54 ns of wire;
+                                                               its registers were the chip's
+                                                               latest sinks (3.145 ns)
+   u_scorer/u_engine/clock_split_14821248/A 0.63 ns   741 um   below the same copy
+
+The ECO (``flow/eco.tcl``, section "Long clock wires") now reads, with
+the extracted parasitics, every clock buffer input fed by another clock
+buffer, and one with an edge slower than 0.45 ns gets a sg13g2_buf_16
+halfway along its wire before the repairs of the round, so that they time
+the clock as it will be. Run 51 is run 46's routed database (every stamp up
+to detailed routing matched) through that ECO: it found the four pins
+above and put a repeater on each.
+
+.. code-block:: text
+
+   run 51, sign-off timing group (so_r51t)     run 46
+   setup  -0.337 ns, 15 endpoints, 2.82 ns     -0.346 ns, 39 endpoints, 4.73 ns
+   hold   +0.046 ns                             +0.047 ns
+   electrical, parasitics, clocks, corners, sdc, constrained, exceptions: pass
+
+   checks/clock_skew.tcl                        run 46
+   slow insertion 3.009, skew 0.567, advance 0.151 ns   3.145, 0.722 (fail), 0.152
+   fast insertion 1.534, skew 0.371, advance 0.040 ns   1.750, 0.586, 0.040
+
+rec1's reads are gone from the list, and skew passes at both corners.
+Left: the accumulate loop from final_other[23] (-0.337 ns, ten
+endpoints), rec4's reads (-0.198 ns, three) and rec3's (-0.011 ns, two).
+
+The prefix sums of the record unit (runs 49, 50, 52, 53)
+========================================================
+
+``combine()`` adds with the parallel-prefix function ``fast_sum``, yet the
+mapped sums are chains. Two steps of synthesis build them so:
+
+- the generic script's ABC pass restructures the logic for area ahead of
+  technology mapping, and took the sums apart;
+- the technology mapping takes one module at a time and lets every path
+  of it grow to that module's deepest for area: within the whole record
+  unit, a sum becomes a chain up to the unit's longest path.
+
+Runs 39 and 41 met the first with the adders in a module of their own,
+which changed the RTL and its mutant draw (routed_chip_9.rst). Here the
+RTL stays as it is: ``flow/synth.tcl`` finds the cells of ``fast_sum`` by
+the source lines they carry, keeps them out of the generic ABC pass, and
+maps them in a technology pass of their own before the rest.
+
+.. code-block:: text
+
+   netlist                                   accumulate loop   own-moment sum       cells
+                                             (to accumulator)  (carried_q[4] to [5])
+   run 46 (as committed before)              5.31 ns           5.37 ns              63,586
+   generic ABC pass kept off (runs 49, 50)   4.31 ns           4.55 ns              64,022
+   and mapped apart (runs 52, 53)            3.53 ns           3.29 ns              65,163
+
+Runs 49 and 50 took the first step alone. After the clock tree the
+own-moment sum of run 49 missed by 3.82 ns after repair_design, a chain
+of 24 gates: the stage's setup repair, which runs only within 3 ns,
+skipped the whole design. Both runs were stopped in global routing, and
+the second step was added.
