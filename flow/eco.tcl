@@ -253,7 +253,7 @@ foreach net [$block getNets] {
   }
 }
 if {$unread_clock > 0} {
-  utl::warn FLW 69 "Not read: slew of $unread_clock clock buffer inputs."
+  utl::warn FLW 76 "Not read: slew of $unread_clock clock buffer inputs."
 }
 utl::report "Clock buffer inputs over [format %.2f $clock_edge_limit] ns of slew: [llength $clock_far_pins]"
 
@@ -641,6 +641,45 @@ dict for {pin slack} $::hold_relief_test_slacks {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM read capture
+# ----------------------------------------------------------------------------
+
+# A register that takes an SRAM output and misses setup gets a delay cell
+# of its own ahead of its clock pin, where its outputs keep ample setup and
+# its inputs ample hold in every mode. The SRAMs' read takes 6.95 ns of the
+# 8.33 ns period at the slow corner, and the record unit's capture
+# registers stand up to 1.6 mm from rec4's pins (run 51: rec4's reads
+# -0.198 ns, rec3's -0.011 ns); the same registers had 5.1 ns of setup on
+# their outputs and 2.4 ns of hold on their inputs. Each cell is given by
+# its slow-corner delay, at least, and its fast-corner delay, at most, on
+# one register's clock pin (OpenSTA on the kit's Liberty with 10 fF and
+# an 80 ps edge: 0.147 / 0.076, 0.268 / 0.135, 0.348 / 0.179 and
+# 0.640 / 0.303 ns). They are chosen in the round, once the clock
+# repeaters stand, and the target keeps 0.15 ns for the round's later
+# buffers on loaded SRAM outputs (a sg13g2_buf_8 takes about that at the
+# slow corner).
+#
+# The delay also stays within the clock skew limit of the requirements
+# (0.6 ns over every register clock pin, checks/clock_skew.tcl): the pin's
+# arrival with the cell's largest slow-corner delay must stay skew_room
+# under the earliest register's arrival plus that limit. On run 55, a
+# sg13g2_dlygate4sd3_1 on rec4's first capture register made it the
+# latest sink, 3.074 ns, and skew 0.633 ns; that cell's delay read 0.1 ns
+# more extracted than here.
+set skew_target      0.15
+set skew_out_margin  0.50
+set skew_hold_margin 0.10
+set skew_limit       0.60
+set skew_room        0.12
+# cell {slow delay at least, slow delay at most, fast delay at most}
+set skew_cells {
+  sg13g2_buf_2         {0.13 0.17 0.09}
+  sg13g2_dlygate4sd1_1 {0.25 0.31 0.15}
+  sg13g2_dlygate4sd2_1 {0.33 0.40 0.20}
+  sg13g2_dlygate4sd3_1 {0.60 0.70 0.33}
+}
+
+# ----------------------------------------------------------------------------
 # Delay cells of the global-route stage
 # ----------------------------------------------------------------------------
 
@@ -754,6 +793,138 @@ if {$round_run} {
     incr clock_repeaters
   }
   utl::report "Clock repeaters: $clock_repeaters"
+
+  # SRAM read capture registers are chosen with the repeaters in place.
+  # The paths are read out first: a pin's slack read later runs the search
+  # again and leaves the path objects stale (a crash on run 54).
+  set skew_reads {}
+  foreach path_end [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $skew_target] {
+    set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
+    set end   [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    if {$start ne "" && $start ne "NULL" && $end ne "" && $end ne "NULL" &&
+        [string match RM_IHPSG13_* [[[$start getInst] getMaster] getName]] &&
+        [[$end getMTerm] getName] eq "D"} {
+      lappend skew_reads [$end getInst] [get_property $path_end slack]
+    }
+  }
+  # Earliest rising arrival over the register clock pins that clk alone
+  # reaches on its rising edge, as the skew check counts them (registers
+  # that a clock multiplexer also gives another clock read that clock's
+  # arrival here)
+  set earliest_sink 1e9
+  foreach clock_pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "is_register_clock == 1"] {
+    if {[lmap clock [get_property $clock_pin clocks] {get_name $clock}] ne "clk"} {
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {[get_property $clock_pin arrival_max_fall] >= $arrival && $arrival < $earliest_sink} {
+      set earliest_sink $arrival
+    }
+  }
+  set skew_ceiling [expr {$earliest_sink + $skew_limit - $skew_room}]
+  utl::report [format "SRAM read capture: earliest register clock %.3f ns, latest allowed %.3f ns" \
+    $earliest_sink $skew_ceiling]
+  set skew_pins {}
+  foreach {register slack} $skew_reads {
+    set name     [$register getName]
+    set need     [expr {$skew_target - $slack}]
+    # The smallest cell that covers the need, else the largest, within the
+    # room that the skew limit leaves
+    set room [expr {$skew_ceiling - [get_property [get_pins $name/CLK] arrival_max_rise]}]
+    set cell ""
+    foreach {candidate delays} $skew_cells {
+      if {[lindex $delays 1] > $room} {
+        break
+      }
+      set cell $candidate
+      lassign $delays cell_slow cell_slow_max cell_fast
+      if {$cell_slow >= $need} {
+        break
+      }
+    }
+    if {$cell eq ""} {
+      utl::warn FLW 77 [format "SRAM read capture %s (%.3f ns) left: %.3f ns of room under the skew limit." $name $slack $room]
+      continue
+    }
+    # Setup on the register's output and hold on each of its data inputs,
+    # in the functional mode here and in the test modes from their sessions
+    set output_slack [get_property [get_pins $name/Q] slack_max]
+    # A scan-data pin is used only in shift, so its hold is mended with delay
+    # cells of the test-mode repair instead (run 54: rec4's first capture
+    # register had 0.204 ns of hold there, from the chain's previous
+    # register, and 2.4 ns at its data pin).
+    set hold_slack 1e9
+    set scan_hold  1e9
+    foreach pin_name {D SCD SCE} {
+      set iterm [$register findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set full "$name/$pin_name"
+      set hold [get_property [get_pins $full] slack_min]
+      if {$hold eq "INF"} {
+        set hold 1e9
+      }
+      if {[dict exists $::hold_relief_test_slacks $full] && [dict get $::hold_relief_test_slacks $full] < $hold} {
+        set hold [dict get $::hold_relief_test_slacks $full]
+      }
+      if {$hold > $test_window} {
+        set hold $test_window
+      }
+      if {$pin_name eq "SCD"} {
+        set scan_hold $hold
+      } elseif {$hold < $hold_slack} {
+        set hold_slack $hold
+      }
+    }
+    if {$output_slack ne "INF" && $output_slack < $cell_slow + $skew_out_margin} {
+      utl::warn FLW 72 [format "SRAM read capture %s (%.3f ns) left: %.3f ns of setup on its output." $name $slack $output_slack]
+      continue
+    }
+    if {$hold_slack < $cell_fast + $skew_hold_margin} {
+      utl::warn FLW 73 [format "SRAM read capture %s (%.3f ns) left: %.3f ns of hold on its inputs." $name $slack $hold_slack]
+      continue
+    }
+    set scan_chain {}
+    if {$scan_hold < $cell_fast + $skew_hold_margin} {
+      if {[lsearch -exact $test_pins $name/SCD] >= 0} {
+        utl::warn FLW 74 [format "SRAM read capture %s (%.3f ns) left: its scan-data pin is mended already." $name $slack]
+        continue
+      }
+      set scan_need [expr {$cell_fast + $test_margin - $scan_hold}]
+      set scan_slow 1e9
+      foreach chain [test_chains $test_cells 2] {
+        lassign [chain_delays $test_cells $chain] fast slow
+        if {$fast >= $scan_need && $slow < $scan_slow} {
+          set scan_chain $chain
+          set scan_slow  $slow
+        }
+      }
+      if {$scan_chain eq ""} {
+        utl::warn FLW 75 [format "SRAM read capture %s (%.3f ns) left: %.3f ns of scan hold." $name $slack $scan_hold]
+        continue
+      }
+      lappend test_pins $name/SCD $scan_chain
+    }
+    lappend skew_pins $name/CLK $cell
+    utl::report [format "SRAM read capture %s: %.3f ns, %s (skew room %.3f, output setup %.3f, input hold %.3f, scan hold %.3f ns%s)" \
+      $name $slack $cell $room $output_slack $hold_slack $scan_hold \
+      [expr {$scan_chain eq "" ? "" : ", scan-data pin [join $scan_chain {, }]"}]]
+  }
+  utl::report "SRAM read capture delays: [expr {[llength $skew_pins] / 2}]"
+
+  set skew_count 0
+  foreach {pin_name cell} $skew_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name read_capture_$skew_count -net_name read_capture_net_$skew_count
+    [$iterm getNet] setSigType CLOCK
+    incr skew_count
+  }
+  utl::report "SRAM read capture delays: $skew_count"
 
   repair_design -slew_margin 10 -cap_margin 10
   if {$setup_worst < $setup_margin} {

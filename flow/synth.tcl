@@ -63,7 +63,49 @@ foreach module [tee -q -s result.string select -list-mod =*] {
 # ----------------------------------------------------------------------------
 
 synth -top bfd_chip -run :fine
-synth -top bfd_chip -run fine:
+
+# The generic script's own ABC pass is kept off the record unit's
+# parallel-prefix sums (its function fast_sum, found by the source lines that
+# the cells carry). That pass restructures for area ahead of technology
+# mapping and rebuilt the sums of the accumulate loop as carry chains: count
+# bit 25 of run 36's netlist was 80 timing points deep (4.81 ns at the slow
+# corner without wires). The RTL is the same either way; only the grouping of
+# logic for the mapper changes.
+proc function_lines {file name} {
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set first 0
+  set index 0
+  foreach line $lines {
+    incr index
+    if {$first == 0 && [regexp "^\\s*function\\s.*\\m${name}\\s*\\(" $line]} {
+      set first $index
+    } elseif {$first > 0 && [regexp {^\s*endfunction} $line]} {
+      return [list $first $index]
+    }
+  }
+  error "synth: function $name not found in $file"
+}
+
+set prefix_file rtl/bfd_label_records.sv
+lassign [function_lines $prefix_file fast_sum] prefix_first prefix_last
+set prefix_patterns {}
+for {set line $prefix_first} {$line <= $prefix_last} {incr line} {
+  lappend prefix_patterns "=bfd_label_records*/a:src=$prefix_file:$line.*"
+}
+synth -top bfd_chip -run fine:check -noabc
+set prefix_count [tee -q -s result.string select -count {*}$prefix_patterns]
+puts "synth: fast_sum lines $prefix_first to $prefix_last of $prefix_file: $prefix_count"
+if {![regexp {^(\d+) objects} $prefix_count -> prefix_objects] || $prefix_objects < 1000} {
+  error "synth: the record unit's prefix sums were not found ($prefix_count)"
+}
+select *
+select -del {*}$prefix_patterns
+abc
+select -clear
+opt -fast
+synth -top bfd_chip -run check:
 chformal -remove
 delete t:\$print
 yosys rename -wire
@@ -99,6 +141,18 @@ puts $constraints_file "set_load 6.0"
 close $constraints_file
 
 set abc_script "+strash;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
+# The record unit's prefix sums are mapped in a pass of their own first.
+# The mapper takes one module at a time and gives every path up to that
+# module's deepest for area; within the whole record unit it built the sums
+# as chains 24 gates deep (run 49: the joined sum of the own-moment stage,
+# carried_q[4] to carried_q[5], -3.8 ns after the clock tree). Alone, their
+# deepest path is a sum's own depth.
+select {*}$prefix_patterns
+set prefix_cells [tee -q -s result.string select -count %]
+puts "synth: prefix sum cells mapped apart: $prefix_cells"
+abc -script $abc_script -liberty $stdcell_lib {*}$dont_use_args \
+  -constr $abc_constraints -D $period_ps
+select -clear
 abc -script $abc_script -liberty $stdcell_lib {*}$dont_use_args \
   -constr $abc_constraints -D $period_ps
 

@@ -86,3 +86,46 @@ own-moment sum of run 49 missed by 3.82 ns after repair_design, a chain
 of 24 gates: the stage's setup repair, which runs only within 3 ns,
 skipped the whole design. Both runs were stopped in global routing, and
 the second step was added.
+
+SRAM read capture (runs 54 and 55)
+==================================
+
+rec4's reads stay on run 51: its capture registers stand 1.0 to 1.6 mm
+from its pins, behind 0.76 ns of repeaters, after a read of 6.95 ns. On
+run 51's final database with sign-off's SPEF, the three registers had
+5.1 to 6.8 ns of setup on their outputs and 2.4 ns of hold at their data
+pins. The ECO (section "SRAM read capture") now gives such a register a
+delay cell of its own ahead of its clock pin, chosen from four by their
+delays on a 10 fF pin (OpenSTA on the kit's Liberty):
+
+.. code-block:: text
+
+   cell                   slow     fast
+   sg13g2_buf_2           0.147    0.076 ns
+   sg13g2_dlygate4sd1_1   0.268    0.135
+   sg13g2_dlygate4sd2_1   0.348    0.179
+   sg13g2_dlygate4sd3_1   0.640    0.303
+
+A register qualifies when its output keeps 0.5 ns of setup beyond the
+cell and its data and enable pins 0.1 ns of hold in every mode; its
+scan-data pin, used only in shift, gets delay cells of the test-mode
+repair where its hold would fall short. Three trials on run 46's routed
+database, each through the ECO and the timing group:
+
+.. code-block:: text
+
+   run   choice                                   delays   setup (ns, endpoints)   electrical   skew (slow)
+   54    before the round, target 0.30 ns         92       -0.336, 10 (accumulate)  fail (1)     0.723
+   55    in the round after the repeaters,        9        -0.336, 10 (accumulate)  pass         0.633
+         target 0.15 ns
+   52/53 as 55, within the skew limit             see below
+
+Run 54 chose before the clock repeaters stood, so rec1's reads took
+delays as well as the repeater, and one of rec1's tied BIST pins came
+out at 0.3896 ns of slew at the fast corner (limit 0.38). Both runs put
+the reads right, but a sg13g2_dlygate4sd3_1 made rec4's first capture
+register the chip's latest sink (3.074 ns on run 55, skew 0.633 ns over
+the 0.6 ns of the requirements). The ECO now gives a register no more
+delay than leaves its arrival 0.12 ns under the earliest register's
+plus 0.6 ns, the earliest read as the skew check reads it (rising
+arrival, clk alone).

@@ -79,6 +79,10 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 49    prefix-abc-off-2    (ac)         tree        (ac)      --         --         --        --       64,022 cells
 50    prefix-reads-fence  (ac)         global rt.  stopped   --         --         --        --       64,022 cells
 51    clock-repeaters     (ac)         final       -0.337    -2.82      +0.046     0         0        --
+52    prefix-mapped       (ac)         final       -0.065    -0.48      +0.048     0         0        65,163 cells
+53    prefix-reads-fence  (ac)         final       0.000     0.00       +0.001     0         0        65,163 cells
+54    read-capture-early  (ac)         final       -0.336    -2.28      +0.046     0         0        --
+55    read-capture-round  (ac)         final       -0.336    -2.28      +0.046     0         0        --
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -220,7 +224,12 @@ ABC pass off the record unit's prefix sums (``flow/synth.tcl``, not
 landed alone); both were stopped in global routing after run 49's tree
 stage had skipped setup repair (-3.82 ns). Run 51 is run 46's routed
 database through the ECO with clock repeaters, figures from sign-off's
-timing group.
+timing group. Runs 52 and 53 are the RTL of 1e58c46 through the whole
+flow with the prefix sums mapped apart and the ECO with clock repeaters
+and SRAM read capture delays, run 53 with the rec4 read fence and at six
+threads (the reference of the README); runs 54 and 55 are ECO trials of
+the read capture delays on run 46's routed database. Figures from
+sign-off's timing group; cell counts at synthesis.
 
 In runs 9, 12 and 15 the WNS is that of the overlay outputs against the
 forwarded clock, judged with ideal clocks (about -1.78 ns in every run);
