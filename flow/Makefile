@@ -9,14 +9,15 @@
 FLOW_BUILD    ?= build/flow
 RTL_LIST      ?= flow/rtl_files.f
 SDC_FILE      ?= sdc/bfd_chip_flow.sdc
-# Placement and routing repeat exactly only at one thread count, and every
-# recorded run uses eight.
-NUM_THREADS   ?= 8
+# Placement and routing repeat exactly only at one thread count. The
+# reference run of the README (run 53) used six, as do the defaults here;
+# runs up to 52 used eight unless their record names another count.
+NUM_THREADS   ?= 6
 ABC_PERIOD_PS ?= 8333
 PLACE_TIMING  ?= 0
 PLACE_REPAIR  ?= 1
 # Placement fences (flow/fence.tcl, set in flow/place.tcl)
-FENCES        ?= correction
+FENCES        ?= correction reads
 
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -605,6 +605,21 @@ proc chain_delays {cells chain} {
   return [list $fast $slow]
 }
 
+# The chain of up to length cells that covers need at the fast corner with
+# the least delay at the slow one, and that delay; an empty chain if none
+proc quickest_chain {cells length need} {
+  set best {}
+  set best_slow 1e9
+  foreach chain [test_chains $cells $length] {
+    lassign [chain_delays $cells $chain] fast slow
+    if {$fast >= $need && $slow < $best_slow} {
+      set best $chain
+      set best_slow $slow
+    }
+  }
+  return [list $best $best_slow]
+}
+
 set test_pins {}
 set ::hold_relief_test_slacks [test_hold_pins $build_dir/5_2_route.odb $build_dir/5_3_eco_before.spef]
 utl::report "Test-mode hold pins within $test_window ns: [dict size $::hold_relief_test_slacks]"
@@ -618,15 +633,7 @@ dict for {pin slack} $::hold_relief_test_slacks {
   # with 1.3 ns, and run 27 left three of them unrepaired for want of
   # setup slack.
   set need [expr {$test_margin - $slack}]
-  set best {}
-  set best_slow 1e9
-  foreach chain [test_chains $test_cells 4] {
-    lassign [chain_delays $test_cells $chain] fast slow
-    if {$fast >= $need && $slow < $best_slow} {
-      set best $chain
-      set best_slow $slow
-    }
-  }
+  lassign [quickest_chain $test_cells 4 $need] best best_slow
   if {$best eq ""} {
     set best [lrepeat [expr {int(ceil($need / 0.25))}] sg13g2_dlygate4sd3_1]
     set best_slow [lindex [chain_delays $test_cells $best] 1]
@@ -893,14 +900,7 @@ if {$round_run} {
         continue
       }
       set scan_need [expr {$cell_fast + $test_margin - $scan_hold}]
-      set scan_slow 1e9
-      foreach chain [test_chains $test_cells 2] {
-        lassign [chain_delays $test_cells $chain] fast slow
-        if {$fast >= $scan_need && $slow < $scan_slow} {
-          set scan_chain $chain
-          set scan_slow  $slow
-        }
-      }
+      set scan_chain [lindex [quickest_chain $test_cells 2 $scan_need] 0]
       if {$scan_chain eq ""} {
         utl::warn FLW 75 [format "SRAM read capture %s (%.3f ns) left: %.3f ns of scan hold." $name $slack $scan_hold]
         continue

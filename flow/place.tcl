@@ -197,10 +197,11 @@ if {"runs" in $fences} {
 # record_rdata_q[128], -0.20 ns, 0.76 ns of it in repeaters), while their
 # own outputs had 3.2 ns to spare. The other record SRAMs' read registers
 # stood within 0.35 mm of their pins. The box lies off the pin edge, 30 um
-# deep, at a density of 0.4. This fence is not in the default set: in run
-# 44 it took rec4's reads off the list, but rec1's reads, which it does not
-# touch, came out at -0.55 ns and the chip no better than run 36 through
-# the same ECO (run 46), which the flow keeps.
+# deep, at a density of 0.4. In run 44 it took rec4's reads off the list,
+# but rec1's reads, which it does not touch, came out at -0.55 ns, from
+# rec1's late clock tap; with the ECO's clock repeaters and read capture
+# delays, run 53 with this fence met setup and run 52 without it kept
+# rec1's reads at -0.065 ns, so the fence is in the default set.
 if {"reads" in $fences} {
   set read_cells {}
   foreach inst [$block getInsts] {
