@@ -810,7 +810,9 @@ if {$round_run} {
     set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
     set end   [sta::sta_to_db_pin [get_property $path_end endpoint]]
     if {$start ne "" && $start ne "NULL" && $end ne "" && $end ne "NULL" &&
-        [string match RM_IHPSG13_* [[[$start getInst] getMaster] getName]] &&
+        ([string match RM_IHPSG13_* [[[$start getInst] getMaster] getName]] ||
+         [string match sg13g2_*df* [[[$start getInst] getMaster] getName]]) &&
+        [string match sg13g2_*df* [[[$end getInst] getMaster] getName]] &&
         [[$end getMTerm] getName] eq "D"} {
       lappend skew_reads [$end getInst] [get_property $path_end slack]
     }
@@ -835,6 +837,11 @@ if {$round_run} {
   set skew_pins {}
   foreach {register slack} $skew_reads {
     set name     [$register getName]
+    set clock_pin [get_pins $name/CLK]
+    if {[lmap clock [get_property $clock_pin clocks] {get_name $clock}] ne "clk" ||
+        [get_property $clock_pin arrival_max_fall] < [get_property $clock_pin arrival_max_rise]} {
+      continue
+    }
     set need     [expr {$skew_target - $slack}]
     # The smallest cell that covers the need, else the largest, within the
     # room that the skew limit leaves
@@ -996,6 +1003,77 @@ if {$round_run} {
   hold_relief_report $report_dir/eco_hold_relief.txt $relief_moves
   utl::report "Hold relief: [llength $relief_moves] loads moved"
 
+  # Late clock sinks. A register whose clock arrives more than the skew
+  # limit, less lift_room, after the earliest register's is moved from its
+  # clock buffer's output to that buffer's input net, one level up the
+  # tree, where its data pins keep lift_setup of setup and lift_hold of
+  # hold in every mode for the earlier edge (a sg13g2_buf_16 takes about
+  # 0.06 ns at the fast corner). On run 53 the latest sinks were eight of
+  # contrast's read_word1 registers, one buffer below the rest of their
+  # gated subtree (3.0 ns against 2.35 ns for the earliest, skew 0.650 ns),
+  # with 0.76 ns of setup and 0.11 ns of scan-data hold or more. This
+  # session reads that skew 0.06 ns wider than the check (run 57), so no
+  # further room is kept. The move is an edit by odb, so it comes after
+  # the repairs.
+  set lift_room  0.0
+  set lift_setup 0.20
+  set lift_hold  0.10
+  set lift_ceiling [expr {$earliest_sink + $skew_limit - $lift_room}]
+  set lifts {}
+  foreach clock_pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "is_register_clock == 1"] {
+    if {[lmap clock [get_property $clock_pin clocks] {get_name $clock}] ne "clk"} {
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {[get_property $clock_pin arrival_max_fall] < $arrival || $arrival <= $lift_ceiling} {
+      continue
+    }
+    set iterm    [sta::sta_to_db_pin $clock_pin]
+    set register [$iterm getInst]
+    set name     [$register getName]
+    set driver   [[$iterm getNet] getFirstOutput]
+    set buffer   [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$buffer eq "NULL" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]] ||
+        [[$buffer findITerm A] getNet] eq "NULL"} {
+      utl::warn FLW 78 [format "Late clock sink %s (%.3f ns) left: no clock buffer above it." $name $arrival]
+      continue
+    }
+    set setup 1e9
+    set hold  1e9
+    foreach pin_name {D SCD SCE} {
+      if {[$register findITerm $pin_name] eq "NULL"} {
+        continue
+      }
+      set full "$name/$pin_name"
+      set pin_setup [get_property [get_pins $full] slack_max]
+      set pin_hold  [get_property [get_pins $full] slack_min]
+      if {$pin_name ne "SCD" && $pin_setup ne "INF" && $pin_setup < $setup} {
+        set setup $pin_setup
+      }
+      if {$pin_hold ne "INF" && $pin_hold < $hold} {
+        set hold $pin_hold
+      }
+      if {[dict exists $::hold_relief_test_slacks $full] && [dict get $::hold_relief_test_slacks $full] < $hold} {
+        set hold [dict get $::hold_relief_test_slacks $full]
+      }
+    }
+    if {$setup < $lift_setup || $hold < $lift_hold} {
+      utl::warn FLW 79 [format "Late clock sink %s (%.3f ns) left: setup %.3f, hold %.3f ns." $name $arrival $setup $hold]
+      continue
+    }
+    lappend lifts $iterm [[$buffer findITerm A] getNet]
+    utl::report [format "Late clock sink %s: %.3f ns against %.3f allowed, moved above %s (setup %.3f, hold %.3f ns)" \
+      $name $arrival $lift_ceiling [$buffer getName] $setup $hold]
+  }
+  # The nets that the sinks leave are routed afresh with the rest below
+  set lift_nets {}
+  foreach {iterm net} $lifts {
+    lappend lift_nets [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  utl::report "Late clock sinks moved: [expr {[llength $lifts] / 2}]"
+
   # The delay goes in last: once the netlist is edited by odb, the repair
   # commands stop on stale parasitics (EST-0104).
   if {$best_count ne "none"} {
@@ -1057,7 +1135,7 @@ if {$round_run} {
       dict set rerouted [$net getName] $net
     }
   }
-  foreach name $::hold_relief_nets {
+  foreach name [concat $::hold_relief_nets $lift_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
       dict set rerouted $name $net
