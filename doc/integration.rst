@@ -13,12 +13,16 @@ previous part in the south-west corner. These notes give what a board
 designer, a test engineer and the chip assembly need beside the
 specification and the interface description (``doc/interface.rst``).
 
-The hand-off database is run 25 (the flow of e356c4e), on which the
-whole sign-off run ended with SIGNOFF OPEN. The power and IR figures
-(section 8) and the open rows (section 9) come from run 46, the database
-of the current flow (run 36's database through the ECO of d3e8ded), on
-which sign-off's timing, power and ir items were run, and from run 36
-(antenna, routing, IR at 1.25 times), but no whole sign-off. The chip is not signed off. Its open items
+The hand-off database is run 59: the RTL of 1e58c46 through the flow
+of f3decf3 to detailed routing (run 53), then the ECO of 067cc7d; its
+views were written by ``make views`` and read back by the views check.
+Sign-off's timing group passes on it in full, and the power and IR
+figures (section 8) and the open rows (section 9) are its own. The
+interface timing, scan and floorplan figures of sections 2 to 6 that
+name run 25 were read on that run (flow of e356c4e), the last database
+whose interface paths were tabled here; the same ports and constraints
+pass sign-off's timing group on run 59, but its per-interface worst
+paths were not tabled again. The chip is not signed off. Its open items
 are listed in section 9. Every figure below names the
 run or check that gave it. Figures marked *estimate* rest on an abstract
 or corner-free model.
@@ -308,40 +312,45 @@ only.
 ==============
 
 The following table gives the power and static IR figures of sign-off's
-power and ir items on run 46 (flow of f45ec83, RTL of 1e58c46) and run
-36 (flow of df20fa9), at the typical corner on the power virus (run
-``test=workload`` of the bench of af163af, steady section from 92,640 to
-829,928 ns), beside run 25's whole sign-off with the earlier virus image.
+power and ir items on run 59 (within its whole sign-off run, whose ir
+verdict was still to come when this was written; run 53's whole run
+passed ir with the same drops; ECO of 067cc7d on run 53's routed
+database, RTL of 1e58c46) and run 46 (flow of f45ec83), at
+the typical corner on the power virus (run ``test=workload`` of the
+bench of af163af, steady section from 92,640 to 829,928 ns), beside run
+25's whole sign-off with the earlier virus image. Run 59's shares are
+summed from the power item's instance table; its clock share was not
+read there.
 
 ============================== ================= ================= ================= ===================
-Figure                         Run 46            Run 36            Run 25            Limit
+Figure                         Run 59            Run 46            Run 25            Limit
 ============================== ================= ================= ================= ===================
-Total power                    140.2 mW          140.1 mW          123.6 mW          none
-Clock cells                    42.4 mW           42.4 mW           40.2 mW
+Total power                    142.1 mW          140.2 mW          123.6 mW          none
+Clock cells                    not read          42.4 mW           40.2 mW
 SRAM macros                    28.7 mW           28.7 mW           25.3 mW           (*estimate*, from the macros' Liberty)
-Pads                           14.1 mW           14.1 mW           11.7 mW
+Pads                           15.2 mW           14.1 mW           11.7 mW
 Leakage                        0.03 mW           0.03 mW           0.03 mW
-VDD drop at 1.0 times          11.4 mV (0.95%)   11.4 mV (0.95%)   10.1 mV (0.84%)   19.2 mV (1.6%)
-VSS drop at 1.0 times          9.38 mV (0.78%)   9.37 mV (0.78%)   8.91 mV (0.74%)   19.2 mV (1.6%)
+VDD drop at 1.0 times          11.2 mV (0.93%)   11.4 mV (0.95%)   10.1 mV (0.84%)   19.2 mV (1.6%)
+VSS drop at 1.0 times          9.50 mV (0.79%)   9.38 mV (0.78%)   8.91 mV (0.74%)   19.2 mV (1.6%)
 ============================== ================= ================= ================= ===================
 
 The following table gives the static drop at 1.25 times the power-virus
 power, as specification 13.4 states the limits, from ``flow/ir.tcl`` on
-run 36's final database with sign-off's instance power of that run
-(``runs/ir_1p25.rst``, section 8). Pad cells are left out, as in
-sign-off's own analysis. The SRAM figures rest on the macros' typical
-Liberty and are estimates.
+run 59's final database with sign-off's instance power of that run
+(``runs/ir_1p25.rst``, section 9), and on run 36's. Pad cells are left
+out, as in sign-off's own analysis. The SRAM figures rest on the macros'
+typical Liberty and are estimates.
 
-============================== ================= =========================================
-Figure at 1.25 times           Run 36            Limit
-============================== ================= =========================================
-Power solved                   157.6 mW          none
-VDD worst drop                 13.95 mV (1.16%)  24 mV (2%)
-VSS worst drop                 11.68 mV (0.97%)  24 mV (2%)
-Worst clock buffer             13.95 mV (VDD)    18 mV
-Worst clock gate               13.10 mV (VDD)    18 mV
-Monitor corner square          4.94 mV (VDD)     none
-============================== ================= =========================================
+============================== ================= ================= =========================================
+Figure at 1.25 times           Run 59            Run 36            Limit
+============================== ================= ================= =========================================
+Power solved                   158.7 mW          157.6 mW          none
+VDD worst drop                 13.78 mV (1.15%)  13.95 mV (1.16%)  24 mV (2%)
+VSS worst drop                 11.84 mV (0.99%)  11.68 mV (0.97%)  24 mV (2%)
+Worst clock buffer             13.78 mV (VDD)    13.95 mV (VDD)    18 mV
+Worst clock gate               13.33 mV (VDD)    13.10 mV (VDD)    18 mV
+Monitor corner square          4.98 mV (VDD)     4.94 mV (VDD)     none
+============================== ================= ================= =========================================
 
 The IR analysis leaves out the pads' own current and does not analyse
 IOVDD and IOVSS, which feed no logic cell. It takes ideal supplies at
@@ -352,19 +361,22 @@ estimate, and the analog pads with none.
 ===================
 
 The chip is not signed off. The following table gives the open rows of
-``signoff/pending`` at run 46 (flow of f45ec83).
+``signoff/pending`` at run 59 (ECO of 067cc7d).
 
 =================== =============================================================================
 Row                 State
 =================== =============================================================================
-slack               func and mbist setup -0.346 ns at the slow corner (39 endpoints), the
-                    record unit's accumulate loop and record reads from rec4 and rec1;
-                    run 36 -0.560 ns
 routing             a fault of the sign-off command: the 51 signal ports on the bond pads'
-                    TopMetal2 count as routing above Metal5
-clock_skew          skew 0.722 ns at the slow corner against 0.6 ns (0.586 ns at the fast
-                    corner, met); insertion 3.145 ns and SRAM advance 0.152 ns are met
+                    TopMetal2 count as routing above Metal5; no signal or clock wire is
+                    above Metal5 (``checks/route_layers.tcl``)
 =================== =============================================================================
+
+Setup and hold are met in every mode and corner on run 59, with thin
+margins: hold +0.0024 ns (the removal check of a reset synchroniser in
+capture and shift at the fast corner) and setup +0.087 ns on the worst
+register path. The clock skew of 0.565 ns (limit 0.6) rests in part on
+delay cells that the ECO put ahead of 39 capture registers and on 11
+registers moved one level up the tree.
 
 The following limits apply to the hand-off views.
 

@@ -284,3 +284,34 @@ end of rows 2 and 3 (2858.6, 2022.8), the worst VSS pin the trunk buffer
 than 40% of their limit, so no strap, via or clock buffer was changed.
 ``checks/clock_ir`` passes on these reports (VDD 13.95 mV, VSS 11.68 mV,
 3,918 clock cells).
+
+9 Run 59
+========
+
+The stage was run on run 59's final database (run 53's routed database,
+flow of f3decf3, through the ECO of 067cc7d; RTL of 1e58c46) with the
+instance power of the power item of the whole sign-off run on that
+database (same virus window), both rails with ``make ir`` given that
+database and that file, and the maps drawn with ``flow/ir_map.py``
+(``ir_1p25_r59_vdd.png``, ``ir_1p25_r59_vss.png``).
+
+============================== ================ ================ ==============
+Figure                         Run 36           Run 59           Limit
+============================== ================ ================ ==============
+Sign-off power, typical        140.1 mW         142.1 mW         none
+Power solved (1.25 times)      157.6 mW         158.7 mW         none
+VDD worst pin                  13.95 mV         13.78 mV         24 mV
+VSS worst pin                  11.68 mV         11.84 mV         24 mV
+Worst clock buffer             13.95 mV (VDD)   13.78 mV (VDD)   18 mV
+Worst clock gate               13.10 mV (VDD)   13.33 mV (VDD)   18 mV
+Monitor corner square          4.94 mV (VDD)    4.98 mV (VDD)    none
+Sign-off ir item, VDD, 1.0x    11.4 mV          11.2 mV (0.93%)  19.2 mV
+Sign-off ir item, VSS, 1.0x    9.37 mV          9.50 mV (0.79%)  19.2 mV
+============================== ================ ================ ==============
+
+The worst VDD pin is a tree buffer of the vertical region at the east
+end of rows 2 and 3 (2869.7, 1795.0), as on run 36; the worst VSS pin is
+a buffer below clock gate copy 18 in channel B (1646.6, 1520.0). Both
+rails keep more than 40% of their limit, so no strap, via or clock
+buffer was changed. ``checks/clock_ir`` passes on these reports (VDD
+13.78 mV, VSS 11.84 mV, 4,123 clock cells).

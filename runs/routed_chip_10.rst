@@ -1,10 +1,10 @@
 .. ============================================================================
-.. routed_chip_10.rst : runs 49 to 53, clock repeaters in the ECO, prefix sums
-..                      mapped apart
+.. routed_chip_10.rst : runs 49 to 59, clock repeaters, capture delays and late
+..                      sinks in the ECO, prefix sums mapped apart
 .. ============================================================================
 
 =====================================================================
-Runs 49 to 53: clock repeaters and the record unit's prefix sums
+Runs 49 to 59: the ECO's clock steps and the record unit's prefix sums
 =====================================================================
 
 Sign-off figures come from ``signoff run --only timing`` with an output
@@ -118,7 +118,7 @@ database, each through the ECO and the timing group:
    54    before the round, target 0.30 ns         92       -0.336, 10 (accumulate)  fail (1)     0.723
    55    in the round after the repeaters,        9        -0.336, 10 (accumulate)  pass         0.633
          target 0.15 ns
-   52/53 as 55, within the skew limit             see below
+   52, 53 as 55, within the skew limit           19, 27   see below
 
 Run 54 chose before the clock repeaters stood, so rec1's reads took
 delays as well as the repeater, and one of rec1's tied BIST pins came
@@ -129,3 +129,108 @@ the 0.6 ns of the requirements). The ECO now gives a register no more
 delay than leaves its arrival 0.12 ns under the earliest register's
 plus 0.6 ns, the earliest read as the skew check reads it (rising
 arrival, clk alone).
+
+Runs 52 and 53: the whole flow
+==============================
+
+Both runs take the RTL of 1e58c46 through the whole flow of f3decf3:
+the prefix sums mapped apart, and the ECO with clock repeaters and
+read capture delays within the skew limit. Run 52 keeps the default
+fences of the time (the correction fence) at eight threads; run 53 adds
+the rec4 read fence (FENCES "correction reads") at six threads.
+
+.. code-block:: text
+
+                                   run 52                    run 53
+   ECO before its round (own)      -0.832 ns                 -0.588 ns
+   clock repeaters                 2                         0
+   read capture delays             19                        27 (26 sg13g2_buf_2, 1 sd1)
+   cells added by the ECO          196                       207
+   sign-off setup (slow)           -0.065 ns, 14 endpoints   met: +0.024 ns worst register path
+                                   (rec1's reads)            (a lockup latch's input at 0.000)
+   sign-off hold                   +0.003 ns                 +0.0008 ns (capture, shift, fast)
+   electrical                      fails: rec4 B_ADDR[8]     pass
+                                   0.5971 ns (limit 0.5952),
+                                   rec3 A_BIST_DIN[31]
+                                   0.3817 ns fast (0.38)
+   clock skew (slow / fast)        0.651 / --                0.650 / 0.353 ns
+   utilization, hold share         53.3%, 2.18%              53.3%, 2.04%
+
+The accumulate loop, the limit of every run since 36, is gone from both.
+Run 53 was the first to close setup. Its skew runs from the record unit's
+accumulators behind their clock gate (2.351 ns) to eight of contrast's
+read_word1 registers (2.95 to 3.00 ns), which hang one buffer below the
+rest of their gated subtree; the read capture delays are not among the
+latest sinks.
+
+Late clock sinks (runs 57 and 58)
+=================================
+
+Run 57 is run 53's routed database through the ECO with one more step:
+a register whose clock arrives more than the skew limit after the
+earliest register's moves from its clock buffer's output to that
+buffer's input net, where its setup and hold allow, as an edit by odb
+after the repairs. It moved eleven sinks (eight read_word1 registers and
+three scorer queue registers) and left contrast's start_word registers,
+whose hold was under 0.10 ns.
+
+.. code-block:: text
+
+   run 57                          timing group and checks
+   clock skew (slow / fast)        0.569 / 0.337 ns (insertion 2.921 ns, advance 0.137 ns)
+   setup                           -0.019 ns, one endpoint: wrap_count_5[3] -> sum_fix_6[15]
+                                   (+0.024 ns on run 53; no moved sink on that path)
+   hold, electrical, parasitics,
+   corners                         pass
+   hold share, utilization         2.04%, 53.3%
+
+The path that now misses is in the record unit, away from the moved
+sinks: the ECO's reroute differs with the set of nets it takes up, and
+that path moved by 0.043 ns. Run 58, the same with the ECO's setup
+margin at 0.15 ns in place of 0.10, came out no better (-0.026 ns on
+the same endpoint, skew 0.569 ns); the margin is not kept.
+
+The path runs from wrap_count_5[3], clocked at 2.87 ns, to sum_fix_6[15]
+at 2.41 ns (run 58, the ECO's own extraction): the tree takes 0.46 ns
+from it, and a multiplier of 34 gates fills the rest. Run 59 lets the
+capture delays serve such paths too: a flip-flop endpoint launched by a
+flip-flop, under the target, gets a delay cell on its clock pin with the
+same guards (0.5 ns of setup beyond the cell on its output, 0.1 ns of
+hold on its data and enable pins, its arrival under the skew limit).
+
+.. code-block:: text
+
+   run 59 (ECO of 067cc7d on run 53's routed database)
+   capture delays                  39 (34 sg13g2_buf_2, 5 sg13g2_dlygate4sd1_1);
+                                   sum_fix_6[15] among them (+0.017 ns in the round)
+   late sinks moved                11
+   cells added by the ECO          197, nets rerouted 2,752
+   sign-off timing group           pass in full: setup met, worst register path
+                                   +0.087 ns (rec1's read into record_rdata_q[36]),
+                                   hold +0.0024 ns (u_fall_reset stage2 removal,
+                                   capture and shift, fast corner)
+   clock skew (slow / fast)        0.565 / 0.333 ns, insertion 2.916 ns, advance 0.138 ns
+   hold share, utilization         2.05%, 53.3%
+
+Run 59 is the reference of the README and its layout picture is
+``bfd_chip_routed.png``.
+
+Whole sign-off on run 53
+========================
+
+``signoff run signoff/bfd_chip.toml --record -j 8`` on run 53's
+databases (flow of f3decf3, the tree synchronised to 5d1ef03, whose
+flow changes are defaults and a shared procedure), 14:51 to 17:16:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bfd_chip (not signed off): 29 passed; open: routing;
+   not applicable: frozen, rebuilt, levels, record
+   drc pass, lvs 25 of 25, gatesim 24 of 24, mutants 2 of 2, coverage 3 of 3,
+   slack 84 of 84, electrical 37 of 37, clocks 26 of 26, power 5 of 5, ir 2 of 2
+   figures: synth_cells 66,094, cell_area_um2 1.615e6, wire_length_um 6.452e6,
+   power_mw 142.1, setup_slack_ns 0 (met), hold_slack_ns 0.000789
+
+The routing item is open on its tool row only (the 51 bond-pad ports on
+TopMetal2). ``runs/signoff.csv`` is this run's record. The project's
+clock skew check misses on run 53 (0.650 ns); run 59 meets it.

@@ -83,6 +83,9 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 53    prefix-reads-fence  (ac)         final       0.000     0.00       +0.001     0         0        65,163 cells
 54    read-capture-early  (ac)         final       -0.336    -2.28      +0.046     0         0        --
 55    read-capture-round  (ac)         final       -0.336    -2.28      +0.046     0         0        --
+57    late-sinks          (ac)         final       -0.019    -0.02      +0.002     0         0        --
+58    late-sinks-margin   (ac)         final       -0.026    -0.03      +0.002     0         0        --
+59    capture-registers   067cc7d (ac) final       +0.087    0.00       +0.0024    0         0        --
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -228,8 +231,10 @@ timing group. Runs 52 and 53 are the RTL of 1e58c46 through the whole
 flow with the prefix sums mapped apart and the ECO with clock repeaters
 and SRAM read capture delays, run 53 with the rec4 read fence and at six
 threads (the reference of the README); runs 54 and 55 are ECO trials of
-the read capture delays on run 46's routed database. Figures from
-sign-off's timing group; cell counts at synthesis.
+the read capture delays on run 46's routed database; runs 57 to 59 are
+run 53's routed database through later ECOs, run 59 the reference of
+the README. Figures from sign-off's timing group (run 59's WNS is its
+worst register path); cell counts at synthesis.
 
 In runs 9, 12 and 15 the WNS is that of the overlay outputs against the
 forwarded clock, judged with ideal clocks (about -1.78 ns in every run);
@@ -247,5 +252,5 @@ in ``routed_chip_2.rst``, runs 19 to 23 in ``routed_chip_3.rst``, runs
 24 to 24i in ``routed_chip_4.rst``, runs 25 and 26 in
 ``routed_chip_5.rst``, runs 27 to 31 in ``routed_chip_6.rst``, runs 32
 to 35 in ``routed_chip_7.rst``, runs 36 to 38 in ``routed_chip_8.rst``, runs
-36e and 39 to 48 in ``routed_chip_9.rst``, runs 49 to 53 in
+36e and 39 to 48 in ``routed_chip_9.rst``, runs 49 to 59 in
 ``routed_chip_10.rst``.

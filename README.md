@@ -12,7 +12,7 @@ previous part.
 
 ![routed chip](runs/bfd_chip_routed.png)
 
-The picture is the routed chip of run 46 (`runs/routed_chip_9.rst`),
+The picture is the routed chip of run 59 (`runs/routed_chip_10.rst`),
 drawn by `flow/layout_picture.tcl`: pad ring, SRAM rows with their pins
 facing the logic channels, the monitor keep-out in the south-west
 corner, and the signal routing. The routed clock trunk and upper tree
@@ -21,103 +21,103 @@ levels of run 31 are in `runs/clock_tree_routed.png`
 
 ## State
 
-The design is **not signed off**. Figures below come from the flow of
-f45ec83 (run 46: run 36's database rebuilt by that flow, then its ECO),
-the RTL of 1e58c46 and the bench of af163af unless a row names another
-run or commit.
+The design is **not signed off**: sign-off's routing item stays open on
+a tool row (below), and the whole sign-off has run to its end on run 53,
+not yet on run 59, the reference. Figures below come from run 59, unless a row names another
+run or commit: the RTL of 1e58c46 and the bench of af163af, through the
+flow of f3decf3 to detailed routing (run 53, defaults of 5d1ef03:
+FENCES "correction reads", six threads), then the ECO of 067cc7d.
 
 - RTL freeze is declared again at a4bad88, which fixes design review
   faults F2, F3 and F5, and 1e58c46 changes the record unit's op queue
   enables and row counter for timing without changing its function
-  (section "RTL freeze"). On the RTL of 1e58c46 and the bench of
-  af163af: 12 of 12 bench runs pass (17 of 17 items), coverage 99.00%
-  of lines and 97.84% of branches, mutants 26 of 30 and 16 of 20 in
-  control (sign-off `--only lock,design,bench,coverage,mutants`).
-- Run 46 is run 36's database, which the committed flow rebuilds stage
-  for stage (every content stamp up to detailed routing matched), taken
-  through the ECO of d3e8ded. That ECO extracts as sign-off does (a
-  resistance per cut, capacitance 1.12 / 0.88 at the slow and fast
-  corners) and runs a setup round of sizing and pin swaps: its own
-  figure and sign-off's now agree (run 36 read 0.4 ns apart). Sign-off's
-  timing group on run 46: setup **-0.346 ns** on 39 endpoints (run 36:
-  -0.560 ns on 53), in the record unit's accumulate loop (from its
-  select registers, -0.346 ns), rec4's reads (-0.203 ns) and rec1's
-  reads (-0.161 ns); hold +0.047 ns; parasitics, electrical, clocks,
-  corners, sdc, constrained and exceptions pass. The run builder's
-  pixel buffer read (-0.56 ns on run 36) is gone after the ECO's sizing.
-  Runs 39 to 45, 47 and 48 tried the classes at their causes (read
-  pointer copies, prefix adders kept from the generic ABC pass, read and
-  buffer fences, SRAM and select taps, ECO buffering and a second ECO
-  round); none came out better than run 46, and why is in
-  `runs/routed_chip_9.rst`.
-- Run 36 is that RTL through the flow of df20fa9, with the clock trunk
-  of specification 13.4 and its regional roots balanced at global route
-  (`flow/trunk_balance.tcl`), the placement fence for the record unit's
-  F5 correction and shared tie cells, to a routed, filled and sealed GDS
-  and its views. Sign-off's timing group on it: parasitics, corners,
-  constraints, exceptions, sdc, clocks (pin slew and port skew in every
-  mode) and electrical pass, hold is met in every mode and corner
-  (+0.019 ns), and setup misses by **-0.560 ns** on 53 endpoints: the
-  run builder's pixel buffer read across rows 2 and 3, the record
-  unit's 96-bit accumulate and record reads from rec4 and rec1. Run 35's
-  op queue and row counter classes (-1.246 ns) are gone. Run 37 (the
-  run builder fenced in channel B) was stopped in global route, and
-  run 38 (an early-tail clock lift at global route) came out no better
-  (-0.583 ns, skew 0.708 ns); runs 36 to 38 are in
-  `runs/routed_chip_8.rst`. The committed flow is run 36's (the fence
-  stays as an option, the lift only in the history at 837a905).
-- The last whole `signoff run --record` is run 25's (flow of e356c4e,
-  RTL of b4292e8): SIGNOFF OPEN with 27 checks passed; `runs/signoff.csv`
-  is its record. No whole run was made on runs 31 to 46, because their
-  setup does not close.
-- Own checks on run 46: clock insertion 3.145 ns and SRAM advance
-  (0.152 ns at most) met; skew 0.722 ns slow (against 0.6) and 0.586 ns
-  fast (met); utilization 53.1%; hold share 2.20%; routing layers, scan
-  shift (five chains of 2,465 and 2,466), reset X (0 of 15 unknown),
-  pinout and views pass.
-- Power and IR with the virus of af163af: sign-off's power item 140.21
-  mW on run 46 (140.1 mW on run 36), its ir item 11.4 mV (VDD) and 9.38
-  mV (VSS) at 1.0 times on run 46; on run 36 the IR stage
-  (`flow/ir.tcl`, called as `make ir` calls it) at 1.25 times 13.95 mV
-  and 11.68 mV, clock cells 13.95 mV at most (`runs/ir_1p25.rst`,
-  section 8).
+  (section "RTL freeze"). The RTL has not changed since.
+- Setup closes. Synthesis now maps the record unit's parallel-prefix
+  sums in a pass of their own, kept from the generic ABC pass
+  (`flow/synth.tcl`): the accumulate loop, the limit of every run since
+  36, from 5.31 to 3.53 ns and the own-moment sum from 5.37 to 3.29 ns
+  at synthesis, 65,163 cells (66,094 as sign-off's size item counts
+  them). The rec4 read fence is in the default
+  set. The ECO puts a repeater on each slow clock wire, moves clock
+  sinks that arrive later than the skew limit allows one level up the
+  tree, and gives a register that misses setup a delay cell ahead of its
+  clock pin where its outputs, its inputs' hold and the skew limit allow
+  (`flow/eco.tcl`, `runs/routed_chip_10.rst`).
+- Sign-off's timing group on run 59 passes in full: setup met in every
+  mode and corner (worst register path +0.087 ns, a lockup latch's input
+  at 0.000 ns by time borrowing), hold met (+0.0024 ns, the removal of
+  a reset synchroniser in capture and shift at the fast corner),
+  electrical, parasitics, clocks, corners, sdc, constrained and
+  exceptions.
+- Own checks on run 59: clock skew 0.565 ns slow and 0.333 ns fast,
+  insertion 2.916 ns, SRAM advance 0.138 ns; utilization 53.3%; hold
+  share 2.05%; routing layers (0 of 85,062 routed nets above Metal5),
+  scan shift (five chains of 2,465 and 2,466), reset X (0 of 15
+  unknown), pinout and views pass.
+- Whole `signoff run --record` on run 53 (the database of the
+  committed flow of f3decf3 before the ECO of 067cc7d): **SIGNOFF OPEN**,
+  29 checks passed, with only the routing item open on its tool row;
+  drc, lvs, gatesim, equiv, crossings, mutants, coverage, power, ir,
+  antenna, slack, clocks and electrical pass. `runs/signoff.csv` is its
+  record (16 figures). On run 53 the project's clock skew check missed
+  (0.650 ns), which run 59 meets. A whole run on run 59 was still
+  running when these figures were written; its finished items are
+  named below.
+- Power and IR with the virus of af163af: sign-off's power item 142.1
+  mW on the virus window on runs 53 and 59, its ir item 11.2 mV (VDD)
+  and 9.50 mV (VSS) at 1.0 times (limit 19.2 mV; passed in the whole
+  run on run 53, the same figures in the logs of run 59's); the IR stage
+  at 1.25 times
+  (`make ir` on that run's instance power) 13.78 mV (VDD) and 11.84 mV
+  (VSS) against 24 mV, clock cells 13.78 mV at most against 18 mV
+  (`checks/clock_ir` passes; `runs/ir_1p25.rst`, section 9).
 
 The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining; 63,608 with F2, F3 and F5 fixed | runs 2, 15 and 31 | off by 99%, estimate corrected |
-| Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass | whole sign-off on run 25 | met |
-| Routed setup, every mode, slow corner | no negative slack | run 46: -0.346 ns (39 endpoints: accumulate loop, rec4 and rec1 reads); run 36: -0.560 ns; run 28 (RTL of b4292e8): -0.184 ns | timing group on runs 46, 36 and 28 | open |
-| Routed hold and removal, every mode and corner | no negative slack | run 46: +0.047 ns (run 36: +0.019 ns) | timing group on run 46 | met |
-| Overlay outputs, every mode | met | no overlay output fails (runs 25 to 46) | timing group on run 46 | met |
-| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | run 46: 53.1% (run 36: 53.1%; run 31: 54.1%) | checks utilization | met |
-| Clock insertion from the clk pad, routed | 3.5 ns | run 46: 3.145 ns (run 36: 3.136) | checks clock_skew | met |
-| Clock skew, SRAM pins included | 0.6 ns, slow and fast | run 46: 0.722 ns slow, 0.586 ns fast; run 36: 0.706, 0.579; run 35: 0.994, 0.685 | checks clock_skew | open (slow corner) |
-| SRAM clock advance | at most 0.3 ns | run 46: 0.152 ns at most (run 36: 0.150) | checks clock_skew | met |
-| Clock pin slew, typical corner; port skew in capture and shift | 150 ps; 1.2 ns | runs 35 and 36: both pass | timing group on run 36 | met |
-| Hold buffers | under 10% of cell area | run 46: 2.20% (run 36: 2.19%) | checks hold_share | met |
-| Scan chains | five, balanced within one flop | run 46: five chains of 2,465 and 2,466, flushed in 2,666 shifts at 40 ns | checks scan_shift | met |
-| Reset X check | no control output unknown after reset | run 46: 0 of 15 unknown | checks reset_xprop | met |
-| Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 46: 0 of 83,622 routed nets; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
-| Electrical (slew, capacitance, fanout) | every pin within limits | run 46: pass (run 44: four tied SRAM pins at 0.41 ns against 0.38 at the fast corner) | timing group on run 46 | met |
-| Antenna | nothing over the ratio | runs 36 and 46: pass | sign-off antenna group on run 46 | met |
+| Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining; 63,608 with F2, F3 and F5 fixed; 65,163 with the prefix sums mapped apart | runs 2, 15, 31 and 52 | off by 104%, estimate corrected |
+| Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass | whole sign-off on run 53 | met |
+| Routed setup, every mode, slow corner | no negative slack | run 59: met (worst register path +0.087 ns); run 53: met (+0.024 ns); run 46: -0.346 ns | timing group on runs 59, 53 and 46 | met |
+| Routed hold and removal, every mode and corner | no negative slack | run 59: +0.0024 ns (reset removal, capture and shift, fast corner); run 53: +0.0008 ns | timing group on run 59 | met |
+| Overlay outputs, every mode | met | no overlay output fails (runs 25 to 59) | timing group on run 59 | met |
+| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | run 59: 53.3% (run 46: 53.1%) | checks utilization | met |
+| Clock insertion from the clk pad, routed | 3.5 ns | run 59: 2.916 ns (run 53: 3.001; run 46: 3.145) | checks clock_skew | met |
+| Clock skew, SRAM pins included | 0.6 ns, slow and fast | run 59: 0.565 ns slow, 0.333 ns fast; run 53: 0.650, 0.353; run 46: 0.722, 0.586 | checks clock_skew | met on run 59 |
+| SRAM clock advance | at most 0.3 ns | run 59: 0.138 ns at most (run 53: 0.142) | checks clock_skew | met |
+| Clock pin slew, typical corner; port skew in capture and shift | 150 ps; 1.2 ns | run 59: both pass | timing group on run 59 | met |
+| Hold buffers | under 10% of cell area | run 59: 2.05% (run 53: 2.04%) | checks hold_share | met |
+| Scan chains | five, balanced within one flop | run 59: five chains of 2,465 and 2,466, flushed in 2,666 shifts at 40 ns | checks scan_shift | met |
+| Reset X check | no control output unknown after reset | run 59: 0 of 15 unknown | checks reset_xprop | met |
+| Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 59: 0 of 85,062 routed nets; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
+| Electrical (slew, capacitance, fanout) | every pin within limits | run 59: pass (run 52: two SRAM input slews 2 ps over) | timing group on run 59 | met |
+| Antenna | nothing over the ratio | run 53: pass | whole sign-off on run 53 | met |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench of de27821 | met |
 | Testbench | every run passes, under 40 s | 12 of 12 runs, 17 of 17 items, 30.5 s and 35.1 s in two runs | bench of af163af | met |
 | Coverage | 90% of lines and branches | 99.00% lines, 97.84% branches | de27821 | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | de27821 | met |
 | Labeler pixel buffer (specification 8.4) | no loss on legal images | bound of 27 entries under the conditions of 8.4; the F2 image peaks at 1 entry; denser legal images can lose pixels, always reported | `runs/label_buffer_search.rst` | open for the images 8.4 lists |
 | Power virus is the worst bench run | more power than every run | run 31, bench of af163af: workload 138.90 mW steady, 142.17 mW in its busiest 40 us; next `test=exhaust` 137.40 mW in its busiest 40 us | `runs/power_virus.rst` | met on run 31 |
-| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 46: VDD 11.4 mV, VSS 9.38 mV (run 36: 11.4, 9.37) | sign-off power and ir items on run 46 | met |
-| Static IR per rail at 1.25 times virus power | 2% (24 mV) | run 36: VDD 13.95 mV (1.16%), VSS 11.68 mV (0.97%) | `flow/ir.tcl` on run 36 (`runs/ir_1p25.rst`, section 8) | met |
-| IR at clock buffers and gates, 1.25 times | 18 mV | run 36: 13.95 mV (buffer), 13.10 mV (gate) | checks clock_ir on run 36 | met |
-| DRC and LVS | nothing found, pass | run 25: drc 3 of 3, lvs 25 of 25 | whole sign-off on run 25 | met on run 25 |
-| Full sign-off, four modes, three corners | SIGNOFF PASS | run 25: SIGNOFF OPEN (27 passed) | whole sign-off on run 25 | open |
+| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 53: VDD 11.2 mV, VSS 9.50 mV (run 59's logs the same; run 46: 11.4, 9.38) | sign-off ir item, whole run on run 53 | met |
+| Static IR per rail at 1.25 times virus power | 2% (24 mV) | run 59: VDD 13.78 mV (1.15%), VSS 11.84 mV (0.99%) | `make ir` on run 59 (`runs/ir_1p25.rst`, section 9) | met |
+| IR at clock buffers and gates, 1.25 times | 18 mV | run 59: 13.78 mV (buffer), 13.33 mV (gate) | checks clock_ir on run 59 | met |
+| DRC and LVS | nothing found, pass | run 53: drc and lvs (25 of 25) pass | whole sign-off on run 53 | met on run 53 |
+| Full sign-off, four modes, three corners | SIGNOFF PASS | run 53: SIGNOFF OPEN, 29 passed, only the routing tool row open | whole sign-off on run 53 (flow f3decf3) | open (tool row) |
 
-### Sign-off runs on runs 27 to 46
+### Sign-off runs on runs 27 to 59
 
 | Run | Checks | Result |
 |---|---|---|
+| 59 | timing group | pass in full: setup met (+0.087 ns worst register path), hold +0.0024 ns; electrical, parasitics, clocks, corners, sdc, constrained, exceptions |
+| 58 (as 57, ECO setup margin 0.15 ns) | timing group | setup -0.026 ns (the same endpoint); skew 0.569 ns |
+| 53 (RTL 1e58c46, flow f3decf3) | whole run with record | SIGNOFF OPEN: 29 passed, routing open on its tool row; frozen, rebuilt, levels and record not applicable (record written) |
+| 57 (run 53's routed database, ECO with late clock sinks moved) | timing group | setup -0.019 ns (one endpoint, sum_fix_6[15], +0.024 ns on run 53); hold, electrical, parasitics, corners pass |
+| 53 (RTL 1e58c46, flow f3decf3) | timing group | setup met (+0.024 ns worst register path), hold +0.0008 ns; electrical, parasitics, clocks, corners, sdc, constrained, exceptions pass |
+| 52 (as 53 without the read fence, eight threads) | timing group | setup -0.065 ns (14 endpoints, rec1's reads); electrical fails (an SRAM address slew 2 ps and a BIST input 1.7 ps over); hold +0.003 ns |
+| 55 (run 46's routed database, read capture delays chosen in the round) | timing group | setup -0.336 ns (accumulate loop only); electrical pass |
+| 54 (run 46's routed database, read capture delays chosen before the round) | timing group | setup -0.336 ns (accumulate loop only); electrical fails (rec1's tied BIST pin 0.3896 ns at the fast corner) |
+| 51 (run 46's routed database, ECO with clock repeaters) | timing group | setup -0.337 ns (15 endpoints), hold +0.046 ns; electrical, parasitics, clocks, corners, sdc, constrained, exceptions pass |
+| 46 | routing (again, sign-off 1.6d) | open: the top_layer item still counts the 51 ports on the bond pads' TopMetal2 (tool row) |
 | 46 | power and ir | pass: 140.21 mW on the virus window; VDD 11.4 mV, VSS 9.38 mV |
 | 46 | antenna | pass |
 | 46 | routing | open: the top_layer item again counts the 51 ports on the bond pads' TopMetal2 (tool row) |
@@ -183,37 +183,24 @@ IR stage at 1.25 times virus power with maps (`runs/ir_1p25.rst`, no
 hot spot near its limit, runs 35 and 36), the power flow and a virus that draws
 more than every other bench run (`runs/power_virus.rst`). The ECO
 extracts as sign-off does and its setup figure agrees with sign-off's
-(runs 36e and 46). On run 46: hold in every mode and corner, clocks (pin
-slew and port skew), electrical, insertion, SRAM advance, utilization,
-hold share, routing layers, scan shift, reset X, pinout, views,
-antenna and IR at 1.0 times; on run 36: IR at 1.25 times
-and at the clock cells.
+(runs 36e, 46, 53 and 59). On run 59: setup and hold in every mode and
+corner, clocks (pin slew and port skew), electrical, clock insertion,
+skew and SRAM advance, utilization, hold share, routing layers, scan
+shift, reset X, pinout and views, IR at 1.25 times and at the clock
+cells. On run 53, the whole sign-off: every check but the routing
+item's tool row, DRC and LVS included.
 
 ### What is open
 
-- Setup: -0.346 ns on run 46 (39 endpoints), from the record unit's
-  accumulate loop: its select registers (final_other, final_target,
-  final_merge) through the other/addend multiplexers and the 26-bit
-  count sum into the accumulators, whose own loop misses by 0.056 ns.
-  The count sum is a parallel-prefix function that the generic
-  synthesis pass rebuilds as a chain (80 timing points for bit 25);
-  kept in a module of its own and out of that pass it took 2.16 ns
-  instead of 4.81 at synthesis, but that RTL left a mutant alive that
-  the bench cannot reach (the carry into bit 23 needs 8.4 million pixels
-  in one row group), so it was not landed. Also left: rec4's reads
-  (-0.203 ns; a fence at its pins takes them off, run 44) and rec1's
-  reads (-0.161 ns; its tap crosses rows 2 and 3). Three attempts on the
-  accumulate class (prefix module, select taps, sizing) are recorded in
-  `runs/routed_chip_9.rst`; next are a bench run that reaches the count
-  carries with the prefix module, or an RTL stage in the loop.
-- Clock skew, 0.722 ns slow on run 46, 0.706 ns on run 36 (0.586 and
-  0.579 ns fast, met). The
-  regional roots now meet (means 2.58 to 2.65 ns); the skew comes from
-  the tails: channel C's scorer queue at 2.43 ns and a scorer subtree
-  behind a gate copy with a 0.57 pF first net at 3.14 ns. A lift of
-  early subtrees at global route (run 38) did not reach them, since
-  global-route parasitics do not show the tails; the fix needs a clock
-  ECO on the routed database (`runs/routed_chip_8.rst`, last section).
+- Hold and setup margins are thin on run 59: hold +0.0024 ns (a reset
+  synchroniser's removal in capture and shift at the fast corner),
+  setup +0.087 ns on the worst register path. The ECO's reroute moved
+  one record-unit path by 0.043 ns between runs 53 and 57.
+- Clock skew met on run 59 (0.565 ns) after two trials that missed one
+  or the other: run 53 without the late-sink move (0.650 ns), run 57
+  and run 58 with it but without capture delays on register-launched
+  paths (setup -0.019 and -0.026 ns on sum_fix_6[15], whose capture
+  clock runs 0.46 ns ahead of its launch).
 - The power virus leads `test=exhaust` by 1.1% only (run 31), and the
   exhaust run's labeler still draws more than the virus's.
 - Comb teeth that alternate with ridges of their own, with runs three
@@ -222,14 +209,20 @@ and at the clock cells.
   section 4). No bench run holds that image.
 - Legal images that 8.4 lists can still overflow the labeler's buffer
   (reported, never silent).
-- No whole sign-off on the current flow and RTL, because setup does
-  not close; DRC and LVS are run 25's. Antenna, routing, power and IR
-  were rerun alone on run 46, which differs from run 36 by its ECO
-  only.
+- The whole sign-off ran to its end on run 53, not on run 59, whose ECO
+  differs. On run 59 the timing group passed, and the whole run still
+  going when this was written had passed lock, design, size, structure,
+  bench, placement, equiv, crossings, grid, antenna, coverage,
+  parasitics, electrical, slack, corners, clocks, gatesim, exceptions,
+  constrained, sdc, macros and power, with routing open on its tool row;
+  its drc, lvs, ir, rtl, mutants, goals, faults and record had not
+  reported.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
-- Release 1.0 is not made: no release run, no tag.
+- Release 1.0 is not made: the release bars allow nothing open, and
+  the routing item's tool row and the clock skew stay open; no release
+  run, no tag.
 
 Known weaknesses, from probes, checks and reading:
 
@@ -239,7 +232,22 @@ Known weaknesses, from probes, checks and reading:
   full lines. The mutant draw on an RTL with the accumulate adders in a
   module of their own found it (mutant 9 of that draw, the count
   adder's carry into bit 23 stuck at 0); the draw on the landed RTL
-  (1e58c46), where the same logic is a function, did not pick it.
+  (1e58c46), where the same logic is a function, did not pick it. The
+  prefix sums are now kept apart in synthesis only, so the RTL and its
+  draw are unchanged, but the gap in the bench stands.
+- Synthesis finds the prefix sums by the source lines of the function
+  `fast_sum` in `rtl/bfd_label_records.sv`; it stops with an error if
+  the function is gone or fewer than 1,000 of its cells are found (seen
+  to stop with a wrong function name). Sums written elsewhere are
+  mapped with the rest of their module.
+- The ECO reads clock arrivals in a session with three corners loaded,
+  where run 55's skew read 0.04 ns and run 57's 0.06 ns wider than the
+  skew check reads it; the read capture delays and the late-sink moves
+  use those arrivals (room 0.12 ns and none). Run 59 has 39 capture
+  registers on delay cells of their own (34 sg13g2_buf_2, five
+  sg13g2_dlygate4sd1_1) and 11 sinks moved up the tree: useful skew
+  that the skew check counts, made by an ECO on the routed database
+  rather than by the tree builder.
 
 - The op queue of 1e58c46 loads an entry while its content is dead.
   That it holds the same operations as before rests on the argument in
