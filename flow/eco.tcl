@@ -648,16 +648,20 @@ dict for {pin slack} $::hold_relief_test_slacks {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM read capture
+# Capture delays
 # ----------------------------------------------------------------------------
 
-# A register that takes an SRAM output and misses setup gets a delay cell
-# of its own ahead of its clock pin, where its outputs keep ample setup and
-# its inputs ample hold in every mode. The SRAMs' read takes 6.95 ns of the
-# 8.33 ns period at the slow corner, and the record unit's capture
-# registers stand up to 1.6 mm from rec4's pins (run 51: rec4's reads
-# -0.198 ns, rec3's -0.011 ns); the same registers had 5.1 ns of setup on
-# their outputs and 2.4 ns of hold on their inputs. Each cell is given by
+# A flip-flop that takes an SRAM output or another flip-flop's and misses
+# setup gets a delay cell of its own ahead of its clock pin, where its
+# outputs keep ample setup and its inputs ample hold in every mode. Reads
+# came first (runs 54 and 55); paths between flip-flops joined on run 59,
+# after the record unit's sum_fix_6[15] missed by 0.019 ns on run 57 with
+# its capture clock 0.46 ns ahead of its launch. The SRAMs' read takes
+# 6.95 ns of the 8.33 ns period at the slow corner, and the record unit's
+# capture registers stand up to 1.6 mm from rec4's pins (run 51: rec4's
+# reads -0.198 ns, rec3's -0.011 ns); the same registers had 5.1 ns of
+# setup on their outputs and 2.4 ns of hold on their inputs. Each cell is
+# given by
 # its slow-corner delay, at least, and its fast-corner delay, at most, on
 # one register's clock pin (OpenSTA on the kit's Liberty with 10 fF and
 # an 80 ps edge: 0.147 / 0.076, 0.268 / 0.135, 0.348 / 0.179 and
@@ -801,7 +805,7 @@ if {$round_run} {
   }
   utl::report "Clock repeaters: $clock_repeaters"
 
-  # SRAM read capture registers are chosen with the repeaters in place.
+  # Capture registers are chosen with the repeaters in place.
   # The paths are read out first: a pin's slack read later runs the search
   # again and leaves the path objects stale (a crash on run 54).
   set skew_reads {}
@@ -832,7 +836,7 @@ if {$round_run} {
     }
   }
   set skew_ceiling [expr {$earliest_sink + $skew_limit - $skew_room}]
-  utl::report [format "SRAM read capture: earliest register clock %.3f ns, latest allowed %.3f ns" \
+  utl::report [format "Capture delays: earliest register clock %.3f ns, latest allowed %.3f ns" \
     $earliest_sink $skew_ceiling]
   set skew_pins {}
   foreach {register slack} $skew_reads {
@@ -858,7 +862,7 @@ if {$round_run} {
       }
     }
     if {$cell eq ""} {
-      utl::warn FLW 77 [format "SRAM read capture %s (%.3f ns) left: %.3f ns of room under the skew limit." $name $slack $room]
+      utl::warn FLW 77 [format "Capture delay %s (%.3f ns) left: %.3f ns of room under the skew limit." $name $slack $room]
       continue
     }
     # Setup on the register's output and hold on each of its data inputs,
@@ -893,33 +897,33 @@ if {$round_run} {
       }
     }
     if {$output_slack ne "INF" && $output_slack < $cell_slow + $skew_out_margin} {
-      utl::warn FLW 72 [format "SRAM read capture %s (%.3f ns) left: %.3f ns of setup on its output." $name $slack $output_slack]
+      utl::warn FLW 72 [format "Capture delay %s (%.3f ns) left: %.3f ns of setup on its output." $name $slack $output_slack]
       continue
     }
     if {$hold_slack < $cell_fast + $skew_hold_margin} {
-      utl::warn FLW 73 [format "SRAM read capture %s (%.3f ns) left: %.3f ns of hold on its inputs." $name $slack $hold_slack]
+      utl::warn FLW 73 [format "Capture delay %s (%.3f ns) left: %.3f ns of hold on its inputs." $name $slack $hold_slack]
       continue
     }
     set scan_chain {}
     if {$scan_hold < $cell_fast + $skew_hold_margin} {
       if {[lsearch -exact $test_pins $name/SCD] >= 0} {
-        utl::warn FLW 74 [format "SRAM read capture %s (%.3f ns) left: its scan-data pin is mended already." $name $slack]
+        utl::warn FLW 74 [format "Capture delay %s (%.3f ns) left: its scan-data pin is mended already." $name $slack]
         continue
       }
       set scan_need [expr {$cell_fast + $test_margin - $scan_hold}]
       set scan_chain [lindex [quickest_chain $test_cells 2 $scan_need] 0]
       if {$scan_chain eq ""} {
-        utl::warn FLW 75 [format "SRAM read capture %s (%.3f ns) left: %.3f ns of scan hold." $name $slack $scan_hold]
+        utl::warn FLW 75 [format "Capture delay %s (%.3f ns) left: %.3f ns of scan hold." $name $slack $scan_hold]
         continue
       }
       lappend test_pins $name/SCD $scan_chain
     }
     lappend skew_pins $name/CLK $cell
-    utl::report [format "SRAM read capture %s: %.3f ns, %s (skew room %.3f, output setup %.3f, input hold %.3f, scan hold %.3f ns%s)" \
+    utl::report [format "Capture delay %s: %.3f ns, %s (skew room %.3f, output setup %.3f, input hold %.3f, scan hold %.3f ns%s)" \
       $name $slack $cell $room $output_slack $hold_slack $scan_hold \
       [expr {$scan_chain eq "" ? "" : ", scan-data pin [join $scan_chain {, }]"}]]
   }
-  utl::report "SRAM read capture delays: [expr {[llength $skew_pins] / 2}]"
+  utl::report "Capture delays: [expr {[llength $skew_pins] / 2}]"
 
   set skew_count 0
   foreach {pin_name cell} $skew_pins {
@@ -931,7 +935,7 @@ if {$round_run} {
     [$iterm getNet] setSigType CLOCK
     incr skew_count
   }
-  utl::report "SRAM read capture delays: $skew_count"
+  utl::report "Capture delays: $skew_count"
 
   repair_design -slew_margin 10 -cap_margin 10
   if {$setup_worst < $setup_margin} {
