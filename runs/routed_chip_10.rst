@@ -94,9 +94,10 @@ rec4's reads stay on run 51: its capture registers stand 1.0 to 1.6 mm
 from its pins, behind 0.76 ns of repeaters, after a read of 6.95 ns. On
 run 51's final database with sign-off's SPEF, the three registers had
 5.1 to 6.8 ns of setup on their outputs and 2.4 ns of hold at their data
-pins. The ECO (section "Capture delays", named "SRAM read capture" up to 067cc7d) now gives such a register a
-delay cell of its own ahead of its clock pin, chosen from four by their
-delays on a 10 fF pin (OpenSTA on the kit's Liberty):
+pins. The ECO (section "Capture delays", named "SRAM read capture" up
+to 067cc7d) now gives such a register a delay cell of its own ahead of
+its clock pin, chosen from four by their delays on a 10 fF pin (OpenSTA
+on the kit's Liberty):
 
 .. code-block:: text
 
