@@ -195,12 +195,9 @@ item's tool row, DRC and LVS included.
 - Hold and setup margins are thin on run 59: hold +0.0024 ns (a reset
   synchroniser's removal in capture and shift at the fast corner),
   setup +0.087 ns on the worst register path. The ECO's reroute moved
-  one record-unit path by 0.043 ns between runs 53 and 57.
-- Clock skew met on run 59 (0.565 ns) after two trials that missed one
-  or the other: run 53 without the late-sink move (0.650 ns), run 57
-  and run 58 with it but without capture delays on register-launched
-  paths (setup -0.019 and -0.026 ns on sum_fix_6[15], whose capture
-  clock runs 0.46 ns ahead of its launch).
+  one record-unit path by 0.043 ns between runs 53 and 57, and runs 57
+  and 58 met skew but missed setup there (-0.019 and -0.026 ns) until
+  run 59's capture delays took that path too.
 - The power virus leads `test=exhaust` by 1.1% only (run 31), and the
   exhaust run's labeler still draws more than the virus's.
 - Comb teeth that alternate with ridges of their own, with runs three
@@ -221,8 +218,7 @@ item's tool row, DRC and LVS included.
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
 - Release 1.0 is not made: the release bars allow nothing open, and
-  the routing item's tool row and the clock skew stay open; no release
-  run, no tag.
+  the routing item's tool row stays open; no release run, no tag.
 
 Known weaknesses, from probes, checks and reading:
 
