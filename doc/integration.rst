@@ -312,9 +312,9 @@ only.
 ==============
 
 The following table gives the power and static IR figures of sign-off's
-power and ir items on run 59 (within its whole sign-off run, whose ir
-verdict was still to come when this was written; run 53's whole run
-passed ir with the same drops; ECO of 067cc7d on run 53's routed
+power item and ir analysis on run 59 (within a whole sign-off run that
+the machine stopped before its ir item gave a verdict; run 53's whole
+run passed ir with the same drops; ECO of 067cc7d on run 53's routed
 database, RTL of 1e58c46) and run 46 (flow of f45ec83), at
 the typical corner on the power virus (run ``test=workload`` of the
 bench of af163af, steady section from 92,640 to 829,928 ns), beside run

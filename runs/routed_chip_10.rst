@@ -235,3 +235,15 @@ flow changes are defaults and a shared procedure), 14:51 to 17:16:
 The routing item is open on its tool row only (the 51 bond-pad ports on
 TopMetal2). ``runs/signoff.csv`` is this run's record. The project's
 clock skew check misses on run 53 (0.650 ns); run 59 meets it.
+
+Whole sign-off on run 59, stopped
+=================================
+
+A whole run with record on run 59 was started at 16:35, while run 53's
+whole run was in its DRC and with the IR stage of run 59 beside it. At
+about 16:52 the kernel's out-of-memory killer stopped a python3 process
+of 13.7 GB resident, the run's main process: its log ends at 16:49 with
+23 items passed and routing open on its tool row, and its DRC child ran
+on to 18:3x without a parent. No verdict or record was written. The
+items that had not reported (lvs, ir, rtl, mutants, faults, goals; drc
+takes over two hours) were started again alone on run 59 at 18:53.

@@ -60,9 +60,10 @@ FENCES "correction reads", six threads), then the ECO of 067cc7d.
   drc, lvs, gatesim, equiv, crossings, mutants, coverage, power, ir,
   antenna, slack, clocks and electrical pass. `runs/signoff.csv` is its
   record (16 figures). On run 53 the project's clock skew check missed
-  (0.650 ns), which run 59 meets. A whole run on run 59 was still
-  running when these figures were written; its finished items are
-  named below.
+  (0.650 ns), which run 59 meets. The whole run started on run 59 did
+  not end: the machine's out-of-memory killer stopped it about 17
+  minutes in, with run 53's whole run and an IR stage beside it (see
+  "What is open").
 - Power and IR with the virus of af163af: sign-off's power item 142.1
   mW on the virus window on runs 53 and 59, its ir item 11.2 mV (VDD)
   and 9.50 mV (VSS) at 1.0 times (limit 19.2 mV; passed in the whole
@@ -207,13 +208,16 @@ item's tool row, DRC and LVS included.
 - Legal images that 8.4 lists can still overflow the labeler's buffer
   (reported, never silent).
 - The whole sign-off ran to its end on run 53, not on run 59, whose ECO
-  differs. On run 59 the timing group passed, and the whole run still
-  going when this was written had passed lock, design, size, structure,
-  bench, placement, equiv, crossings, grid, antenna, coverage,
-  parasitics, electrical, slack, corners, clocks, gatesim, exceptions,
-  constrained, sdc, macros and power, with routing open on its tool row;
-  its drc, lvs, ir, rtl, mutants, goals, faults and record had not
-  reported.
+  differs. The whole run on run 59 (16:35) had passed lock, design,
+  size, structure, bench, placement, equiv, crossings, grid, antenna,
+  coverage, parasitics, electrical, slack, corners, clocks, gatesim,
+  exceptions, constrained, sdc, macros and power, with routing open on
+  its tool row, when the out-of-memory killer stopped its main process
+  (about 16:52, 13.7 GB resident, beside run 53's whole run and an IR
+  stage); its drc, lvs, ir, rtl, mutants, goals, faults and record never
+  reported, and no verdict was written. Two whole runs side by side
+  with another job do not fit this machine's 47 GB; run them one at a
+  time.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
