@@ -244,6 +244,6 @@ whole run was in its DRC and with the IR stage of run 59 beside it. At
 about 16:52 the kernel's out-of-memory killer stopped a python3 process
 of 13.7 GB resident, the run's main process: its log ends at 16:49 with
 23 items passed and routing open on its tool row, and its DRC child ran
-on to 18:3x without a parent. No verdict or record was written. The
+on without a parent (still running at 18:16, gone at 18:51). No verdict or record was written. The
 items that had not reported (lvs, ir, rtl, mutants, faults, goals; drc
 takes over two hours) were started again alone on run 59 at 18:53.
