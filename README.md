@@ -217,7 +217,10 @@ item's tool row, DRC and LVS included.
   stage); its drc, lvs, ir, rtl, mutants, goals, faults and record never
   reported, and no verdict was written. Two whole runs side by side
   with another job do not fit this machine's 47 GB; run them one at a
-  time.
+  time. Started again alone on run 59 (`--only
+  lvs,ir,rtl,mutants,faults,goals`, 18:53): mutants, rtl and ir pass
+  (ir 11.2 / 9.50 mV); lvs, faults and goals were still running when
+  this was written. DRC was not run on run 59.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
