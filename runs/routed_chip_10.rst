@@ -247,3 +247,9 @@ of 13.7 GB resident, the run's main process: its log ends at 16:49 with
 on without a parent (still running at 18:16, gone at 18:51). No verdict or record was written. The
 items that had not reported (lvs, ir, rtl, mutants, faults, goals; drc
 takes over two hours) were started again alone on run 59 at 18:53.
+
+Run alone from 18:53 to 19:33 (``--only lvs,ir,rtl,mutants,faults,goals``,
+six jobs): lvs 25 of 25, mutants 2 of 2, rtl 7 of 7, ir 2 of 2 (VDD 11.2
+mV, VSS 9.50 mV) and faults 1 of 1 pass; goals errored, because its
+figures bench_line_cycles and die_area_um2 come from checks outside the
+selection. DRC was not run on run 59.

@@ -218,9 +218,11 @@ item's tool row, DRC and LVS included.
   reported, and no verdict was written. Two whole runs side by side
   with another job do not fit this machine's 47 GB; run them one at a
   time. Started again alone on run 59 (`--only
-  lvs,ir,rtl,mutants,faults,goals`, 18:53): mutants, rtl and ir pass
-  (ir 11.2 / 9.50 mV); lvs, faults and goals were still running when
-  this was written. DRC was not run on run 59.
+  lvs,ir,rtl,mutants,faults,goals`, 18:53 to 19:33): lvs (25 of 25),
+  mutants, rtl, ir (11.2 / 9.50 mV) and faults pass; goals errored,
+  since its two figures (bench_line_cycles, die_area_um2) come from
+  checks outside that selection (it passed in run 53's whole run). DRC
+  was not run on run 59, so there is no verdict for it.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
