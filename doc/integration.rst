@@ -16,13 +16,11 @@ specification and the interface description (``doc/interface.rst``).
 The hand-off database is run 59: the RTL of 1e58c46 through the flow
 of f3decf3 to detailed routing (run 53), then the ECO of 067cc7d; its
 views were written by ``make views`` and read back by the views check.
-Sign-off's timing group passes on it in full, and the power and IR
-figures (section 8) and the open rows (section 9) are its own. The
-interface timing, scan and floorplan figures of sections 2 to 6 that
-name run 25 were read on that run (flow of e356c4e), the last database
-whose interface paths were tabled here; the same ports and constraints
-pass sign-off's timing group on run 59, but its per-interface worst
-paths were not tabled again. The chip is not signed off. Its open items
+Sign-off's timing group passes on it in full. The interface timing,
+scan chains, monitor placement, power and IR figures and the open rows
+are its own; the output pads' corner views (section 4) and the first
+views check (``runs/handoff_views.rst``) name run 25 (flow of e356c4e),
+where they were first read. The chip is not signed off. Its open items
 are listed in section 9. Every figure below names the
 run or check that gave it. Figures marked *estimate* rest on an abstract
 or corner-free model.
@@ -66,9 +64,10 @@ instances or lacks a supply port, or when any view fails to read. It
 reads the technology, cell and chip LEF and each corner's model, checks
 that every signal port of the netlist is a pin of the abstract and of
 each model, and reports the worst path of the netlist with the slow
-SPEF and the functional constraints. On the views of run 25 that path
-is sign-off's own worst path, -0.318 ns into ``free_head[0]``
-(``runs/handoff_views.rst``). The case
+SPEF and the functional constraints. On the views of run 59 that path
+is sign-off's own worst setup path, 0.000 ns into the lockup latch
+``scan_lockup_4_1617``, which borrows 0.747 ns from its transparent
+phase (``runs/handoff_views.rst`` gives the same check on run 25). The case
 ``tests/cases/views_liberty_truncated.sh`` cuts the slow model in half,
 and the check must fail on reading it (``make check-bad-views``).
 
@@ -147,42 +146,46 @@ are undefined, and the receiver must discard them (specification 3.2).
 
 The budgets are those of ``doc/interface.rst`` section 1.2 and
 specification 14, with every output at 5 pF and inputs driven by a
-``sg13g2_buf_4``. The following table gives the worst slack that the
-whole sign-off run on run 25 found on each interface, from its path
-reports and timing facts (4 modes, 3 corners, 5% derate, 10% on pads,
-0.25 ns setup and 0.05 ns hold uncertainty).
+``sg13g2_buf_4``. The following table gives the worst slack that
+sign-off's timing group found on each interface of run 59 (4 modes,
+3 corners, 5% derate, 10% on pads, 0.25 ns setup and 0.05 ns hold
+uncertainty), as ``flow/interface_slack.py`` reads it from that run's
+timing rows. Recovery and removal count as setup and hold.
 
 ==================================== ============ ========================= ===================== ========================
-Pins                                 Modes        Budget                    Worst setup, run 25   Worst hold, run 25
+Pins                                 Modes        Budget                    Worst setup, run 59   Worst hold, run 59
 ==================================== ============ ========================= ===================== ========================
-det_pixel, det_valid, det_line_start func, mbist  6.0 ns max, 1.0 ns min    +1.433 ns, slow       +2.188 ns, fast
-                                                  before det_clk rising     (det_pixel[11])       (det_pixel[2])
-ovl_data, ovl_valid, ovl_line_start  func, mbist  5.5 ns max, 0 min before  +1.243 ns, slow       +1.507 ns, slow
-                                                  both ovl_clk edges        (ovl_data[3])         (ovl_data[4])
-spi_mosi, spi_cs_n                   func, mbist  20 ns max, 0 min before   +24.300 ns, slow      +1.310 ns, fast
+det_pixel, det_valid, det_line_start func, mbist  6.0 ns max, 1.0 ns min    +0.746 ns, slow       +2.457 ns, fast
+                                                  before det_clk rising     (det_pixel[7])        (det_pixel[1])
+ovl_data, ovl_valid, ovl_line_start  func, mbist  5.5 ns max, 0 min before  +1.559 ns, slow       +0.988 ns, slow
+                                                  both ovl_clk edges        (ovl_data[2])         (ovl_data[5])
+spi_mosi, spi_cs_n                   func, mbist  20 ns max, 0 min before   +23.369 ns, slow      +1.628 ns, fast
                                                   spi_sclk rising           (spi_mosi)            (spi_mosi)
-spi_cs_n as frame clear              func, mbist  as spi_cs_n               +27.768 ns recovery,  +0.306 ns removal, fast
+spi_cs_n as frame clear              func, mbist  as spi_cs_n               +27.734 ns recovery,  +0.296 ns removal, fast
                                                                             slow
-spi_miso                             func, mbist  20 ns max, 0 min before   +23.440 ns, slow      +1.838 ns, fast
+spi_miso                             func, mbist  20 ns max, 0 min before   +23.007 ns, slow      +1.987 ns, fast
                                                   spi_sclk rising
-rst_n                                func, mbist  8.333 ns bound            +0.850 ns recovery,   not timed (asynchronous)
+rst_n                                func, mbist  8.333 ns bound            +2.079 ns recovery,   not timed (asynchronous)
                                                                             slow
-irq, bist_done, bist_fail            func, mbist  8.333 ns bound            +3.350 ns, slow (irq) not timed (asynchronous)
-bist_en                              func, mbist  8.333 ns bound            +6.558 ns, slow       not timed (asynchronous)
-scan_in                              capture,     10 ns in on clk           +26.414 ns, slow      +0.162 ns, fast
+irq, bist_done, bist_fail            func, mbist  8.333 ns bound            +3.273 ns, slow (irq) not timed (asynchronous)
+bist_en                              func, mbist  8.333 ns bound            +6.646 ns, slow       not timed (asynchronous)
+scan_in                              capture,     10 ns in on clk           +25.328 ns, slow      +0.627 ns, fast
                                      shift
-scan_out                             capture,     10 ns out on clk          +20.912 ns, slow      +2.629 ns, fast
+scan_out                             capture,     10 ns out on clk          +21.520 ns, slow      +2.330 ns, fast
                                      shift
-other timed pins                     capture,     10 ns in and out on clk   +1.140 ns, slow       +0.324 ns removal, fast
-                                     shift                                  (ovl_data[0])         (rst_n)
+other timed pins                     capture,     10 ns in and out on clk   +0.771 ns, slow       +0.0024 ns removal, fast
+                                     shift                                  (ovl_data[5])         (rst_n)
 ==================================== ============ ========================= ===================== ========================
 
-The skew of the port registers behind one clock pin was 0.308 ns for
-det_clk (limit 0.5), 0.210 ns for spi_sclk (limit 1.5) and 0.856 ns for
-clk in capture and shift (limit 1.2), all at the slow corner of run 25.
-The core's own setup missed by up to 0.318 ns in func and mbist at the
-slow corner (34 register endpoints inside the record unit, none at a
-pin), and hold was met with at least +0.009 ns.
+The skew of the port registers behind one clock pin was 0.375 ns for
+det_clk (limit 0.5), 0.197 ns for spi_sclk (limit 1.5) and 0.693 ns for
+clk in capture and shift (limit 1.2), all at the slow corner of run 59
+(sign-off's clocks item). The core's own paths meet setup in every mode
+at every corner; the worst register path has +0.087 ns at the slow
+corner, and a lockup latch in chain 4 borrows time at 0.000 ns. The
+thinnest hold is the rst_n removal above, +0.0024 ns into the falling
+clock domain's reset synchronizer in capture and shift at the fast
+corner; in func and mbist hold is met with at least +0.039 ns.
 
 The output pads were timed with the corner views of the kit's pad
 library, 2.9 to 4.1 ns at 5 pF at the slow corner, as
@@ -197,17 +200,17 @@ test_mode high puts every register on clk and every reset on rst_n.
 scan_en high shifts the five chains, scan_in[i] to scan_out[i], at
 25 MHz (40 ns) on the clk pad, and opens every clock gate. The chains
 are balanced within one flop and ordered by placement. The following
-table gives their lengths in run 25 (``flow/stitch.tcl``, report
+table gives their lengths in run 59 (``flow/stitch.tcl``, report
 ``scan_chains.rpt`` of that run).
 
 ====== ======== ============= ================================================
 Chain  Flops    Shift cycles  Notes
 ====== ======== ============= ================================================
-0      2,385    2,385
-1      2,384    2,384
-2      2,384    2,384
-3      2,384    2,384
-4      2,384    2,384         12 falling-edge flops behind 2 lockup latches
+0      2,466    2,466
+1      2,466    2,466
+2      2,465    2,465
+3      2,465    2,465
+4      2,465    2,465         12 falling-edge flops behind 2 lockup latches
 ====== ======== ============= ================================================
 
 To shift, hold rst_n high and spi_cs_n high, set test_mode and scan_en
@@ -215,7 +218,7 @@ high, apply scan_in 10 ns after each rising clk edge and read scan_out
 10 ns before the next rising edge. A bit applied in cycle k leaves scan_out in
 cycle k plus the chain's length. For capture, drop scan_en with
 test_mode high and give one clk pulse. The project's scan check flushed
-all five chains on the final netlist of run 24f with 2,585 shifts at
+all five chains on the final netlist of run 59 with 2,666 shifts at
 40 ns (``make check-scan_shift``).
 
 6 Memory BIST
@@ -240,8 +243,8 @@ Addr   Name             Reset  Content
 ====== ================ ====== ===============================================================
 
 Both registers keep the result until the next test or chip reset. The
-mbist mode was timed at 8.333 ns in run 25's sign-off, with the same
-results as func.
+mbist mode was timed at 8.333 ns in run 59's timing group, with the
+same worst slacks as func.
 
 7 Process monitor
 =================
@@ -251,8 +254,8 @@ results as func.
 
 The monitor ``u_pmon`` (cell ``bfd_pmon``) is placed at the south-west
 corner of the core in orientation R0. The following table gives its
-outline and keep-out in the final database of run 25, in um from the
-die origin.
+outline and keep-out in the final database of run 59 (as in run 25),
+in um from the die origin.
 
 ======================= ========== ========== ========== ==========
 Area                    x min      y min      x max      y max
