@@ -363,8 +363,10 @@ estimate, and the analog pads with none.
 9 Known limitations
 ===================
 
-The chip is not signed off. The following table gives the open rows of
-``signoff/pending`` at run 59 (ECO of 067cc7d).
+The chip is not signed off. The whole sign-off on run 59 ended
+SIGNOFF OPEN, with 29 checks passed, DRC and LVS among them, and the
+routing item open on the row below. The following table gives the open
+rows of ``signoff/pending`` at run 59 (ECO of 067cc7d).
 
 =================== =============================================================================
 Row                 State

@@ -253,3 +253,32 @@ six jobs): lvs 25 of 25, mutants 2 of 2, rtl 7 of 7, ir 2 of 2 (VDD 11.2
 mV, VSS 9.50 mV) and faults 1 of 1 pass; goals errored, because its
 figures bench_line_cycles and die_area_um2 come from checks outside the
 selection. DRC was not run on run 59.
+
+Whole sign-off on run 59
+========================
+
+``signoff run signoff/bfd_chip.toml --record -j 8 --out ...`` on run
+59's databases, in a tree holding the files of 93de962 and nothing else
+heavy on the machine, 19:46 to 21:39 (the memory in use, logged each
+minute, peaked near 34 GB, 12 GB of it sign-off's main process and the
+rest the DRC deck's parallel parts):
+
+.. code-block:: text
+
+   SIGNOFF OPEN bfd_chip (not signed off): 29 passed; open: routing;
+   not applicable: frozen, rebuilt, levels, record
+   drc 3 of 3 (0 violations, 6,791 s), lvs 25 of 25 (2,052 s), gatesim 24 of 24,
+   rtl 7 of 7, mutants 2 of 2, coverage 3 of 3, slack 84 of 84,
+   electrical 37 of 37, clocks 26 of 26, power 5 of 5, ir 2 of 2,
+   antenna 1 of 1, goals 2 of 2, faults 1 of 1
+   figures: synth_cells 66,094, cell_area_um2 1.6152e6, wire_length_um 6.4523e6,
+   power_mw 142.14, setup_slack_ns 0 (met), hold_slack_ns 0.002367
+   ir: VDD 0.937% (11.2 mV at a clock leaf buffer at 2869.68, 1794.99),
+       VSS 0.792% (9.5 mV at a clock buffer at 1646.64, 1519.95)
+
+The routing item is open on its tool row only: its top_layer item
+counts the 51 signal ports on the bond pads' TopMetal2, as in every
+run since 22; its other five items (opens, shorts, rules, inside, top
+supply layer) pass. ``runs/signoff.csv`` is now this run's record. It
+differs from run 53's in cell area (+50 um2), wire length (-180 um),
+power (+0.03 mW) and hold slack (+0.0016 ns).

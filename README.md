@@ -22,8 +22,8 @@ levels of run 31 are in `runs/clock_tree_routed.png`
 ## State
 
 The design is **not signed off**: sign-off's routing item stays open on
-a tool row (below), and the whole sign-off has run to its end on run 53,
-not yet on run 59, the reference. Figures below come from run 59, unless a row names another
+a tool row (below). The whole sign-off on run 59, the reference, ends
+SIGNOFF OPEN with every other check passed. Figures below come from run 59, unless a row names another
 run or commit: the RTL of 1e58c46 and the bench of af163af, through the
 flow of f3decf3 to detailed routing (run 53, defaults of 5d1ef03:
 FENCES "correction reads", six threads), then the ECO of 067cc7d.
@@ -54,16 +54,14 @@ FENCES "correction reads", six threads), then the ECO of 067cc7d.
   share 2.05%; routing layers (0 of 85,062 routed nets above Metal5),
   scan shift (five chains of 2,465 and 2,466), reset X (0 of 15
   unknown), pinout and views pass.
-- Whole `signoff run --record` on run 53 (the database of the
-  committed flow of f3decf3 before the ECO of 067cc7d): **SIGNOFF OPEN**,
-  29 checks passed, with only the routing item open on its tool row;
-  drc, lvs, gatesim, equiv, crossings, mutants, coverage, power, ir,
-  antenna, slack, clocks and electrical pass. `runs/signoff.csv` is its
-  record (16 figures). On run 53 the project's clock skew check missed
-  (0.650 ns), which run 59 meets. The whole run started on run 59 did
-  not end: the machine's out-of-memory killer stopped it about 17
-  minutes in, with run 53's whole run and an IR stage beside it (see
-  "What is open").
+- Whole `signoff run --record -j 8` on run 59 (19:46 to 21:39, nothing
+  else heavy beside it): **SIGNOFF OPEN**, 29 checks passed, with only
+  the routing item open on its tool row; drc (0 violations, 1 h 53 min),
+  lvs (25 of 25), gatesim, equiv, rtl, crossings, mutants, coverage,
+  power, ir, antenna, goals, faults, slack, clocks and electrical pass.
+  `runs/signoff.csv` is its record (16 figures). Run 53's whole run
+  (before the ECO of 067cc7d) ended the same way, and missed the
+  project's clock skew check (0.650 ns), which run 59 meets.
 - Power and IR with the virus of af163af: sign-off's power item 142.1
   mW on the virus window on runs 53 and 59, its ir item 11.2 mV (VDD)
   and 9.50 mV (VSS) at 1.0 times (limit 19.2 mV; passed in the whole
@@ -78,7 +76,7 @@ The following table gives the targets against the measured results.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining; 63,608 with F2, F3 and F5 fixed; 65,163 with the prefix sums mapped apart | runs 2, 15, 31 and 52 | off by 104%, estimate corrected |
-| Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass | whole sign-off on run 53 | met |
+| Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass (66,094 cells at synthesis) | whole sign-off on run 59 | met |
 | Routed setup, every mode, slow corner | no negative slack | run 59: met (worst register path +0.087 ns); run 53: met (+0.024 ns); run 46: -0.346 ns | timing group on runs 59, 53 and 46 | met |
 | Routed hold and removal, every mode and corner | no negative slack | run 59: +0.0024 ns (reset removal, capture and shift, fast corner); run 53: +0.0008 ns | timing group on run 59 | met |
 | Overlay outputs, every mode | met | no overlay output fails (runs 25 to 59) | timing group on run 59 | met |
@@ -92,23 +90,24 @@ The following table gives the targets against the measured results.
 | Reset X check | no control output unknown after reset | run 59: 0 of 15 unknown | checks reset_xprop | met |
 | Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 59: 0 of 85,062 routed nets; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
 | Electrical (slew, capacitance, fanout) | every pin within limits | run 59: pass (run 52: two SRAM input slews 2 ps over) | timing group on run 59 | met |
-| Antenna | nothing over the ratio | run 53: pass | whole sign-off on run 53 | met |
+| Antenna | nothing over the ratio | run 59: 0 nets (run 53: pass) | whole sign-off on run 59 | met |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench of de27821 | met |
 | Testbench | every run passes, under 40 s | 12 of 12 runs, 17 of 17 items, 30.5 s and 35.1 s in two runs | bench of af163af | met |
 | Coverage | 90% of lines and branches | 99.00% lines, 97.84% branches | de27821 | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | de27821 | met |
 | Labeler pixel buffer (specification 8.4) | no loss on legal images | bound of 27 entries under the conditions of 8.4; the F2 image peaks at 1 entry; denser legal images can lose pixels, always reported | `runs/label_buffer_search.rst` | open for the images 8.4 lists |
 | Power virus is the worst bench run | more power than every run | run 31, bench of af163af: workload 138.90 mW steady, 142.17 mW in its busiest 40 us; next `test=exhaust` 137.40 mW in its busiest 40 us | `runs/power_virus.rst` | met on run 31 |
-| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 53: VDD 11.2 mV, VSS 9.50 mV (run 59's logs the same; run 46: 11.4, 9.38) | sign-off ir item, whole run on run 53 | met |
+| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 59: VDD 11.2 mV (0.94%), VSS 9.50 mV (0.79%), power 142.1 mW (run 53 the same; run 46: 11.4, 9.38) | sign-off ir item, whole run on run 59 | met |
 | Static IR per rail at 1.25 times virus power | 2% (24 mV) | run 59: VDD 13.78 mV (1.15%), VSS 11.84 mV (0.99%) | `make ir` on run 59 (`runs/ir_1p25.rst`, section 9) | met |
 | IR at clock buffers and gates, 1.25 times | 18 mV | run 59: 13.78 mV (buffer), 13.33 mV (gate) | checks clock_ir on run 59 | met |
-| DRC and LVS | nothing found, pass | run 53: drc and lvs (25 of 25) pass | whole sign-off on run 53 | met on run 53 |
-| Full sign-off, four modes, three corners | SIGNOFF PASS | run 53: SIGNOFF OPEN, 29 passed, only the routing tool row open | whole sign-off on run 53 (flow f3decf3) | open (tool row) |
+| DRC and LVS | nothing found, pass | run 59: drc 0 violations, lvs 25 of 25 (run 53 the same) | whole sign-off on run 59 | met |
+| Full sign-off, four modes, three corners | SIGNOFF PASS | run 59: SIGNOFF OPEN, 29 passed, only the routing tool row open (run 53 the same) | whole sign-off on run 59 | open (tool row) |
 
 ### Sign-off runs on runs 27 to 59
 
 | Run | Checks | Result |
 |---|---|---|
+| 59 (run 53's routed database, ECO of 067cc7d) | whole run with record | SIGNOFF OPEN: 29 passed, routing open on its tool row; frozen, rebuilt, levels and record not applicable (record written); drc 0 violations, lvs 25 of 25, power 142.1 mW, ir 11.2 / 9.50 mV |
 | 59 | timing group | pass in full: setup met (+0.087 ns worst register path), hold +0.0024 ns; electrical, parasitics, clocks, corners, sdc, constrained, exceptions |
 | 58 (as 57, ECO setup margin 0.15 ns) | timing group | setup -0.026 ns (the same endpoint); skew 0.569 ns |
 | 53 (RTL 1e58c46, flow f3decf3) | whole run with record | SIGNOFF OPEN: 29 passed, routing open on its tool row; frozen, rebuilt, levels and record not applicable (record written) |
@@ -188,8 +187,8 @@ extracts as sign-off does and its setup figure agrees with sign-off's
 corner, clocks (pin slew and port skew), electrical, clock insertion,
 skew and SRAM advance, utilization, hold share, routing layers, scan
 shift, reset X, pinout and views, IR at 1.25 times and at the clock
-cells. On run 53, the whole sign-off: every check but the routing
-item's tool row, DRC and LVS included.
+cells. On runs 53 and 59, the whole sign-off: every check but the
+routing item's tool row, DRC and LVS included.
 
 ### What is open
 
@@ -207,22 +206,6 @@ item's tool row, DRC and LVS included.
   section 4). No bench run holds that image.
 - Legal images that 8.4 lists can still overflow the labeler's buffer
   (reported, never silent).
-- The whole sign-off ran to its end on run 53, not on run 59, whose ECO
-  differs. The whole run on run 59 (16:35) had passed lock, design,
-  size, structure, bench, placement, equiv, crossings, grid, antenna,
-  coverage, parasitics, electrical, slack, corners, clocks, gatesim,
-  exceptions, constrained, sdc, macros and power, with routing open on
-  its tool row, when the out-of-memory killer stopped its main process
-  (about 16:52, 13.7 GB resident, beside run 53's whole run and an IR
-  stage); its drc, lvs, ir, rtl, mutants, goals, faults and record never
-  reported, and no verdict was written. Two whole runs side by side
-  with another job do not fit this machine's 47 GB; run them one at a
-  time. Started again alone on run 59 (`--only
-  lvs,ir,rtl,mutants,faults,goals`, 18:53 to 19:33): lvs (25 of 25),
-  mutants, rtl, ir (11.2 / 9.50 mV) and faults pass; goals errored,
-  since its two figures (bench_line_cycles, die_area_um2) come from
-  checks outside that selection (it passed in run 53's whole run). DRC
-  was not run on run 59, so there is no verdict for it.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
