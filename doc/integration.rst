@@ -16,6 +16,9 @@ specification and the interface description (``doc/interface.rst``).
 The hand-off database is run 59: the RTL of 1e58c46 through the flow
 of f3decf3 to detailed routing (run 53), then the ECO of 067cc7d; its
 views were written by ``make views`` and read back by the views check.
+``make signoff`` from a clean checkout of 93de962 built the same
+database again (the same routed DEF) with the same sign-off, IR and
+check results (run 60, ``runs/release_run.rst``).
 Sign-off's timing group passes on it in full. The interface timing,
 scan chains, monitor placement, power and IR figures and the open rows
 are its own; the output pads' corner views (section 4) and the first

@@ -86,6 +86,7 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 57    late-sinks          (ac)         final       -0.019    -0.02      +0.002     0         0        --
 58    late-sinks-margin   (ac)         final       -0.026    -0.03      +0.002     0         0        --
 59    capture-registers   067cc7d (ac) final       +0.087    0.00       +0.0024    0         0        --
+60    clean-checkout      93de962      final       +0.087    0.00       +0.0024    0         0        66,094 cells
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -234,7 +235,10 @@ threads (the reference of the README); runs 54 and 55 are ECO trials of
 the read capture delays on run 46's routed database; runs 57 to 59 are
 run 53's routed database through later ECOs, run 59 the reference of
 the README. Figures from sign-off's timing group (run 59's WNS is its
-worst register path); cell counts at synthesis.
+worst register path); cell counts at synthesis. Run 60 is ``make signoff`` from a clean
+checkout of 93de962, which built run 59's database again (the same
+routed DEF) and ran the whole sign-off, ``make ir`` and ``make checks``
+on it; its cell count is sign-off's synthesis figure.
 
 In runs 9, 12 and 15 the WNS is that of the overlay outputs against the
 forwarded clock, judged with ideal clocks (about -1.78 ns in every run);
@@ -253,4 +257,5 @@ in ``routed_chip_2.rst``, runs 19 to 23 in ``routed_chip_3.rst``, runs
 ``routed_chip_5.rst``, runs 27 to 31 in ``routed_chip_6.rst``, runs 32
 to 35 in ``routed_chip_7.rst``, runs 36 to 38 in ``routed_chip_8.rst``, runs
 36e and 39 to 48 in ``routed_chip_9.rst``, runs 49 to 59 in
-``routed_chip_10.rst``.
+``routed_chip_10.rst``, run 60 and the release bars in
+``release_run.rst``.

@@ -62,6 +62,12 @@ FENCES "correction reads", six threads), then the ECO of 067cc7d.
   `runs/signoff.csv` is its record (16 figures). Run 53's whole run
   (before the ECO of 067cc7d) ended the same way, and missed the
   project's clock skew check (0.650 ns), which run 59 meets.
+- `make signoff` from a clean checkout of 93de962 (run 60, 19:48 to
+  23:44, `runs/release_run.rst`) built run 59's database again, the
+  same routed DEF byte for byte, and ended SIGNOFF OPEN (30 passed,
+  routing open on its tool row, its record item 18 of 18 against
+  `runs/signoff.csv`), `ir: PASS` and `checks: 0 of 9 failed`. Every
+  figure that this README gives for run 59 is the same in that run.
 - Power and IR with the virus of af163af: sign-off's power item 142.1
   mW on the virus window on runs 53 and 59, its ir item 11.2 mV (VDD)
   and 9.50 mV (VSS) at 1.0 times (limit 19.2 mV; passed in the whole
@@ -101,12 +107,13 @@ The following table gives the targets against the measured results.
 | Static IR per rail at 1.25 times virus power | 2% (24 mV) | run 59: VDD 13.78 mV (1.15%), VSS 11.84 mV (0.99%) | `make ir` on run 59 (`runs/ir_1p25.rst`, section 9) | met |
 | IR at clock buffers and gates, 1.25 times | 18 mV | run 59: 13.78 mV (buffer), 13.33 mV (gate) | checks clock_ir on run 59 | met |
 | DRC and LVS | nothing found, pass | run 59: drc 0 violations, lvs 25 of 25 (run 53 the same) | whole sign-off on run 59 | met |
-| Full sign-off, four modes, three corners | SIGNOFF PASS | run 59: SIGNOFF OPEN, 29 passed, only the routing tool row open (run 53 the same) | whole sign-off on run 59 | open (tool row) |
+| Full sign-off, four modes, three corners | SIGNOFF PASS | run 59: SIGNOFF OPEN, 29 passed, only the routing tool row open (run 53 the same); run 60 (clean checkout of 93de962, `make signoff`): SIGNOFF OPEN, 30 passed with the record item, the same row open | whole sign-off on runs 59 and 60 | open (tool row) |
 
 ### Sign-off runs on runs 27 to 59
 
 | Run | Checks | Result |
 |---|---|---|
+| 60 (clean checkout of 93de962, `make signoff`; run 59's database built again) | whole run, then `make ir` and `make checks` | SIGNOFF OPEN: 30 passed, routing open on its tool row; record 18 of 18; frozen, rebuilt and levels not applicable; ir PASS; checks 0 of 9 failed |
 | 59 (run 53's routed database, ECO of 067cc7d) | whole run with record | SIGNOFF OPEN: 29 passed, routing open on its tool row; frozen, rebuilt, levels and record not applicable (record written); drc 0 violations, lvs 25 of 25, power 142.1 mW, ir 11.2 / 9.50 mV |
 | 59 | timing group | pass in full: setup met (+0.087 ns worst register path), hold +0.0024 ns; electrical, parasitics, clocks, corners, sdc, constrained, exceptions |
 | 58 (as 57, ECO setup margin 0.15 ns) | timing group | setup -0.026 ns (the same endpoint); skew 0.569 ns |
@@ -188,7 +195,8 @@ corner, clocks (pin slew and port skew), electrical, clock insertion,
 skew and SRAM advance, utilization, hold share, routing layers, scan
 shift, reset X, pinout and views, IR at 1.25 times and at the clock
 cells. On runs 53 and 59, the whole sign-off: every check but the
-routing item's tool row, DRC and LVS included.
+routing item's tool row, DRC and LVS included. `make signoff` from a
+clean checkout (run 60) rebuilds run 59 and repeats those results.
 
 ### What is open
 
@@ -209,8 +217,15 @@ routing item's tool row, DRC and LVS included.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
-- Release 1.0 is not made: the release bars allow nothing open, and
-  the routing item's tool row stays open; no release run, no tag.
+- Release 1.0: the candidate is 93de962, whose clean checkout passed
+  `make signoff` as above (run 60); the commits after it change only
+  the README, the documents, the run records and
+  `flow/interface_slack.py`, a report script that no make target calls.
+  `signoff run --release` was started on run 60's tree at 23:44; the
+  release bars allow nothing open, so the routing item's tool row
+  fails them, and its verdict is recorded in `runs/release_run.rst`
+  once the run has ended. The repository has no remote, so no tag
+  `v1.0` could be pushed, and none was made.
 
 Known weaknesses, from probes, checks and reading:
 
