@@ -368,7 +368,9 @@ estimate, and the analog pads with none.
 
 The chip is not signed off. The whole sign-off on run 59 ended
 SIGNOFF OPEN, with 29 checks passed, DRC and LVS among them, and the
-routing item open on the row below. The following table gives the open
+routing item open on the row below. Release 1.0 is commit 93de962;
+its release bars (``signoff run --release``) fail on that row alone
+(``runs/release_run.rst``). The following table gives the open
 rows of ``signoff/pending`` at run 59 (ECO of 067cc7d).
 
 =================== =============================================================================

@@ -75,6 +75,34 @@ README after this run names run 59's and this one.
 The release bars
 ================
 
-``signoff run signoff/bfd_chip.toml --release -j 8`` was started in the
-same tree at 23:44, alone on the machine. The release bars allow
-nothing open, so the routing item's tool row must make it fail.
+``signoff run signoff/bfd_chip.toml --release -j 8`` ran in the same
+tree (93de962, run 60's build), alone on the machine, from 23:44 to
+00:25:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 713 s
+           fail top_layer: 51 nets above Metal5: bist_done on TopMetal2 at
+           1147.000 3264.000 um, bist_en on TopMetal2 at 993.000 3264.000 um, ...
+           and 46 more [open: tool: the top_layer item counts the 51 signal
+           ports, which stand on the bond pads' TopMetal2 openings ...]
+   PASS  drc          3 of 3 items passed, 2387 s   (591 KLayout rules, density)
+   PASS  lvs          25 of 25 items passed, 1920 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL bfd_chip (not signed off): 30 passed; failed: routing;
+   not applicable: frozen, rebuilt, levels
+
+The release bars allow nothing open, so the pending row of the routing
+item, whose reason starts with ``tool:``, counts as a failure there.
+Every other check passed, with the same figures as run 60's whole run.
+The drc item ran 591 KLayout rules here and 863 in the whole runs of
+runs 59 and 60: sign-off's documentation (its decks topic) says that a
+``--release`` of over 10,000 cells on IHP leaves out the kit's extra
+rules. Those extra rules passed in the whole runs on runs 59 and 60.
+
+Release 1.0 is therefore commit 93de962, not signed off: it fails the
+release bars on the routing item's tool row alone, which stays in
+``signoff/pending`` with its figures (51 ports on bond pads; 0 of
+85,062 routed nets above Metal5 in ``checks/route_layers.tcl``). The
+repository has no remote, so no tag ``v1.0`` could be pushed, and none
+was made.

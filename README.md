@@ -23,7 +23,9 @@ levels of run 31 are in `runs/clock_tree_routed.png`
 
 The design is **not signed off**: sign-off's routing item stays open on
 a tool row (below). The whole sign-off on run 59, the reference, ends
-SIGNOFF OPEN with every other check passed. Figures below come from run 59, unless a row names another
+SIGNOFF OPEN with every other check passed, and so does `make signoff`
+from a clean checkout of 93de962, the commit of release 1.0 (run 60);
+the release bars (`signoff run --release`) fail on that row alone. Figures below come from run 59, unless a row names another
 run or commit: the RTL of 1e58c46 and the bench of af163af, through the
 flow of f3decf3 to detailed routing (run 53, defaults of 5d1ef03:
 FENCES "correction reads", six threads), then the ECO of 067cc7d.
@@ -113,6 +115,7 @@ The following table gives the targets against the measured results.
 
 | Run | Checks | Result |
 |---|---|---|
+| 60 (93de962, release 1.0) | whole run with `--release` | SIGNOFF FAIL: 30 passed, routing failed on its tool row (the release bars allow nothing open); drc ran the main rules only (591), as sign-off does at a release over 10,000 cells |
 | 60 (clean checkout of 93de962, `make signoff`; run 59's database built again) | whole run, then `make ir` and `make checks` | SIGNOFF OPEN: 30 passed, routing open on its tool row; record 18 of 18; frozen, rebuilt and levels not applicable; ir PASS; checks 0 of 9 failed |
 | 59 (run 53's routed database, ECO of 067cc7d) | whole run with record | SIGNOFF OPEN: 29 passed, routing open on its tool row; frozen, rebuilt, levels and record not applicable (record written); drc 0 violations, lvs 25 of 25, power 142.1 mW, ir 11.2 / 9.50 mV |
 | 59 | timing group | pass in full: setup met (+0.087 ns worst register path), hold +0.0024 ns; electrical, parasitics, clocks, corners, sdc, constrained, exceptions |
@@ -217,14 +220,14 @@ clean checkout (run 60) rebuilds run 59 and repeats those results.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
-- Release 1.0: the candidate is 93de962, whose clean checkout passed
-  `make signoff` as above (run 60); the commits after it change only
-  the README, the documents, the run records and
-  `flow/interface_slack.py`, a report script that no make target calls.
-  `signoff run --release` was started on run 60's tree at 23:44; the
-  release bars allow nothing open, so the routing item's tool row
-  fails them, and its verdict is recorded in `runs/release_run.rst`
-  once the run has ended. The repository has no remote, so no tag
+- Release 1.0 is commit 93de962, and it is not signed off. Its clean
+  checkout passed `make signoff` as above (run 60); the commits after
+  it change only the README, the documents, the run records and
+  `flow/interface_slack.py`, a report script that no make target
+  calls. `signoff run --release` on run 60's tree (23:44 to 00:25)
+  ended **SIGNOFF FAIL**: 30 passed, routing failed on its tool row
+  alone, since the release bars allow nothing open
+  (`runs/release_run.rst`). The repository has no remote, so no tag
   `v1.0` could be pushed, and none was made.
 
 Known weaknesses, from probes, checks and reading:
