@@ -13,6 +13,9 @@ SDC_FILE      ?= sdc/bfd_chip_flow.sdc
 # reference run of the README (run 53) used six, as do the defaults here;
 # runs up to 52 used eight unless their record names another count.
 NUM_THREADS   ?= 6
+# Global route, detailed route and the ECO may run at another count, to
+# show that the result does not rest on the router's thread count.
+ROUTE_THREADS ?= $(NUM_THREADS)
 ABC_PERIOD_PS ?= 8333
 PLACE_TIMING  ?= 0
 PLACE_REPAIR  ?= 1
@@ -59,9 +62,13 @@ define run_stage
 	@start=$$(date +%s); \
 	$(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; \
 	echo "$(1): done in $$(( $$(date +%s) - start )) s, log $(FLOW_BUILD)/logs/$(1).log"
+	@for file in $@ $(basename $@).v $(basename $@).def; do \
+	  if test -f $$file; then echo "$$(sha256sum < $$file | cut -c1-64)  $$(basename $$file)"; fi; \
+	done | sort -u -k2 | tee -a $(FLOW_BUILD)/fingerprints.txt | sed 's/^/$(1): sha256 /'
 endef
 
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS)
+ROUTE_RUN    = NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS)
 
 .PHONY: synth floorplan scan pdn place stitch cts repair grt route eco final flow-clean FORCE
 .DELETE_ON_ERROR:
@@ -173,23 +180,23 @@ $(FLOW_BUILD)/4_4_hold_capture.odb: $(FLOW_BUILD)/4_4_hold_capture.sha
 # ----------------------------------------------------------------------------
 
 $(FLOW_BUILD)/5_1_grt.sha: $(FLOW_BUILD)/4_4_hold_capture.odb FORCE
-	$(call update_stamp,$< flow/global_route.tcl flow/trunk_balance.tcl flow/hold_relief.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),)
+	$(call update_stamp,$< flow/global_route.tcl flow/trunk_balance.tcl flow/hold_relief.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.sha
-	$(call run_stage,5_1_grt,$(OPENROAD_RUN) flow/global_route.tcl)
+	$(call run_stage,5_1_grt,$(ROUTE_RUN) flow/global_route.tcl)
 
 # The router's result depends on its thread count, so the count is stamped.
 $(FLOW_BUILD)/5_2_route.sha: $(FLOW_BUILD)/5_1_grt.odb FORCE
-	$(call update_stamp,$< flow/route.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),$(NUM_THREADS))
+	$(call update_stamp,$< flow/route.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.sha
-	$(call run_stage,5_2_route,$(OPENROAD_RUN) flow/route.tcl)
+	$(call run_stage,5_2_route,$(ROUTE_RUN) flow/route.tcl)
 
 $(FLOW_BUILD)/5_3_eco.sha: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call update_stamp,$< flow/eco.tcl flow/hold_relief.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),$(NUM_THREADS))
+	$(call update_stamp,$< flow/eco.tcl flow/hold_relief.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.sha
-	$(call run_stage,5_3_eco,$(OPENROAD_RUN) flow/eco.tcl)
+	$(call run_stage,5_3_eco,$(ROUTE_RUN) flow/eco.tcl)
 
 # ----------------------------------------------------------------------------
 # Final database

@@ -116,6 +116,116 @@ proc design_miss_count {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $fanout_misses}]
 }
 
+# ----------------------------------------------------------------------------
+# Limits of the nets that edits load
+# ----------------------------------------------------------------------------
+
+# An edit that adds a load to a routed net must leave that net within its
+# limits, since no repair follows it. Run 59 on another machine moved four
+# late sinks onto one clock net that then had 12 loads against Liberty's
+# fanout limit of 8, which sign-off holds clock nets to as well. Antenna
+# diodes count as no load, as in sign-off. Capacitance and slew are judged
+# at the slow corner on the extracted net, with the new pin's capacitance
+# and 0.2 fF/um of wire to the nearest pin already on the net, against
+# load_room of each limit; slew is taken to grow with the load.
+set fanout_limit 8
+set load_room    0.80
+set wire_cap_um  0.0002
+
+proc net_fanout {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {OUTPUT INOUT}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Largest Liberty capacitance of a cell pin over the loaded corners
+proc pin_capacitance {master pin} {
+  set largest 0.0
+  foreach lib_pin [get_lib_pins -quiet */$master/$pin] {
+    set value [get_property $lib_pin capacitance]
+    if {$value > $largest} {
+      set largest $value
+    }
+  }
+  return $largest
+}
+
+# Figures of one check of a net's driver, from the timer's report at the
+# slow corner: {limit value}
+proc net_check {kind net_name} {
+  global slow_corner
+  set net [get_nets -quiet $net_name]
+  if {$net eq ""} {
+    return {}
+  }
+  sta::redirect_string_begin
+  sta::report_${kind}_checks $net 1 0 1 [list [sta::find_scene $slow_corner]] max
+  set text [sta::redirect_string_end]
+  set label [expr {$kind eq "capacitance" ? "capacitance" : "slew"}]
+  if {![regexp -line "^max $label\[ \t\]+(\\S+)" $text -> limit] || ![regexp -line "^$label\[ \t\]+(\\S+)" $text -> value]} {
+    return {}
+  }
+  return [list $limit $value]
+}
+
+# Empty when the net takes count more loads of added_cap (pF) in all,
+# else the reason why not. pending counts loads already promised to it.
+proc net_room {net count added_cap {pending 0}} {
+  global fanout_limit load_room
+  set fanout [expr {[net_fanout $net] + $pending + $count}]
+  if {$fanout > $fanout_limit} {
+    return "fanout $fanout over $fanout_limit"
+  }
+  set name [$net getName]
+  set capacitance [net_check capacitance $name]
+  set slew        [net_check slew $name]
+  if {[llength $capacitance] != 2 || [llength $slew] != 2} {
+    return "no capacitance or slew check read for $name"
+  }
+  lassign $capacitance cap_limit cap_now
+  lassign $slew slew_limit slew_now
+  set cap_new [expr {$cap_now + $added_cap}]
+  if {$cap_new > $load_room * $cap_limit} {
+    return [format "capacitance %.4f pF against %.4f" $cap_new $cap_limit]
+  }
+  set slew_new [expr {$cap_now > 0 ? $slew_now * $cap_new / $cap_now : $slew_now}]
+  if {$slew_new > $load_room * $slew_limit} {
+    return [format "slew %.3f ns against %.3f" $slew_new $slew_limit]
+  }
+  return ""
+}
+
+# Capacitance that moving iterm onto net adds: its pin and the wire to the
+# nearest pin on the net
+proc load_capacitance {iterm net} {
+  global wire_cap_um
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  foreach other [$net getITerms] {
+    lassign [$other getAvgXY] found other_x other_y
+    if {!$found} {
+      continue
+    }
+    set distance [ord::dbu_to_microns [expr {abs($other_x - $x) + abs($other_y - $y)}]]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq ""} {
+    set nearest 0.0
+  }
+  return [expr {[pin_capacitance [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]] + $wire_cap_um * $nearest}]
+}
+
 # Pins over their slew or capacitance limit, with the pads that face the
 # board left out (sign-off holds those to their tables' range)
 proc electrical_miss_pins {} {
@@ -643,6 +753,12 @@ dict for {pin slack} $::hold_relief_test_slacks {
     utl::warn FLW 67 [format "Test-mode hold on %s (%.3f ns) left: setup slack %.3f ns." $pin $slack $setup]
     continue
   }
+  set test_net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  set reason [net_room $test_net 0 [pin_capacitance [lindex $best 0] A]]
+  if {$reason ne ""} {
+    utl::warn FLW 92 [format "Test-mode hold on %s (%.3f ns) left: %s on %s." $pin $slack $reason [$test_net getName]]
+    continue
+  }
   lappend test_pins $pin $best
   utl::report [format "Test-mode hold on %s: %.3f ns, %s" $pin $slack [join $best {, }]]
 }
@@ -904,6 +1020,12 @@ if {$round_run} {
       utl::warn FLW 73 [format "Capture delay %s (%.3f ns) left: %.3f ns of hold on its inputs." $name $slack $hold_slack]
       continue
     }
+    set clock_net [[$register findITerm CLK] getNet]
+    set reason [net_room $clock_net 0 [pin_capacitance $cell A]]
+    if {$reason ne ""} {
+      utl::warn FLW 93 [format "Capture delay %s (%.3f ns) left: %s on %s." $name $slack $reason [$clock_net getName]]
+      continue
+    }
     set scan_chain {}
     if {$scan_hold < $cell_fast + $skew_hold_margin} {
       if {[lsearch -exact $test_pins $name/SCD] >= 0} {
@@ -1002,6 +1124,7 @@ if {$round_run} {
       dict set relief_cells $name 1
     }
   }
+  set ::hold_relief_room net_room
   set relief_moves [hold_relief $slow_corner [list $fast_corner typ_1p20V_25C $slow_corner] \
                       $relief_setup_limit $relief_hold_margin $relief_cells $relief_paths]
   hold_relief_report $report_dir/eco_hold_relief.txt $relief_moves
@@ -1024,6 +1147,7 @@ if {$round_run} {
   set lift_hold  0.10
   set lift_ceiling [expr {$earliest_sink + $skew_limit - $lift_room}]
   set lifts {}
+  set lift_pending {}
   foreach clock_pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "is_register_clock == 1"] {
     if {[lmap clock [get_property $clock_pin clocks] {get_name $clock}] ne "clk"} {
       continue
@@ -1065,18 +1189,43 @@ if {$round_run} {
       utl::warn FLW 79 [format "Late clock sink %s (%.3f ns) left: setup %.3f, hold %.3f ns." $name $arrival $setup $hold]
       continue
     }
-    lappend lifts $iterm [[$buffer findITerm A] getNet]
+    set target [[$buffer findITerm A] getNet]
+    set pending {0 0.0}
+    if {[dict exists $lift_pending [$target getName]]} {
+      set pending [dict get $lift_pending [$target getName]]
+    }
+    set added [expr {[lindex $pending 1] + [load_capacitance $iterm $target]}]
+    set reason [net_room $target 1 $added [lindex $pending 0]]
+    if {$reason ne ""} {
+      utl::warn FLW 90 [format "Late clock sink %s (%.3f ns) left: %s on %s." $name $arrival $reason [$target getName]]
+      continue
+    }
+    dict set lift_pending [$target getName] [list [expr {[lindex $pending 0] + 1}] $added]
+    lappend lifts $iterm $target
     utl::report [format "Late clock sink %s: %.3f ns against %.3f allowed, moved above %s (setup %.3f, hold %.3f ns)" \
       $name $arrival $lift_ceiling [$buffer getName] $setup $hold]
   }
   # The nets that the sinks leave are routed afresh with the rest below
   set lift_nets {}
+  set lift_buffers {}
   foreach {iterm net} $lifts {
-    lappend lift_nets [[$iterm getNet] getName]
+    set old_net [$iterm getNet]
+    lappend lift_nets [$old_net getName]
+    dict set lift_buffers [[[$old_net getFirstOutput] getInst] getName] $old_net
     $iterm disconnect
     $iterm connect $net
   }
   utl::report "Late clock sinks moved: [expr {[llength $lifts] / 2}]"
+
+  # A clock buffer whose sinks all moved is removed with its net
+  dict for {name net} $lift_buffers {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy [$block findInst $name]
+      set lift_nets [lsearch -all -inline -not -exact $lift_nets [$net getName]]
+      odb::dbNet_destroy $net
+      utl::report "Clock buffer $name removed: no sink left"
+    }
+  }
 
   # The delay goes in last: once the netlist is edited by odb, the repair
   # commands stop on stale parasitics (EST-0104).
@@ -1276,6 +1425,87 @@ if {[llength $open_ruled] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Electrical limits after the round
+# ----------------------------------------------------------------------------
+
+# Slew, capacitance and fanout in every mode and corner, one session each,
+# on the database as written. Output pads that face the board are left to
+# sign-off, which holds them to their tables' range; antenna diodes count
+# as no load. Any other pin over a limit fails the stage.
+set electrical_session {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set kind ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> kind]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
+      continue
+    }
+    if {$kind eq ""} {
+      puts "ELECTRICAL unparsed $line"
+      continue
+    }
+    if {$kind eq "fanout"} {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      set value [net_fanout [$iterm getNet]]
+      if {$value <= $limit} {
+        continue
+      }
+    }
+    puts "ELECTRICAL $kind $pin $limit $value"
+  }
+  puts "ELECTRICAL end"
+}
+
+set electrical_modes {func capture shift mbist}
+set electrical_jobs {}
+foreach mode $electrical_modes {
+  foreach {corner sram_corner io_corner} $corners {
+    lappend electrical_jobs $mode $corner
+  }
+}
+set electrical_misses {}
+set electrical_checked 0
+while {[llength $electrical_jobs] > 0} {
+  set running {}
+  foreach {mode corner} [lrange $electrical_jobs 0 [expr {2 * $::env(NUM_THREADS) - 1}]] {
+    set ::env(SESSION_CORNER) $corner
+    set script "[list proc net_fanout {net} [info body net_fanout]]\n$electrical_session"
+    lappend running $mode $corner [start_session $script $build_dir/5_3_eco.odb $checked_spef \
+                                     sdc/bfd_chip_$mode.sdc]
+  }
+  set electrical_jobs [lrange $electrical_jobs [expr {2 * $::env(NUM_THREADS)}] end]
+  foreach {mode corner channel} $running {
+    set log [read $channel]
+    set status [catch {close $channel}]
+    set log_name $report_dir/eco_electrical_${mode}_$corner.log
+    set log_file [open $log_name w]
+    puts $log_file $log
+    close $log_file
+    if {$status || ![regexp -line {^ELECTRICAL end$} $log] || [regexp -line {^ELECTRICAL unparsed} $log]} {
+      utl::error FLW 94 "Electrical check of $mode at $corner failed, see $log_name."
+    }
+    foreach line [split $log "\n"] {
+      if {[regexp {^ELECTRICAL (slew|capacitance|fanout) (\S+) (\S+) (\S+)$} $line -> kind pin limit value] &&
+          ![string match */pad $pin]} {
+        lappend electrical_misses [list $mode $corner $kind $pin $limit $value]
+      }
+    }
+    incr electrical_checked
+  }
+}
+set electrical_file [open $report_dir/eco_electrical.txt w]
+puts $electrical_file [format "%-8s %-18s %-12s %-60s %8s %8s" mode corner check pin limit value]
+foreach miss $electrical_misses {
+  puts $electrical_file [format "%-8s %-18s %-12s %-60s %8s %8s" {*}$miss]
+}
+close $electrical_file
+utl::report "Electrical check: $electrical_checked sessions, [llength $electrical_misses] pins over a limit"
+
+# ----------------------------------------------------------------------------
 # Overlay timing after the round
 # ----------------------------------------------------------------------------
 
@@ -1304,6 +1534,7 @@ puts $report [format "%-28s %d" "nets rerouted" [dict size $rerouted]]
 puts $report [format "%-28s %d" "router violations left" $markers]
 puts $report [format "%-28s %d" "antenna nets left" $antenna_nets]
 puts $report [format "%-28s %d of %d" "ruled nets open" [llength $open_ruled] [dict size $ruled_nets]]
+puts $report [format "%-28s %d in %d sessions" "electrical misses, written" [llength $electrical_misses] $electrical_checked]
 puts $report ""
 if {$best_count eq "none"} {
   puts $report "Forwarded clock delay: none inserted"
@@ -1343,3 +1574,7 @@ report_checks -path_delay max -corner $slow_corner -group_path_count 3 -fields {
   -digits 3 > $report_dir/eco_paths_setup.txt
 report_checks -path_delay min -corner $fast_corner -group_path_count 3 \
   -digits 3 > $report_dir/eco_paths_hold.txt
+
+if {[llength $electrical_misses] > 0} {
+  utl::error FLW 95 "[llength $electrical_misses] pins over a slew, capacitance or fanout limit after the ECO, see $report_dir/eco_electrical.txt."
+}

@@ -168,14 +168,20 @@ proc hold_relief {setup_corner hold_corners setup_limit hold_margin eligible {pa
     }
   }
 
-  set moves  {}
-  set clones {}
+  set moves   {}
+  set clones  {}
+  set pending {}
   dict for {load entry} $candidates {
     lassign $entry pin delay_input slack next_pin
     set delay_pin   [get_full_name $delay_input]
     set delay_iterm [sta::sta_to_db_pin $delay_input]
     set worst [hold_relief_new_slack [list $pin] $load $delay_pin $hold_corners]
     if {$worst ne "" && $worst > $hold_margin} {
+      set reason [hold_relief_room pending [sta::sta_to_db_pin $pin] [$delay_iterm getNet]]
+      if {$reason ne ""} {
+        utl::warn FLW 91 "Hold relief of $load left: $reason on [[$delay_iterm getNet] getName]."
+        continue
+      }
       lappend moves [list [sta::sta_to_db_pin $pin] [$delay_iterm getNet] $load \
                        [[$delay_iterm getInst] getName] $slack $worst]
       continue
@@ -198,6 +204,11 @@ proc hold_relief {setup_corner hold_corners setup_limit hold_margin eligible {pa
     }
     set worst [hold_relief_new_slack [list $pin $next_pin] $load $delay_pin $hold_corners]
     if {$worst ne "" && $worst > $hold_margin} {
+      set reason [hold_relief_room pending $iterm [$delay_iterm getNet]]
+      if {$reason ne ""} {
+        utl::warn FLW 91 "Hold relief copy for $load left: $reason on [[$delay_iterm getNet] getName]."
+        continue
+      }
       dict set clones [$inst getName] [list $iterm [$delay_iterm getNet] [sta::sta_to_db_pin $next_pin] \
         "$load, copy for [get_full_name $next_pin]" [[$delay_iterm getInst] getName] $slack $worst]
     }
@@ -258,6 +269,28 @@ proc hold_relief {setup_corner hold_corners setup_limit hold_margin eligible {pa
     }
   }
   return $result
+}
+
+# Where ::hold_relief_room names a procedure, a move or copy must leave the
+# net that it loads within that net's limits: the procedure takes the net,
+# the loads and capacitance added and the loads already promised to the
+# net, and returns a reason or nothing. The pin's own cell stands in for a
+# copy's input.
+proc hold_relief_room {pending_name iterm net} {
+  upvar $pending_name pending
+  if {![info exists ::hold_relief_room] || $::hold_relief_room eq ""} {
+    return ""
+  }
+  set promised {0 0.0}
+  if {[dict exists $pending [$net getName]]} {
+    set promised [dict get $pending [$net getName]]
+  }
+  set added [expr {[lindex $promised 1] + [load_capacitance $iterm $net]}]
+  set reason [$::hold_relief_room $net 1 $added [lindex $promised 0]]
+  if {$reason eq ""} {
+    dict set pending [$net getName] [list [expr {[lindex $promised 0] + 1}] $added]
+  }
+  return $reason
 }
 
 # Rounds until no load moves, since a load behind two delay cells moves one

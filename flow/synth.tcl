@@ -157,7 +157,13 @@ abc -script $abc_script -liberty $stdcell_lib {*}$dont_use_args \
   -constr $abc_constraints -D $period_ps
 
 setundef -zero
+
+# splitnets leaves the module's wires in an order that varied from run to
+# run of one checkout (the same wires in every run, sorted), and insbuf then
+# named and chained the tie and alias buffers differently: four runs gave
+# four netlists. Sorting the design by name after it fixes the order.
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
