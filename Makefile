@@ -9,5 +9,6 @@ include flow/ci.mk
 include flow/checks.mk
 include flow/signoff.mk
 include flow/ir.mk
+include flow/em.mk
 include flow/power.mk
 include flow/units.mk

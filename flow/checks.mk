@@ -13,10 +13,11 @@ SYNTH_NETLIST  ?= $(FLOW_BUILD)/1_synth.v
 SCAN_NETLIST   ?= $(FLOW_BUILD)/6_final.v
 SCAN_CHAINS    ?= $(FLOW_BUILD)/reports/scan_chains.rpt
 CLOCK_IR_DIR   ?= build/ir
+EM_CHECK_IR    ?= $(CLOCK_IR_DIR)
 VIEWS_BUILD    ?= build/views
 
 CHECK_OPENROAD  = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
-CHECK_NAMES    := scan_shift reset_xprop clock_skew hold_share utilization clock_ir route_layers pinout views
+CHECK_NAMES    := scan_shift reset_xprop clock_skew hold_share utilization clock_ir route_layers pinout views em
 
 export CHECK_DIR CHECK_THREADS
 
@@ -74,6 +75,14 @@ check-pinout:
 check-views:
 	$(call run_check,views,VIEWS_DIR=$(VIEWS_BUILD) $(CHECK_OPENROAD) checks/views.tcl)
 
+# $(1) database, $(2) folder of the IR stage's currents, $(3) instance
+# power, $(4) folder for the metal and the report
+em_check = $(PYTHON_EXE) flow/em.py --extract --lef $(EM_TECH_LEF) --ir-dir $(2) --power $(3) \
+  --database $(1) --em-dir $(4) --out $(4)/em.rpt
+
+check-em:
+	$(call run_check,em,$(call em_check,$(CHECK_ODB),$(EM_CHECK_IR),$(EM_POWER),$(CHECK_DIR)/em))
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
@@ -90,6 +99,7 @@ BAD_MESSAGE_clock_ir    := ^FAIL clock_ir: VDD 20.00 mV at [^ ]+
 BAD_MESSAGE_route_layers := ^FAIL route_layers: .*first: case_wire_on_topmetal on TopMetal1
 BAD_MESSAGE_pinout      := ^FAIL pinout: .*det_clk is pad 2 of 15 in its group, not in the middle
 BAD_MESSAGE_views       := ^FAIL views: cannot read .*bfd_chip_slow_1p08V_125C.lib
+BAD_MESSAGE_em          := ^FAIL em: VDD Metal1 ratio 1\.[0-9]{3} at \([0-9.]+, [0-9.]+\)
 
 checks-bad:
 	@failed=0; \
@@ -119,6 +129,8 @@ CASE_BUILD_pinout       = CASE_ODB=$(CASE_DIR)/case.odb $(CHECK_OPENROAD) tests/
 CASE_CHECK_pinout       = CHECK_ODB=$(CASE_DIR)/case.odb $(CHECK_OPENROAD) checks/pinout.tcl
 CASE_BUILD_views        = tests/cases/views_liberty_truncated.sh $(VIEWS_BUILD) $(CASE_DIR)/views
 CASE_CHECK_views        = VIEWS_DIR=$(CASE_DIR)/views $(CHECK_OPENROAD) checks/views.tcl
+CASE_BUILD_em           = tests/cases/em_power_scaled.sh $(EM_POWER) $(CHECK_ODB) $(CASE_DIR)
+CASE_CHECK_em           = $(call em_check,$(CHECK_ODB),$(CASE_DIR)/ir,$(CASE_DIR)/power.tsv,$(CASE_DIR)/em)
 
 # The case is built from the real input, and the check must then fail on it
 # with the message above.

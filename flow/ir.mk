@@ -13,13 +13,16 @@ IR_RAILS    := VDD VSS
 
 IR_OUTPUTS  := $(foreach rail,$(IR_RAILS),$(IR_DIR)/$(rail).rpt $(IR_DIR)/$(rail).voltage.csv $(IR_DIR)/$(rail).png)
 
-ir: $(IR_OUTPUTS)
+IR_CURRENTS := $(foreach rail,$(IR_RAILS),$(IR_DIR)/$(rail).current.csv)
 
-# The clock IR check reads the reports and maps, so make keeps them.
-.SECONDARY: $(IR_OUTPUTS)
+ir: $(IR_OUTPUTS) $(IR_CURRENTS)
+
+# The clock IR and EM checks read the reports, maps and segment currents,
+# so make keeps them.
+.SECONDARY: $(IR_OUTPUTS) $(IR_CURRENTS)
 
 # The solver holds one rail at a time, so each rail has its own session.
-$(IR_DIR)/%.rpt $(IR_DIR)/%.voltage.csv: $(IR_ODB) $(IR_POWER) flow/ir.tcl flow/clock_cells.tcl
+$(IR_DIR)/%.rpt $(IR_DIR)/%.voltage.csv $(IR_DIR)/%.current.csv: $(IR_ODB) $(IR_POWER) flow/ir.tcl flow/clock_cells.tcl
 	@mkdir -p $(IR_DIR)
 	@echo "ir $*: started $$(date +%T)"
 	@start=$$(date +%s); \

@@ -193,7 +193,8 @@ foreach shapes $feeds {
 
 set start [clock seconds]
 with_output_to_variable solver_lines [list analyze_power_grid -net $rail \
-  -voltage_file $ir_dir/$rail.voltage.csv -error_file $ir_dir/$rail.errors.rpt]
+  -voltage_file $ir_dir/$rail.voltage.csv -error_file $ir_dir/$rail.errors.rpt \
+  -enable_em -em_outfile $ir_dir/$rail.current.csv]
 puts $solver_lines
 set solve_seconds [expr {[clock seconds] - $start}]
 if {![regexp {Worstcase IR drop:\s*([0-9.eE+-]+)} $solver_lines - grid_worst_volts]} {
