@@ -23,7 +23,7 @@ export CHECK_DIR CHECK_THREADS
 
 # The check-bad-NAME targets come from a pattern rule, which make does not
 # search for a phony target, so they are left off this list.
-.PHONY: checks checks-bad $(addprefix check-,$(CHECK_NAMES))
+.PHONY: checks checks-bad eco-bad $(addprefix check-,$(CHECK_NAMES))
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -145,4 +145,27 @@ check-bad-%:
 	  grep "^FAIL" $(CASE_DIR)/check.log; exit 1; \
 	else \
 	  echo "PASS case $*: $$(grep -E '$(BAD_MESSAGE_$*)' $(CASE_DIR)/check.log)"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Bad input of the ECO's closing electrical check
+# ----------------------------------------------------------------------------
+
+# A copy of the routed database with one clock net over the fanout limit,
+# on which the ECO must fail. It takes as long as the ECO, so checks-bad
+# leaves it out.
+ECO_BAD_DIR ?= $(CHECK_BAD_DIR)/eco
+
+eco-bad:
+	@mkdir -p $(ECO_BAD_DIR)/logs $(ECO_BAD_DIR)/reports
+	@cp $(FLOW_BUILD)/4_4_hold_capture.odb $(ECO_BAD_DIR)/
+	@CASE_ODB_IN=$(FLOW_BUILD)/5_2_route.odb CASE_ODB_OUT=$(ECO_BAD_DIR)/5_2_route.odb \
+	  $(CHECK_OPENROAD) tests/cases/eco_clock_fanout.tcl > $(ECO_BAD_DIR)/case.log 2>&1 \
+	  || { echo "FAIL case eco: the bad input was not built, see $(ECO_BAD_DIR)/case.log"; exit 1; }
+	@if FLOW_BUILD=$(ECO_BAD_DIR) $(OPENROAD_RUN) flow/eco.tcl > $(ECO_BAD_DIR)/eco.log 2>&1; then \
+	  echo "FAIL case eco: the ECO passed its bad input"; exit 1; \
+	elif ! grep -q "FLW-0095" $(ECO_BAD_DIR)/eco.log || ! grep -q " fanout " $(ECO_BAD_DIR)/reports/eco_electrical.txt; then \
+	  echo "FAIL case eco: the ECO failed, but not on fanout"; tail -n 5 $(ECO_BAD_DIR)/eco.log; exit 1; \
+	else \
+	  echo "PASS case eco: $$(grep '^CASE' $(ECO_BAD_DIR)/case.log); $$(grep FLW-0095 $(ECO_BAD_DIR)/eco.log)"; \
 	fi

@@ -204,18 +204,23 @@ proc net_room {net count added_cap {pending 0}} {
   return ""
 }
 
+proc iterm_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc iterm_distance {first second} {
+  lassign [$first getAvgXY] found first_x first_y
+  lassign [$second getAvgXY] found second_x second_y
+  return [ord::dbu_to_microns [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]]
+}
+
 # Capacitance that moving iterm onto net adds: its pin and the wire to the
 # nearest pin on the net
 proc load_capacitance {iterm net} {
   global wire_cap_um
-  lassign [$iterm getAvgXY] found x y
   set nearest ""
   foreach other [$net getITerms] {
-    lassign [$other getAvgXY] found other_x other_y
-    if {!$found} {
-      continue
-    }
-    set distance [ord::dbu_to_microns [expr {abs($other_x - $x) + abs($other_y - $y)}]]
+    set distance [iterm_distance $iterm $other]
     if {$nearest eq "" || $distance < $nearest} {
       set nearest $distance
     }
@@ -1142,9 +1147,11 @@ if {$round_run} {
   # session reads that skew 0.06 ns wider than the check (run 57), so no
   # further room is kept. The move is an edit by odb, so it comes after
   # the repairs.
-  set lift_room  0.0
-  set lift_setup 0.20
-  set lift_hold  0.10
+  set lift_room   0.0
+  set lift_setup  0.20
+  set lift_hold   0.10
+  set lift_spread 0.05
+  set lift_reach  150.0
   set lift_ceiling [expr {$earliest_sink + $skew_limit - $lift_room}]
   set lifts {}
   set lift_pending {}
@@ -1189,21 +1196,57 @@ if {$round_run} {
       utl::warn FLW 79 [format "Late clock sink %s (%.3f ns) left: setup %.3f, hold %.3f ns." $name $arrival $setup $hold]
       continue
     }
+    # The buffer's input net first, then the other nets at that level of
+    # the same branch, nearest first, whose drivers switch within
+    # lift_spread of its driver
     set target [[$buffer findITerm A] getNet]
-    set pending {0 0.0}
-    if {[dict exists $lift_pending [$target getName]]} {
-      set pending [dict get $lift_pending [$target getName]]
+    set choices [list $target]
+    set upper [$target getFirstOutput]
+    if {$upper ne "NULL" && [string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]] &&
+        [[[$upper getInst] findITerm A] getNet] ne "NULL"} {
+      set upper_arrival [iterm_arrival $upper]
+      set siblings {}
+      foreach load [[[[$upper getInst] findITerm A] getNet] getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || $cell eq [$upper getInst] ||
+            ![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+          continue
+        }
+        set output [$cell findITerm X]
+        set distance [iterm_distance $iterm $output]
+        if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" || $distance > $lift_reach ||
+            abs([iterm_arrival $output] - $upper_arrival) > $lift_spread} {
+          continue
+        }
+        lappend siblings [list $distance [$output getNet]]
+      }
+      foreach entry [lsort -real -index 0 $siblings] {
+        lappend choices [lindex $entry 1]
+      }
     }
-    set added [expr {[lindex $pending 1] + [load_capacitance $iterm $target]}]
-    set reason [net_room $target 1 $added [lindex $pending 0]]
-    if {$reason ne ""} {
-      utl::warn FLW 90 [format "Late clock sink %s (%.3f ns) left: %s on %s." $name $arrival $reason [$target getName]]
+    set chosen  ""
+    set reasons {}
+    foreach candidate $choices {
+      set pending {0 0.0}
+      if {[dict exists $lift_pending [$candidate getName]]} {
+        set pending [dict get $lift_pending [$candidate getName]]
+      }
+      set added [expr {[lindex $pending 1] + [load_capacitance $iterm $candidate]}]
+      set reason [net_room $candidate 1 $added [lindex $pending 0]]
+      if {$reason eq ""} {
+        set chosen $candidate
+        break
+      }
+      lappend reasons "$reason on [$candidate getName]"
+    }
+    if {$chosen eq ""} {
+      utl::warn FLW 90 [format "Late clock sink %s (%.3f ns) left: %s." $name $arrival [join $reasons {; }]]
       continue
     }
-    dict set lift_pending [$target getName] [list [expr {[lindex $pending 0] + 1}] $added]
-    lappend lifts $iterm $target
-    utl::report [format "Late clock sink %s: %.3f ns against %.3f allowed, moved above %s (setup %.3f, hold %.3f ns)" \
-      $name $arrival $lift_ceiling [$buffer getName] $setup $hold]
+    dict set lift_pending [$chosen getName] [list [expr {[lindex $pending 0] + 1}] $added]
+    lappend lifts $iterm $chosen
+    utl::report [format "Late clock sink %s: %.3f ns against %.3f allowed, moved above %s onto %s (setup %.3f, hold %.3f ns)" \
+      $name $arrival $lift_ceiling [$buffer getName] [$chosen getName] $setup $hold]
   }
   # The nets that the sinks leave are routed afresh with the rest below
   set lift_nets {}
