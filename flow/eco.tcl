@@ -678,16 +678,20 @@ proc test_hold_pins {database spef} {
   return $pins
 }
 
-# Delay cells by their delay at the fast and the slow corner, rounded the
-# safe way for each use. A scan-data pin (SCD) is used only in shift, at
-# the tester's 40 ns, so its setup under the flow constraints, which time
-# it at 8.333 ns with scan_en free, does not bound it.
-set test_margin 0.03
+# Delay cells by their least delay at the fast corner (1 fF, 10 ps edge:
+# 0.076, 0.113 and 0.237 ns in OpenSTA on the kit's Liberty) and a bound
+# on their delay at the slow one. With 0.10, 0.15 and 0.25 here, run 61's
+# two sd1 cells gave 0.164 ns where 0.20 was counted, and the removal of
+# rst_n into a reset synchronizer missed by 0.001 ns at sign-off, from
+# -0.145 ns in this session. A scan-data pin (SCD) is used only in shift,
+# at the tester's 40 ns, so its setup under the flow constraints, which
+# time it at 8.333 ns with scan_en free, does not bound it.
+set test_margin 0.05
 set test_window 1.50
 set test_cells {
-  sg13g2_dlygate4sd1_1 {0.10 0.40}
-  sg13g2_dlygate4sd2_1 {0.15 0.50}
-  sg13g2_dlygate4sd3_1 {0.25 0.90}
+  sg13g2_dlygate4sd1_1 {0.075 0.40}
+  sg13g2_dlygate4sd2_1 {0.11  0.50}
+  sg13g2_dlygate4sd3_1 {0.23  0.90}
 }
 # Chains of one to length cells, each as a sorted list of cell names
 proc test_chains {cells length} {
@@ -750,7 +754,7 @@ dict for {pin slack} $::hold_relief_test_slacks {
   set need [expr {$test_margin - $slack}]
   lassign [quickest_chain $test_cells 4 $need] best best_slow
   if {$best eq ""} {
-    set best [lrepeat [expr {int(ceil($need / 0.25))}] sg13g2_dlygate4sd3_1]
+    set best [lrepeat [expr {int(ceil($need / [lindex [dict get $test_cells sg13g2_dlygate4sd3_1] 0]))}] sg13g2_dlygate4sd3_1]
     set best_slow [lindex [chain_delays $test_cells $best] 1]
   }
   set setup [get_property [get_pins $pin] slack_max]
