@@ -151,21 +151,21 @@ check-bad-%:
 # Bad input of the ECO's closing electrical check
 # ----------------------------------------------------------------------------
 
-# A copy of the routed database with one clock net over the fanout limit,
-# on which the ECO must fail. It takes as long as the ECO, so checks-bad
-# leaves it out.
+# The ECO runs on the routed database in a copy of the project whose mode
+# constraints cap fanout at 6, and must fail on fanout in its closing
+# check. It takes as long as the ECO, so checks-bad leaves it out.
 ECO_BAD_DIR ?= $(CHECK_BAD_DIR)/eco
 
 eco-bad:
 	@mkdir -p $(ECO_BAD_DIR)/logs $(ECO_BAD_DIR)/reports
-	@cp $(FLOW_BUILD)/4_4_hold_capture.odb $(ECO_BAD_DIR)/
-	@CASE_ODB_IN=$(FLOW_BUILD)/5_2_route.odb CASE_ODB_OUT=$(ECO_BAD_DIR)/5_2_route.odb \
-	  $(CHECK_OPENROAD) tests/cases/eco_clock_fanout.tcl > $(ECO_BAD_DIR)/case.log 2>&1 \
+	@cp $(FLOW_BUILD)/4_4_hold_capture.odb $(FLOW_BUILD)/5_2_route.odb $(ECO_BAD_DIR)/
+	@tests/cases/eco_fanout_limit.sh . $(ECO_BAD_DIR)/tree > $(ECO_BAD_DIR)/case.log 2>&1 \
 	  || { echo "FAIL case eco: the bad input was not built, see $(ECO_BAD_DIR)/case.log"; exit 1; }
-	@if FLOW_BUILD=$(ECO_BAD_DIR) $(OPENROAD_RUN) flow/eco.tcl > $(ECO_BAD_DIR)/eco.log 2>&1; then \
+	@if (cd $(ECO_BAD_DIR)/tree && FLOW_BUILD=$(abspath $(ECO_BAD_DIR)) $(OPENROAD_RUN) flow/eco.tcl) \
+	    > $(ECO_BAD_DIR)/eco.log 2>&1; then \
 	  echo "FAIL case eco: the ECO passed its bad input"; exit 1; \
 	elif ! grep -q "FLW-0095" $(ECO_BAD_DIR)/eco.log || ! grep -q " fanout " $(ECO_BAD_DIR)/reports/eco_electrical.txt; then \
 	  echo "FAIL case eco: the ECO failed, but not on fanout"; tail -n 5 $(ECO_BAD_DIR)/eco.log; exit 1; \
 	else \
-	  echo "PASS case eco: $$(grep '^CASE' $(ECO_BAD_DIR)/case.log); $$(grep FLW-0095 $(ECO_BAD_DIR)/eco.log)"; \
+	  echo "PASS case eco: $$(grep FLW-0095 $(ECO_BAD_DIR)/eco.log)"; \
 	fi
