@@ -340,6 +340,24 @@ VDD drop at 1.0 times          11.2 mV (0.93%)   11.4 mV (0.95%)   10.1 mV (0.84
 VSS drop at 1.0 times          9.50 mV (0.79%)   9.38 mV (0.78%)   8.91 mV (0.74%)   19.2 mV (1.6%)
 ============================== ================= ================= ================= ===================
 
+The power virus is the testbench run ``test=workload``. Its image,
+changed after release 1.0, is a comb with a tooth every twelve columns
+and, between the teeth, short ridges three columns apart that merge into the comb
+every 16 rows, streamed as 32 lines of 2,048 pixels at the full detector
+rate with no gap between lines. Every labelled row of its steady section
+starts a record group at each of about 600 runs and makes 27 to 32
+alias links. The steady section runs from ``virus_start_ns`` to
+``virus_end_ns`` (311,088 to 884,540 ns), which sign-off's power item
+takes by name. ``make power-run RUN=test=workload`` writes its activity
+over that section, from the RTL and from the final netlist named by
+``POWER_NETLIST`` (``POWER_DATABASE`` names the database), into
+``$POWER_BUILD/runs/test=workload/`` with its power by instance. On run
+59 it gives 144.82 mW at the typical corner, the most of the bench's
+runs (the run record *Power virus: activity, merges and power of the
+bench runs*). The figures in the tables of this section were taken with
+the earlier image; sign-off's power and ir items have not been run with
+the new one.
+
 The following table gives the static drop at 1.25 times the power-virus
 power, as specification 13.4 states the limits, from ``flow/ir.tcl`` on
 run 59's final database with sign-off's instance power of that run

@@ -693,6 +693,12 @@ exceeds 40 cycles, in which at most 40/1.6 + 2 = 27 pixels arrive, each
 taking at most one entry. The buffer therefore holds at most 27 of its
 32 entries, with 5 entries (8 cycles at one pixel a cycle) as margin.
 The RTL checks this bound in simulation while STATUS.LINE_ERR is clear.
+Images inside these conditions have nevertheless passed it in
+simulation of the RTL: ridges three columns apart across the line,
+every run a record group of its own, with new ridges taking labels from
+the free list. The lag then grew from row to row (the run record *Power
+virus: activity, merges and power of the bench runs*, section 4), and
+the cause was not traced.
 
 The following legal images lie outside these conditions and can fill
 the buffer:
@@ -736,6 +742,39 @@ assembled, the state of a cut row and any row end still waiting. None
 of this counts as a loss. PIX_LOSS and PIXEL_DROP are kept through the
 pipeline reset. They are cleared only by the chip reset and when RUN
 goes from 0 to 1.
+
+The number of alias links that a row can keep making is bounded by the
+labels. Every link turns a root into an alias (8.3), and roots are made
+only by runs that allocate a label, since a component that splits into
+several runs keeps one root. A run allocates only when it touches no
+run of the previous row, and no later run of its own row can touch it,
+so a label that becomes an alias in row y was allocated in row y-1 or
+earlier. It is free again at the start of row y+2 (8.2). At the end of
+row y the labels that rows y-1, y and y+1 make aliases are therefore
+all held at once, beside the S labels of roots that survive and of
+closed components that are not yet free. With A(y) the links of row y:
+
+.. code-block:: text
+
+   A(y-1) + A(y) + A(y+1) <= 512 - S
+
+A link of row y+1 leaves its surviving root held at the end of row y,
+so S is at least 1 while links go on. Over a long window, therefore, a
+row makes at most
+
+.. code-block:: text
+
+   A_max = floor((512 - S) / 3) = 170 alias links   (S = 1)
+
+The conditions of this section bound a row less tightly. Runs start at
+least three columns apart, so a 2,048-pixel row holds at most 683 runs,
+and a row makes at most one link fewer than the previous-row runs with
+distinct roots that it touches, 682. A single row can make up to 511
+links, as the 511-merge staircase does, but the rows next to it then
+make almost none. A component that closes gives back its root only at
+the start of the fourth row after its last row of pixels (8.2, 8.5), so
+components that close every few rows raise S, and each label that they
+hold lowers A_max by a third.
 
 8.5 Closing
 -----------
@@ -1173,9 +1212,18 @@ The self-checking testbench drives the chip's pins, reads registers
 over SPI, and compares every overlay value and every queued record with
 the model. It was written from this specification by a different author
 than the RTL. Its runs, under 40 s together, are listed in the README.
-The run ``test=workload`` is the power virus: a dense, high-contrast
-image at the full detector rate, 2,048 pixels a line with no gap
-between lines, that keeps every filter stage toggling and makes the
-largest number of merges a line allows. It prints ``FIGURE line_cycles``
-from LINE_CYCLES and ``FIGURE virus_start_ns`` and ``virus_end_ns``
-around its steady section, which set the window of the power analysis.
+The run ``test=workload`` is the power virus. It streams 32 lines of
+2,048 pixels at the full detector rate with no gap between lines: a comb
+with a tooth every twelve columns, and between the teeth short ridges
+three columns apart that merge into the comb every 16 rows. Every
+labelled row of its steady section holds 592 to 617 runs, most of them
+starting a record group of their own, and makes 27 to 32 alias links,
+against the 170 a row that 8.4 allows over a long window, and one or
+two of its components close in every such row. On the layout of release
+1.0, at the typical corner, it draws the most power of the bench's runs
+in total and in the labeler, and every filter stage toggles (the run
+record *Power virus: activity, merges and power of the bench runs*,
+sections 3 to 7). It prints
+``FIGURE line_cycles`` from LINE_CYCLES and ``FIGURE virus_start_ns`` and
+``virus_end_ns`` around its steady section, which set the window of the
+power analysis.

@@ -1132,19 +1132,19 @@ class bfd_tb_env;
     real start_ns;
     real end_ns;
     bit [15:0] value;
-    rows = 30;
+    rows = 32;
     write_config(2048, 30, 64, 8, 65535, 192);
-    workload_image(image, rows - 3);
+    workload_image(image, rows);
     start_run(CTRL_IE_REC);
     poller_enable = 1;
     poll_interval = 4000.0;
 
-    // The window opens one row late, because the first centre row is
-    // built from replicated border rows while the contrast estimator still
-    // works from its start values.
+    // Labelled row y is worked while image row y+2 streams. The window
+    // opens as row 11 starts, with labelled row 9, well clear of row 2, in
+    // which the first ridges of most gaps take their labels at once.
     for (int row = 0; row < rows; row++) begin
       send_row(row, 2048);
-      if (row == 3) begin
+      if (row == 11) begin
         wait_queue_below(2048);
         start_ns = $realtime;
       end

@@ -238,38 +238,69 @@ package bfd_tb_images_pkg;
     end
   endfunction
 
-  // Vertical ridges three columns apart on rows 0 to last_row, crossed by
-  // a bar on last_row that makes about 490 alias links. There are more
-  // ridges than labels, so the last WORKLOAD_TEETH ridges hang from a comb
-  // on row 0 and share one label. The teeth sit side by side because a
-  // label met again after other labels of the same row stalls the record
-  // unit, and the pixel buffer then passes its bound. The short ridge at
-  // column 2,044 closes before the bar and gives the run a record to check.
-  // One band is kept because the quiet rows between stacked bands draw
-  // less power than ridge rows.
+  // A comb hangs from a bar on row 0 with a tooth every twelve columns, and
+  // each gap between teeth holds three ridges three columns apart, so that
+  // nearly every run of a row starts a record group of its own. The comb's
+  // label comes back only every fourth run, late enough not to wait for
+  // its own write in the record unit; every third run stalls it. The
+  // ridges of a gap live for WORKLOAD_CYCLE - 2 rows: the left two then
+  // join the left tooth through a bar on their last row, the right one
+  // joins the right tooth two rows later, and in every ninth gap it closes
+  // instead, a row early because it needs three clear rows without its
+  // bar. New ridges start after two clear rows, since the filter fills a
+  // gap of one. Neighbouring gaps start their cycles a row apart.
   //
-  // Ridges from row 0 start the contrast estimator's column state at the
-  // ridge value. A ridge pixel is the 12-bit complement of the background,
-  // so every pixel bit toggles at a ridge edge, and a height of 3,601
-  // counts puts the ridge's STRENGTH just below 64, with six overlay bits
-  // set.
+  // An alias link holds a label for three rows, a ridge one for every row
+  // that it lives, and both cost the record unit about the same, so a
+  // shorter cycle gives more links and less labeler power. A ridge pixel
+  // is the 12-bit complement of the background, so every pixel bit
+  // toggles at a ridge edge.
   localparam int WORKLOAD_BACKGROUND = 247;
   localparam int WORKLOAD_RIDGE      = 3601;
-  localparam int WORKLOAD_RIDGES     = 676;
-  localparam int WORKLOAD_TEETH      = 185;
+  localparam int WORKLOAD_NOISE      = 15;
+  localparam int WORKLOAD_PITCH      = 12;
+  localparam int WORKLOAD_CYCLE      = 16;
+  localparam int WORKLOAD_SHIFT      = 2;
+  localparam int WORKLOAD_CLOSING    = 9;
+  localparam int WORKLOAD_FIRST_ROW  = 3;
 
-  function automatic void workload_image(bfd_image image, int last_row);
-    int comb_first;
+  function automatic void workload_image(bfd_image image, int rows);
+    int gap;
+    int tooth;
     image.clear();
     image.background = WORKLOAD_BACKGROUND;
-    image.noise      = 15;
+    image.noise      = WORKLOAD_NOISE;
     image.noise_seed = 7;
-    for (int ridge = 0; ridge < WORKLOAD_RIDGES; ridge++)
-      image.vertical(8 + 3 * ridge, 0, last_row, WORKLOAD_RIDGE);
-    comb_first = 8 + 3 * (WORKLOAD_RIDGES - WORKLOAD_TEETH);
-    image.horizontal(0, comb_first, 8 + 3 * (WORKLOAD_RIDGES - 1), WORKLOAD_RIDGE);
-    image.horizontal(last_row, 6, 2040, WORKLOAD_RIDGE);
-    image.vertical(2044, 0, last_row - 8, WORKLOAD_RIDGE);
+    image.horizontal(0, 8, 2040, WORKLOAD_RIDGE);
+    gap = 0;
+    for (tooth = 8; tooth + WORKLOAD_PITCH <= 2040; tooth += WORKLOAD_PITCH) begin
+      image.vertical(tooth, 0, rows, WORKLOAD_RIDGE);
+      for (int side = 0; side < 2; side++) begin
+        int phase;
+        phase = (gap + side * WORKLOAD_SHIFT) % WORKLOAD_CYCLE;
+        for (int top = WORKLOAD_FIRST_ROW + phase - WORKLOAD_CYCLE; top < rows; top += WORKLOAD_CYCLE) begin
+          int first;
+          int last;
+          first = (top < WORKLOAD_FIRST_ROW) ? WORKLOAD_FIRST_ROW : top;
+          last  = top + WORKLOAD_CYCLE - 3;
+          if (last < WORKLOAD_FIRST_ROW)
+            continue;
+          if (side == 0) begin
+            image.vertical(tooth + 3, first, last, WORKLOAD_RIDGE);
+            image.vertical(tooth + 6, first, last, WORKLOAD_RIDGE);
+            image.horizontal(last, tooth, tooth + 6, WORKLOAD_RIDGE);
+          end
+          else if (gap % WORKLOAD_CLOSING != 0) begin
+            image.vertical(tooth + 9, first, last, WORKLOAD_RIDGE);
+            image.horizontal(last, tooth + 9, tooth + WORKLOAD_PITCH, WORKLOAD_RIDGE);
+          end
+          else
+            image.vertical(tooth + 9, first, last - 1, WORKLOAD_RIDGE);
+        end
+      end
+      gap++;
+    end
+    image.vertical(tooth, 0, rows, WORKLOAD_RIDGE);
   endfunction
 
   // Vertical ridges every four columns; ridge k counted from the east

@@ -119,25 +119,29 @@ module bfd_power_probe;
 
   // Only the RTL has the labeler's own signals. Each cycle with alias_valid
   // high makes one alias link (specification 8.3), counted against the
-  // labeller row in which it is made.
+  // labeller row in which it is made. Every row that the merge rule works
+  // on inside the window is listed, with or without runs, so the first and
+  // the last row may be partial.
 `ifdef PROBE_MERGES
   localparam int ROWS = 65536;
 
   int unsigned merges [ROWS];
   int unsigned runs   [ROWS];
   bit          seen   [ROWS];
+  int          first_row = -1;
+  int          last_row  = -1;
 
   always @(posedge tb.dut.u_core.u_labeler.clk)
     if (window_open && !window_closed) begin
-      if (tb.dut.u_core.u_labeler.alias_valid) begin
+      seen[tb.dut.u_core.u_labeler.u_merge.row] = 1;
+      if (first_row < 0)
+        first_row = tb.dut.u_core.u_labeler.u_merge.row;
+      last_row = tb.dut.u_core.u_labeler.u_merge.row;
+      if (tb.dut.u_core.u_labeler.alias_valid)
         merges[tb.dut.u_core.u_labeler.u_merge.row]++;
-        seen[tb.dut.u_core.u_labeler.u_merge.row] = 1;
-      end
       if (tb.dut.u_core.u_labeler.run_valid && tb.dut.u_core.u_labeler.run_ready
-          && tb.dut.u_core.u_labeler.run_present) begin
+          && tb.dut.u_core.u_labeler.run_present)
         runs[tb.dut.u_core.u_labeler.u_merge.row]++;
-        seen[tb.dut.u_core.u_labeler.u_merge.row] = 1;
-      end
     end
 
   function automatic void report_merges();
@@ -153,6 +157,7 @@ module bfd_power_probe;
           most = merges[row];
       end
     $display("PROBE merges_max %0d over %0d rows", most, rows_seen);
+    $display("PROBE rows first %0d last %0d", first_row, last_row);
   endfunction
 `else
   function automatic void report_merges();

@@ -18,9 +18,9 @@ STEP_NS = 20000.0
 SCOPE = 'bfd_power_probe/tb/dut'
 SIM_END_NS = 5.0e6
 
-# Labels are 9 bits and all 512 may be live (specification 8.2), and every
-# alias link joins two live roots, so one row makes at most 511 links.
-MERGE_LIMIT = 511
+# Alias links that a row can make and keep making on every row of a long
+# window (specification 8.4): each link holds a label for three rows.
+MERGE_BOUND = 170
 
 UNITS = [
     ('filter bank',    'u_core/u_filter_bank/'),
@@ -373,9 +373,9 @@ def windows_of(run):
 # Activity and power
 # ----------------------------------------------------------------------------
 
-def activity(run):
+def activity(run, kinds=('rtl', 'gate')):
     for name, from_ns, to_ns in windows_of(run):
-        for kind in ('rtl', 'gate'):
+        for kind in kinds:
             saif = os.path.join(run_dir(run), f'{kind}_{name}.saif')
             log = saif.replace('.saif', '.log')
             if os.path.exists(saif) and os.path.getmtime(saif) > os.path.getmtime(os.path.join(BUILD, kind, 'probe')):
@@ -439,24 +439,56 @@ def read_power(table, log):
 # Merges per line
 # ----------------------------------------------------------------------------
 
-def merges():
-    run = 'test=workload'
-    from_ns, to_ns = window(run)['virus']
-    directory = run_dir(run)
-    text = open(os.path.join(directory, 'rtl_virus.log')).read()
+def row_links(run, name):
+    """Runs and alias links of every full labelled row in a window (RTL)."""
+    log = os.path.join(run_dir(run), f'rtl_{name}.log')
+    text = open(log).read()
+    edges = re.search(r'^PROBE rows first (-?\d+) last (-?\d+)', text, re.M)
+    if not edges:
+        sys.exit(f'{log}: no PROBE rows line; the RTL probe predates the row count')
     rows = [(int(row), int(runs), int(count)) for row, runs, count in
             re.findall(r'^PROBE row (\d+) runs (\d+) merges (\d+)', text, re.M)]
+    # The rows at the window's edges are worked on only in part.
+    partial = {int(edges.group(1)), int(edges.group(2))}
+    return [row for row in rows if row[0] not in partial]
+
+
+def link_summary(rows):
     if not rows:
-        sys.exit('no PROBE row line in the workload RTL log')
-    lines = [f'Merges per labelled row of {run} in [{from_ns:.0f}, {to_ns:.0f}] ns (RTL):', '',
-             f'{"row":>5} {"runs":>6} {"merges":>7}']
-    lines += [f'{row:>5} {runs:>6} {count:>7}' for row, runs, count in rows]
-    most = max(count for _, _, count in rows)
-    lines += ['', f'most merges in one row: {most} of at most {MERGE_LIMIT}',
-              f'mean merges per row:    {sum(c for _, _, c in rows) / len(rows):.1f} over {len(rows)} rows']
+        return None
+    counts = [count for _, _, count in rows]
+    return {'rows': len(rows), 'mean': sum(counts) / len(counts), 'least': min(counts), 'most': max(counts),
+            'runs': sum(runs for _, runs, _ in rows) / len(rows)}
+
+
+def merges(runs=None):
+    runs = runs or ['test=workload']
+    lines = [f'Alias links per full labelled row (RTL probe), bound {MERGE_BOUND} a row (specification 8.4):', '',
+             f'{"run":<22} {"window":<7} {"from_ns":>8} {"to_ns":>8} {"rows":>5} {"runs":>7} {"mean":>7} '
+             f'{"least":>6} {"most":>6}']
+    summaries = {}
+    for run in runs:
+        window(run)
+    with concurrent.futures.ThreadPoolExecutor(THREADS) as pool:
+        list(pool.map(lambda run: activity(run, ('rtl',)), runs))
+    for run in runs:
+        for name, from_ns, to_ns in windows_of(run):
+            summary = link_summary(row_links(run, name))
+            summaries[(run, name)] = summary
+            if summary is None:
+                lines.append(f'{run:<22} {name:<7} {from_ns:>8.0f} {to_ns:>8.0f} {0:>5} {"no full labelled row":>29}')
+                continue
+            lines.append(f'{run:<22} {name:<7} {from_ns:>8.0f} {to_ns:>8.0f} {summary["rows"]:>5} '
+                         f'{summary["runs"]:>7.1f} {summary["mean"]:>7.1f} {summary["least"]:>6} {summary["most"]:>6}')
+    virus_rows = row_links('test=workload', 'virus')
+    if not virus_rows:
+        sys.exit('no full labelled row in the workload window')
+    lines += ['', 'Rows of the test=workload virus window:', '', f'{"row":>5} {"runs":>6} {"links":>6}']
+    lines += [f'{row:>5} {runs:>6} {count:>6}' for row, runs, count in virus_rows]
     text = '\n'.join(lines) + '\n'
     open(os.path.join(BUILD, 'merges.txt'), 'w').write(text)
     print(text)
+    return summaries
 
 
 # ----------------------------------------------------------------------------
@@ -472,57 +504,68 @@ def table():
     runs = list(bench_runs())
     for run in runs:
         window(run)
-    for run in runs:
-        activity(run)
+    with concurrent.futures.ThreadPoolExecutor(THREADS) as pool:
+        list(pool.map(activity, runs))
     jobs = [(run, name) for run in runs for name, _, _ in windows_of(run)]
     with concurrent.futures.ThreadPoolExecutor(THREADS) as pool:
         results = dict(zip(jobs, pool.map(lambda job: power(*job), jobs)))
-    merges()
+    links = merges(runs)
+    spans = {(run, name): (from_ns, to_ns) for run in runs for name, from_ns, to_ns in windows_of(run)}
 
-    # power of every run
+    # power and links of every run
     lines = [f'{"run":<22} {"window":<7} {"from_ns":>8} {"to_ns":>8} {"total_mW":>9} {"VDD_mW":>8} '
-             f'{"IOVDD_mW":>9} {"SRAM_mW":>8} {"pins_%":>7}']
+             f'{"IOVDD_mW":>9} {"SRAM_mW":>8} {"label_mW":>9} {"pins_%":>7} {"links":>6} {"least":>6} {"most":>6}']
     for (run, name), result in results.items():
-        from_ns, to_ns = dict((n, (f, t)) for n, f, t in windows_of(run))[name]
+        from_ns, to_ns = spans[(run, name)]
+        summary = links[(run, name)]
+        counts = (f'{summary["mean"]:>6.1f} {summary["least"]:>6} {summary["most"]:>6}' if summary
+                  else f'{"-":>6} {"-":>6} {"-":>6}')
         lines.append(f'{run:<22} {name:<7} {from_ns:>8.0f} {to_ns:>8.0f} {result["total"] * 1e3:>9.2f} '
                      f'{result["rails"]["VDD core"] * 1e3:>8.2f} {result["rails"]["IOVDD pads"] * 1e3:>9.2f} '
-                     f'{result["sram"] * 1e3:>8.2f} {result["annotated_pct"] or 0:>7.1f}')
+                     f'{result["sram"] * 1e3:>8.2f} {result["units"].get("labeler", 0.0) * 1e3:>9.2f} '
+                     f'{result["annotated_pct"] or 0:>7.1f} {counts}')
     # VIRUS_WINDOW=slice takes the virus run's busiest 40 us instead of its
     # whole steady window.
     virus_window = os.environ.get('VIRUS_WINDOW', 'virus')
     virus_key = (virus_run, virus_window) if (virus_run, virus_window) in results else (virus_run, 'slice')
-    virus = results[virus_key]['total']
-    others = [(result['total'], run, name) for (run, name), result in results.items() if run != virus_run]
-    top = max(others)
-    verdict = 'PASS' if virus > top[0] else 'FAIL'
-    lines += ['', f'VIRUS {verdict}: {virus_run} {virus_key[1]} window {virus * 1e3:.2f} mW, '
-                  f'highest other {top[1]} {top[2]} {top[0] * 1e3:.2f} mW']
+    verdicts = []
+    lines.append('')
+    for measure, label in ((lambda result: result['total'], 'total'),
+                           (lambda result: result['units'].get('labeler', 0.0), 'labeler')):
+        virus = measure(results[virus_key])
+        top = max((measure(result), run, name) for (run, name), result in results.items() if run != virus_run)
+        verdict = 'PASS' if virus > top[0] else 'FAIL'
+        verdicts.append((verdict, label, top))
+        lines.append(f'VIRUS {verdict}: {label} power, {virus_run} {virus_key[1]} window {virus * 1e3:.2f} mW, '
+                     f'highest other {top[1]} {top[2]} {top[0] * 1e3:.2f} mW')
     open(os.path.join(BUILD, f'virus_table{suffix}.txt'), 'w').write('\n'.join(lines) + '\n')
     print('\n'.join(lines))
 
-    # units by power and toggle rate for the virus, a random and a sparse run
-    compared = [('test=workload', 'virus'), ('test=workload', 'slice'), ('test=random,seed=39', 'slice'),
-                ('test=staircase', 'slice'), ('test=exhaust', 'slice')]
+    # units by power and toggle rate for every run
     units = [unit for unit, _ in UNITS] + ['clock tree', 'pads and top']
     lines = ['Power by unit (mW), gate-level activity:', '',
-             f'{"unit":<16}' + ''.join(f' {run[5:] + "/" + name:>22}' for run, name in compared)]
-    for unit in units:
-        lines.append(f'{unit:<16}' + ''.join(f' {results[key]["units"].get(unit, 0.0) * 1e3:>22.3f}' for key in compared))
+             f'{"run":<22} {"window":<7}' + ''.join(f' {unit[:13]:>13}' for unit in units)]
+    for key in jobs:
+        lines.append(f'{key[0]:<22} {key[1]:<7}' +
+                     ''.join(f' {results[key]["units"].get(unit, 0.0) * 1e3:>13.3f}' for unit in units))
     for kind in ('rtl', 'gate'):
         rates = {}
-        for run, name in compared:
-            from_ns, to_ns = dict((n, (f, t)) for n, f, t in windows_of(run))[name]
-            rates[(run, name)] = toggle_rates(os.path.join(run_dir(run), f'{kind}_{name}.saif'), from_ns, to_ns)
-        keys = sorted({key for value in rates.values() for key in value})
+        for key in jobs:
+            from_ns, to_ns = spans[key]
+            rates[key] = toggle_rates(os.path.join(run_dir(key[0]), f'{kind}_{key[1]}.saif'), from_ns, to_ns)
+        groups = sorted({group for value in rates.values() for group in value})
         lines += ['', f'Toggle rate by unit, {kind.upper()} activity (toggles per bit per clk cycle):', '',
-                  f'{"unit":<26} {"bits":>7}' + ''.join(f' {run[5:] + "/" + name:>22}' for run, name in compared)]
-        for key in keys:
-            bits = rates[compared[0]].get(key, (0, 0, 0))[0]
-            lines.append(f'{key:<26} {bits:>7}' + ''.join(f' {rates[c].get(key, (0, 0, 0.0))[2]:>22.4f}' for c in compared))
+                  f'{"unit":<26} {"bits":>7}' + ''.join(f' {run[5:] + "/" + name:>22}' for run, name in jobs)]
+        for group in groups:
+            bits = max(rates[key].get(group, (0, 0, 0.0))[0] for key in jobs)
+            lines.append(f'{group:<26} {bits:>7}' + ''.join(f' {rates[key].get(group, (0, 0, 0.0))[2]:>22.4f}'
+                                                          for key in jobs))
     open(os.path.join(BUILD, f'virus_units{suffix}.txt'), 'w').write('\n'.join(lines) + '\n')
     print('\n'.join(lines))
-    if verdict != 'PASS':
-        sys.exit(f'VIRUS FAIL: {top[1]} gives more power than {virus_run}')
+    failed = [(label, top) for verdict, label, top in verdicts if verdict != 'PASS']
+    if failed:
+        sys.exit('VIRUS FAIL: ' + ', '.join(f'{top[1]} {top[2]} gives more {label} power than {virus_run}'
+                                            for label, top in failed))
 
 
 # ----------------------------------------------------------------------------
@@ -543,7 +586,7 @@ def main():
         for run in bench_runs():
             print(run, json.dumps(window(run)))
     elif command == 'merges':
-        merges()
+        merges(sys.argv[2:] or list(bench_runs()))
     elif command == 'table':
         table()
     else:
