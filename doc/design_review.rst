@@ -53,7 +53,8 @@ No.  Failing case                         Severity Fix                          
      pads' Liberty limit                            [[timing.macro_pin]], held to the tables'
                                                     range
 9    IR measured over a diluted average   medium   FIGURE virus_start_ns and virus_end_ns in    sign-off power and ir checks with that
-                                                    the workload name the power window           window (92,640 to 829,928 ns)
+                                                    the workload name the power window           window (311,088 to 884,540 ns since the
+                                                                                                 bench of 65732a4)
 10   Vertical signals cannot cross the    medium   A vertical channel of about 40 um through    run 14's global route map
      macro rows                                     rows 1 to 3; column-state macros behind      (runs/vertical_channel_congestion.png):
                                                     registers; rec4 moved beside the keep-out    128 wires on 131 tracks through rows

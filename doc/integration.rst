@@ -318,27 +318,20 @@ only.
 ==============
 
 The following table gives the power and static IR figures of sign-off's
-power item and ir analysis on run 59 (within a whole sign-off run that
-the machine stopped before its ir item gave a verdict; run 53's whole
-run passed ir with the same drops; ECO of 067cc7d on run 53's routed
-database, RTL of 1e58c46) and run 46 (flow of f45ec83), at
-the typical corner on the power virus (run ``test=workload`` of the
-bench of af163af, steady section from 92,640 to 829,928 ns), beside run
-25's whole sign-off with the earlier virus image. Run 59's shares are
-summed from the power item's instance table; its clock share was not
-read there.
+power item and ir analysis on run 61 (the release candidate, a clean
+checkout with the flow of 1881f75) on the power virus of 65732a4, beside
+run 59 (release 1.0) on the earlier virus image, at the typical corner.
+Shares are summed from the power item's instance table.
 
-============================== ================= ================= ================= ===================
-Figure                         Run 59            Run 46            Run 25            Limit
-============================== ================= ================= ================= ===================
-Total power                    142.1 mW          140.2 mW          123.6 mW          none
-Clock cells                    not read          42.4 mW           40.2 mW
-SRAM macros                    28.7 mW           28.7 mW           25.3 mW           (*estimate*, from the macros' Liberty)
-Pads                           15.2 mW           14.1 mW           11.7 mW
-Leakage                        0.03 mW           0.03 mW           0.03 mW
-VDD drop at 1.0 times          11.2 mV (0.93%)   11.4 mV (0.95%)   10.1 mV (0.84%)   19.2 mV (1.6%)
-VSS drop at 1.0 times          9.50 mV (0.79%)   9.38 mV (0.78%)   8.91 mV (0.74%)   19.2 mV (1.6%)
-============================== ================= ================= ================= ===================
+============================== ================= ================= ===================
+Figure                         Run 61            Run 59            Limit
+============================== ================= ================= ===================
+Total power                    144.75 mW         142.1 mW          none
+SRAM macros                    30.7 mW           28.7 mW           (*estimate*, from the macros' Liberty)
+Pads                           13.9 mW           15.2 mW
+VDD drop at 1.0 times          11.7 mV (0.98%)   11.2 mV (0.93%)   19.2 mV (1.6%)
+VSS drop at 1.0 times          9.67 mV (0.81%)   9.50 mV (0.79%)   19.2 mV (1.6%)
+============================== ================= ================= ===================
 
 The power virus is the testbench run ``test=workload``. Its image,
 changed after release 1.0, is a comb with a tooth every twelve columns
@@ -352,28 +345,29 @@ takes by name. ``make power-run RUN=test=workload`` writes its activity
 over that section, from the RTL and from the final netlist named by
 ``POWER_NETLIST`` (``POWER_DATABASE`` names the database), into
 ``$POWER_BUILD/runs/test=workload/`` with its power by instance. On run
-59 it gives 144.82 mW at the typical corner, the most of the bench's
-runs (the run record *Power virus: activity, merges and power of the
-bench runs*). The figures in the tables of this section were taken with
-the earlier image; sign-off's power and ir items have not been run with
-the new one.
+59's netlist it gives 144.82 mW at the typical corner, the most of the
+bench's runs (the run record *Power virus: activity, merges and power of
+the bench runs*), and sign-off's power item gives 144.75 mW on run 61.
 
 The following table gives the static drop at 1.25 times the power-virus
 power, as specification 13.4 states the limits, from ``flow/ir.tcl`` on
-run 59's final database with sign-off's instance power of that run
-(``runs/ir_1p25.rst``, section 9), and on run 36's. Pad cells are left
+run 61's final database with sign-off's instance power of that run
+(``runs/ir_1p25.rst``, section 10), and on run 59's. Pad cells are left
 out, as in sign-off's own analysis. The SRAM figures rest on the macros'
-typical Liberty and are estimates.
+typical Liberty and are estimates. The supply grid's current density at
+the same power is judged by ``make em`` (``runs/em.rst``, section 14):
+at most 0.325 (VDD) and 0.422 (VSS) of the kit's DC limit, on Metal1.
 
 ============================== ================= ================= =========================================
-Figure at 1.25 times           Run 59            Run 36            Limit
+Figure at 1.25 times           Run 61            Run 59            Limit
 ============================== ================= ================= =========================================
-Power solved                   158.7 mW          157.6 mW          none
-VDD worst drop                 13.78 mV (1.15%)  13.95 mV (1.16%)  24 mV (2%)
-VSS worst drop                 11.84 mV (0.99%)  11.68 mV (0.97%)  24 mV (2%)
-Worst clock buffer             13.78 mV (VDD)    13.95 mV (VDD)    18 mV
-Worst clock gate               13.33 mV (VDD)    13.10 mV (VDD)    18 mV
-Monitor corner square          4.98 mV (VDD)     4.94 mV (VDD)     none
+Power solved                   163.5 mW          158.7 mW          none
+VDD worst drop                 14.39 mV (1.20%)  13.78 mV (1.15%)  24 mV (2%)
+VSS worst drop                 12.06 mV (1.00%)  11.84 mV (0.99%)  24 mV (2%)
+Worst clock buffer             14.38 mV (VDD)    13.78 mV (VDD)    18 mV
+Worst clock gate               13.48 mV (VDD)    13.33 mV (VDD)    18 mV
+Monitor corner square          5.13 mV (VDD)     4.98 mV (VDD)     none
+Worst EM ratio, VDD / VSS      0.325 / 0.422     0.304 / 0.407     1.0
 ============================== ================= ================= =========================================
 
 The IR analysis leaves out the pads' own current and does not analyse

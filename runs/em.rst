@@ -397,3 +397,46 @@ the rows, at 1.25 / 0.407 = 3.1 times the present virus power. Every ring,
 strap and via array stays below 0.15, so a later virus that pushes the
 rails past 1 would need more TopMetal1 straps over the rows, not wider
 rings. That change was not tried.
+
+14 Run 61 with the virus of 65732a4
+===================================
+
+``make checks`` on run 61 (flow of 1881f75, the release candidate) ran
+the same judge as ``check-em`` on run 61's final database, with the
+currents of ``make ir`` solved from the instance power of sign-off's
+power item on the new virus (144.75 mW in its window, 163.49 mW solved at
+1.25 times, 136.2 mA a rail). It passed:
+
+.. code-block:: text
+
+   PASS em: VDD worst 0.325 on Metal1 (cell pin); VSS worst 0.422 on Metal1 (rail),
+            1277701 segments and 70282 via arrays judged, limit 1.0
+
+The following table gives the worst ratio of each layer on both rails.
+
+=========== ============ ============ ====================================
+Layer       VDD          VSS          Worst place
+=========== ============ ============ ====================================
+Metal1      0.325        0.422        VSS rail at (3002.0, 567.0), east
+                                      end of the southern rows
+Metal2      0.020        0.039        via landings
+Metal3      0.006        0.064        VSS pad cell bus
+Metal4      0.100        0.068        SRAM pins (lb0 VDDARRAY!, rec0 VSS!)
+Metal5      0.112        0.153        SRAM straps
+TopMetal1   0.130        0.110        core ring
+TopMetal2   0.126        0.085        core ring
+Via1 to 3   0.025        0.025        strap crossings
+Via4        0.029        0.034        SRAM pin arrays
+TopVia1     0.105        0.124        SRAM strap arrays (6 cuts)
+TopVia2     0.049        0.030        ring and pad joints
+=========== ============ ============ ====================================
+
+The six VDD pads carry 12.8 to 32.4 mA each (136.23 mA in all), at most
+0.043 of the limit on their straps (u_pad_vdd_north0) and 0.025 on
+their joint vias. Every SRAM supply pin stays at 0.100 or less. Against
+run 59 the worst ratios rose from 0.304 to 0.325 (VDD) and from 0.407 to
+0.422 (VSS), more than the power (142.1 to 144.75 mW). The new image
+draws about 4 mW more in the labeler, whose cells hold the worst VDD
+segments at the east end of rows 2 and 3, which is the likely cause; it
+was not measured. Both rails stay under half their limit, so the grid
+was left as it is.

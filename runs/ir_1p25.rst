@@ -315,3 +315,48 @@ a buffer below clock gate copy 18 in channel B (1646.6, 1520.0). Both
 rails keep more than 40% of their limit, so no strap, via or clock
 buffer was changed. ``checks/clock_ir`` passes on these reports (VDD
 13.78 mV, VSS 11.84 mV, 4,123 clock cells).
+
+10 Run 61 with the virus of 65732a4
+===================================
+
+The stage was run on run 61's final database (a clean checkout, flow of
+1881f75) with the instance power of sign-off's power item on the virus
+of 65732a4 (window 311,088 to 884,540 ns), both rails with ``make ir``,
+and the maps drawn with ``flow/ir_map.py`` (``ir_1p25_r61_vdd.png``,
+``ir_1p25_r61_vss.png``). The following table sets it beside run 59.
+
+============================== ================ ================ ==============
+Figure                         Run 59           Run 61           Limit
+============================== ================ ================ ==============
+Sign-off power, typical        142.1 mW         144.75 mW        none
+Power solved (1.25 times)      158.7 mW         163.5 mW         none
+VDD worst pin                  13.78 mV         14.39 mV         24 mV
+VSS worst pin                  11.84 mV         12.06 mV         24 mV
+Worst clock buffer             13.78 mV (VDD)   14.38 mV (VDD)   18 mV
+Worst clock gate               13.33 mV (VDD)   13.48 mV (VDD)   18 mV
+Monitor corner square          4.98 mV (VDD)    5.13 mV (VDD)    none
+Sign-off ir item, VDD, 1.0x    11.2 mV          11.7 mV (0.98%)  19.2 mV
+Sign-off ir item, VSS, 1.0x    9.50 mV          9.67 mV (0.81%)  19.2 mV
+============================== ================ ================ ==============
+
+The hot spots are where they were on run 59. The following table gives
+each rail's worst place in each band of the core.
+
+==================== ====================================== ======================================
+Band                 VDD                                    VSS
+==================== ====================================== ======================================
+Rows 2 and 3         14.39 mV, labeler cell at (2861.9,     11.77 mV, rec1 buffer at (2855.5,
+                     1795.2); tree buffer clkbuf_leaf_170   1791.4)
+                     14.38 mV beside it
+Channel B            14.01 mV, tree buffer at (935.3,       12.06 mV, buffer below clock gate
+                     1439.7)                                copy 18 at (1646.6, 1520.0)
+Channel A            13.21 mV at (982.3, 2068.2)            11.66 mV at (2357.5, 2078.6)
+Rows 4 and 5         12.40 mV at (2855.6, 1130.5)           10.46 mV at (2143.9, 1066.2)
+Channel C            10.38 mV at (2276.4, 729.0)            8.76 mV at (2232.1, 726.1)
+==================== ====================================== ======================================
+
+The worst clock cell takes 14.38 mV, 80% of the clock cells' 18 mV, and
+the worst rail pin 60% of its 24 mV. No rail or clock cell comes within
+15% of its limit, so no strap, via array or clock buffer was changed.
+``checks/clock_ir`` passes on these reports (VDD 14.38 mV, VSS 12.06 mV,
+4,121 clock cells).

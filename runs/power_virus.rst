@@ -8,8 +8,8 @@ Power virus: activity, merges and power of the bench runs
 
 The figures below come from run 59's final database and netlist, the
 released layout (RTL of 1e58c46, ECO of 067cc7d), with the testbench and
-the scripts of ``flow/power.mk`` in the working tree that this record
-describes. Power is OpenROAD's ``report_power`` at the typical corner
+the scripts of ``flow/power.mk`` of 65732a4. Section 10 repeats the
+table of every run on run 61, the release candidate. Power is OpenROAD's ``report_power`` at the typical corner
 (1.20 V, 25 C, the corner of sign-off's power item), in the functional
 mode, with parasitics extracted from the final database with the kit's
 rules file. SRAM power comes from the macros' typical Liberty. Figures
@@ -404,7 +404,50 @@ line, a variant of the testbench that is not in the repository, and
 their foreground maps came from the reference model in a small harness
 that is not in the repository either.
 
-10 Not checked
+10 Run 61
+=========
+
+``make virus-table`` and ``make merges`` were run again on run 61's final
+database and netlist (a clean checkout with the flow of 1881f75, the
+release candidate) with the bench of 65732a4. The following table gives
+each run's power and links per labelled row over the run's window
+(steady window of the virus, busiest 40 us of the others).
+
+===================== ======== ========== ========== ========== ========== ========== ==================
+Run                   Window   Total (mW) VDD (mW)   IOVDD (mW) SRAM (mW)  Labeler    Links a row
+                                                                           (mW)       mean (least, most)
+===================== ======== ========== ========== ========== ========== ========== ==================
+test=workload         steady   144.82     130.86     13.96      30.66      50.27      29.9 (27, 32)
+test=workload         40 us    145.75     131.81     13.93      30.89      51.00      32.0 (32, 32)
+test=exhaust          40 us    140.89     126.01     14.88      29.84      49.67      0.0 (0, 0)
+test=staircase        40 us    133.57     123.83     9.74       28.24      45.56      --
+test=random,seed=39   40 us    120.18     109.44     10.73      21.26      34.24      2.2 (1, 7)
+test=lines            40 us    115.62     104.10     11.52      19.28      31.24      --
+test=random,seed=47   40 us    112.19     102.67     9.52       18.50      30.33      0.6 (0, 4)
+test=overflow         40 us    111.49     104.46     7.02       21.19      32.73      0.0 (0, 0)
+test=mbist            40 us    101.70     96.93      4.78       18.08      27.00      0.0 (0, 0)
+test=wrap             40 us    101.49     96.60      4.88       16.62      26.67      0.0 (0, 0)
+test=resets,seed=1    40 us    93.26      87.16      6.10       10.35      27.36      0.8 (0, 3)
+test=resets,seed=2    40 us    91.19      85.34      5.85       9.55       25.18      0.0 (0, 0)
+test=spi              40 us    82.87      78.14      4.73       6.08       24.48      0.0 (0, 0)
+===================== ======== ========== ========== ========== ========== ========== ==================
+
+The virus's steady window leads every other run in total (by 3.93 mW,
+2.8%, over ``test=exhaust``) and in the labeler with the record unit (by
+0.60 mW). By unit it misses the pads and top (14.38 against 15.32 mW,
+``test=exhaust``), the clock tree (41.34 against 41.76 mW, exhaust, and
+41.63 mW, staircase), the overlay (0.656 against 0.698 mW, exhaust) and
+the SPI registers (0.221 against 0.237 mW, ``test=random,seed=39``), as
+on run 59. Sign-off's power item gives 144.75 mW for the virus on run
+61. The 40 us windows of the staircase and lines runs hold no whole labelled
+row, shown as --.
+
+.. code-block:: text
+
+   VIRUS PASS: total power, test=workload virus window 144.82 mW, highest other test=exhaust slice 140.89 mW
+   VIRUS PASS: labeler power, test=workload virus window 50.27 mW, highest other test=exhaust slice 49.67 mW
+
+11 Not checked
 ==============
 
 * The virus makes about a sixth of the links that specification 8.4

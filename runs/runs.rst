@@ -87,6 +87,10 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 58    late-sinks-margin   (ac)         final       -0.026    -0.03      +0.002     0         0        --
 59    capture-registers   067cc7d (ac) final       +0.087    0.00       +0.0024    0         0        --
 60    clean-checkout      93de962      final       +0.087    0.00       +0.0024    0         0        66,094 cells
+61a   sorted-synthesis    3c71ee6      final       +0.065    0.00       -0.0011    0         0        --
+61    release-candidate   1881f75      final       +0.065    0.00       +0.0425    0         0        66,094 cells
+62    route-four-threads  3c71ee6      ECO         (ad)      --         --         0         0        --
+63    other-netlist       1881f75      final       +0.099    0.00       +0.026     0         0        --
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -258,4 +262,9 @@ in ``routed_chip_2.rst``, runs 19 to 23 in ``routed_chip_3.rst``, runs
 to 35 in ``routed_chip_7.rst``, runs 36 to 38 in ``routed_chip_8.rst``, runs
 36e and 39 to 48 in ``routed_chip_9.rst``, runs 49 to 59 in
 ``routed_chip_10.rst``, run 60 and the release bars in
-``release_run.rst``.
+``release_run.rst``, runs 61 to 63 in ``rebuild.rst``.
+
+Runs 59 to 63 give sign-off's figures (timing group, extracted
+parasitics) in place of the placement estimates. Run 61a is run 61's
+first ECO, with the test-mode cells counted at the old table. (ad) Run 62
+wrote the same global-route, detailed-route and ECO databases as run 61.

@@ -12,72 +12,75 @@ previous part.
 
 ![routed chip](runs/bfd_chip_routed.png)
 
-The picture is the routed chip of run 59 (`runs/routed_chip_10.rst`),
-drawn by `flow/layout_picture.tcl`: pad ring, SRAM rows with their pins
-facing the logic channels, the monitor keep-out in the south-west
-corner, and the signal routing. The routed clock trunk and upper tree
-levels of run 31 are in `runs/clock_tree_routed.png`
+The picture is the routed chip of run 61 (`runs/rebuild.rst`), the
+release candidate, drawn by `flow/layout_picture.tcl`: pad ring, SRAM
+rows with their pins facing the logic channels, the monitor keep-out in
+the south-west corner, and the signal routing. The routed clock trunk
+and upper tree levels of run 61 are in `runs/clock_tree_routed.png`
 (`flow/clock_picture.tcl`).
 
 ## State
 
 The design is **not signed off**: sign-off's routing item stays open on
-a tool row (below). The whole sign-off on run 59, the reference, ends
-SIGNOFF OPEN with every other check passed, and so does `make signoff`
-from a clean checkout of 93de962, the commit of release 1.0 (run 60);
-the release bars (`signoff run --release`) fail on that row alone. Figures below come from run 59, unless a row names another
-run or commit: the RTL of 1e58c46 and the bench of af163af, through the
-flow of f3decf3 to detailed routing (run 53, defaults of 5d1ef03:
-FENCES "correction reads", six threads), then the ECO of 067cc7d.
+a tool row (below). Figures below come from run 61 unless a row names
+another run: a clean checkout built with the flow of 1881f75 (RTL of
+1e58c46, bench of 65732a4), which is the flow of every later commit.
+The whole sign-off with record on run 61 had not ended at this commit:
+every check that had ended passed (lvs 25 of 25, gatesim, equiv, rtl,
+mutants, coverage, power, ir and the timing group among them), with the
+routing item open on its tool row; drc was still running.
 
-- RTL freeze is declared again at a4bad88, which fixes design review
-  faults F2, F3 and F5, and 1e58c46 changes the record unit's op queue
-  enables and row counter for timing without changing its function
-  (section "RTL freeze"). The RTL has not changed since.
-- Setup closes. Synthesis now maps the record unit's parallel-prefix
-  sums in a pass of their own, kept from the generic ABC pass
-  (`flow/synth.tcl`): the accumulate loop, the limit of every run since
-  36, from 5.31 to 3.53 ns and the own-moment sum from 5.37 to 3.29 ns
-  at synthesis, 65,163 cells (66,094 as sign-off's size item counts
-  them). The rec4 read fence is in the default
-  set. The ECO puts a repeater on each slow clock wire, moves clock
-  sinks that arrive later than the skew limit allows one level up the
-  tree, and gives a register that misses setup a delay cell ahead of its
-  clock pin where its outputs, its inputs' hold and the skew limit allow
-  (`flow/eco.tcl`, `runs/routed_chip_10.rst`).
-- Sign-off's timing group on run 59 passes in full: setup met in every
-  mode and corner (worst register path +0.087 ns, a lockup latch's input
-  at 0.000 ns by time borrowing), hold met (+0.0024 ns, the removal of
-  a reset synchroniser in capture and shift at the fast corner),
-  electrical, parasitics, clocks, corners, sdc, constrained and
-  exceptions.
-- Own checks on run 59: clock skew 0.565 ns slow and 0.333 ns fast,
-  insertion 2.916 ns, SRAM advance 0.138 ns; utilization 53.3%; hold
-  share 2.05%; routing layers (0 of 85,062 routed nets above Metal5),
-  scan shift (five chains of 2,465 and 2,466), reset X (0 of 15
-  unknown), pinout and views pass.
-- Whole `signoff run --record -j 8` on run 59 (19:46 to 21:39, nothing
-  else heavy beside it): **SIGNOFF OPEN**, 29 checks passed, with only
-  the routing item open on its tool row; drc (0 violations, 1 h 53 min),
-  lvs (25 of 25), gatesim, equiv, rtl, crossings, mutants, coverage,
-  power, ir, antenna, goals, faults, slack, clocks and electrical pass.
-  `runs/signoff.csv` is its record (16 figures). Run 53's whole run
-  (before the ECO of 067cc7d) ended the same way, and missed the
-  project's clock skew check (0.650 ns), which run 59 meets.
-- `make signoff` from a clean checkout of 93de962 (run 60, 19:48 to
-  23:44, `runs/release_run.rst`) built run 59's database again, the
-  same routed DEF byte for byte, and ended SIGNOFF OPEN (30 passed,
-  routing open on its tool row, its record item 18 of 18 against
-  `runs/signoff.csv`), `ir: PASS` and `checks: 0 of 9 failed`. Every
-  figure that this README gives for run 59 is the same in that run.
-- Power and IR with the virus of af163af: sign-off's power item 142.1
-  mW on the virus window on runs 53 and 59, its ir item 11.2 mV (VDD)
-  and 9.50 mV (VSS) at 1.0 times (limit 19.2 mV; passed in the whole
-  run on run 53, the same figures in the logs of run 59's); the IR stage
-  at 1.25 times
-  (`make ir` on that run's instance power) 13.78 mV (VDD) and 11.84 mV
-  (VSS) against 24 mV, clock cells 13.78 mV at most against 18 mV
-  (`checks/clock_ir` passes; `runs/ir_1p25.rst`, section 9).
+- A rebuild repeats. Yosys gave a different netlist from run to run of
+  one checkout (the order of wires after `splitnets`, which names and
+  chains the tie and alias buffers), so a clean checkout of 93de962 on
+  another machine built another chip than run 59. Synthesis now sorts
+  the design after `splitnets` (`flow/synth.tcl`), and every run since
+  gave the same netlist. Each stage logs the sha256 of what it writes
+  (`build/flow/fingerprints.txt`). Placement, global routing, detailed
+  routing and the ECO gave byte-identical databases at four and six
+  threads (runs 61 and 62). The other machine's netlist, built here by
+  the same flow (run 63), gave that machine's placement and routes to
+  the figure (`runs/rebuild.rst`).
+- Every ECO edit keeps the net that it loads within fanout 8 (antenna
+  diodes aside), and within 80% of its capacitance and slew limits; a
+  late clock sink whose upper net is full tries the other nets at that
+  level of its branch. The ECO ends by reading slew, capacitance and
+  fanout in every mode and corner and fails on any pin over a limit
+  (`make eco-bad` shows it failing). Runs 61 and 63 left the four late
+  sinks that had broken the fanout limit on the other machine where
+  they were.
+- Test-mode hold cells are counted at their least fast-corner delay. On
+  run 61's first ECO they were not, and the removal of rst_n into a
+  reset synchroniser missed by 0.001 ns at sign-off; with the fix it has
+  +0.084 ns.
+- Sign-off's timing group and power item pass on runs 61 and 63, and
+  `make checks` passes on both (10 of 10, now with the EM check). Run
+  61: setup met in every mode and corner (worst register path +0.065
+  ns, an SRAM read into the record unit; a lockup latch's input at
+  0.000 ns by time borrowing), hold +0.0425 ns (an SRAM data input at
+  the fast corner), electrical 37 of 37.
+  Run 63: setup +0.099 ns, hold +0.026 ns (an SRAM data input),
+  electrical 37 of 37, power 144.73 mW, skew 0.552 / 0.330 ns.
+- The power virus (`test=workload`, bench of 65732a4) draws the most
+  power of every bench run in total and in the labeler on run 59's
+  netlist (144.82 against 140.88 mW for `test=exhaust`; labeler with
+  the record unit 50.26 against 49.66 mW) and makes 27 to 32 alias
+  links a labelled row. Specification 8.4 now derives the most links a
+  row can keep making, 170. An image at 130 links a row drew 113 mW:
+  links near that bound and the labeler's lead exclude each other
+  (`runs/power_virus.rst`).
+- Power and IR with the new virus on run 61: sign-off's power item
+  144.75 mW; the IR stage at 1.25 times 14.39 mV (VDD) and 12.06 mV
+  (VSS) against 24 mV; clock cells 14.38 mV at most against 18 mV, 80%
+  of the limit, at the same tree buffer at the east end of rows 2 and 3
+  as on run 59 (13.78 mV), so no strap or buffer was changed
+  (`runs/ir_1p25.rst`, section 10; maps `runs/ir_1p25_r61_vdd.png` and
+  `_vss.png`).
+- Electromigration of the grid (`make em`, `runs/em.rst`): on run 61 at
+  1.25 times the new virus power, the worst segment carries 0.325 of the
+  kit's DC limit on VDD and 0.422 on VSS (Metal1), every ring, strap,
+  via array, SRAM pin and pad strap less; the check fails on its bad
+  input (power times 4: VDD Metal1 1.215).
 
 The following table gives the targets against the measured results.
 
@@ -85,36 +88,46 @@ The following table gives the targets against the measured results.
 |---|---|---|---|---|
 | Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining; 63,608 with F2, F3 and F5 fixed; 65,163 with the prefix sums mapped apart | runs 2, 15, 31 and 52 | off by 104%, estimate corrected |
 | Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass (66,094 cells at synthesis) | whole sign-off on run 59 | met |
-| Routed setup, every mode, slow corner | no negative slack | run 59: met (worst register path +0.087 ns); run 53: met (+0.024 ns); run 46: -0.346 ns | timing group on runs 59, 53 and 46 | met |
-| Routed hold and removal, every mode and corner | no negative slack | run 59: +0.0024 ns (reset removal, capture and shift, fast corner); run 53: +0.0008 ns | timing group on run 59 | met |
-| Overlay outputs, every mode | met | no overlay output fails (runs 25 to 59) | timing group on run 59 | met |
-| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | run 59: 53.3% (run 46: 53.1%) | checks utilization | met |
-| Clock insertion from the clk pad, routed | 3.5 ns | run 59: 2.916 ns (run 53: 3.001; run 46: 3.145) | checks clock_skew | met |
-| Clock skew, SRAM pins included | 0.6 ns, slow and fast | run 59: 0.565 ns slow, 0.333 ns fast; run 53: 0.650, 0.353; run 46: 0.722, 0.586 | checks clock_skew | met on run 59 |
-| SRAM clock advance | at most 0.3 ns | run 59: 0.138 ns at most (run 53: 0.142) | checks clock_skew | met |
-| Clock pin slew, typical corner; port skew in capture and shift | 150 ps; 1.2 ns | run 59: both pass | timing group on run 59 | met |
-| Hold buffers | under 10% of cell area | run 59: 2.05% (run 53: 2.04%) | checks hold_share | met |
-| Scan chains | five, balanced within one flop | run 59: five chains of 2,465 and 2,466, flushed in 2,666 shifts at 40 ns | checks scan_shift | met |
-| Reset X check | no control output unknown after reset | run 59: 0 of 15 unknown | checks reset_xprop | met |
-| Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 59: 0 of 85,062 routed nets; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
-| Electrical (slew, capacitance, fanout) | every pin within limits | run 59: pass (run 52: two SRAM input slews 2 ps over) | timing group on run 59 | met |
-| Antenna | nothing over the ratio | run 59: 0 nets (run 53: pass) | whole sign-off on run 59 | met |
+| A clean checkout builds the same chip | same netlist and databases on every run | five syntheses at once and runs 61 to 63: one netlist (2b176632684a0b14); placement, routes and ECO the same at four and six threads | runs 61 to 63, 1881f75 | met on this machine |
+| Routed setup, every mode, slow corner | no negative slack | run 61: met (worst register path +0.065 ns); run 63: +0.099 ns; run 59: +0.087 ns | timing group on runs 61, 63 and 59 | met |
+| Routed hold and removal, every mode and corner | no negative slack | run 61: +0.0425 ns (an SRAM data input, fast corner); run 63: +0.026 ns; run 61 before the test-cell fix: -0.0011 ns; run 59: +0.0024 ns | timing group on runs 61 and 63 | met |
+| Overlay outputs, every mode | met | no overlay output fails (runs 25 to 63) | timing group on run 61 | met |
+| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | run 61: 53.3% | checks utilization | met |
+| Clock insertion from the clk pad, routed | 3.5 ns | run 61: 2.919 ns (run 59: 2.916) | checks clock_skew | met |
+| Clock skew, SRAM pins included | 0.6 ns, slow and fast | run 61: 0.561 ns slow, 0.338 ns fast (run 59: 0.565, 0.333) | checks clock_skew | met |
+| SRAM clock advance | at most 0.3 ns | run 61: 0.136 ns at most | checks clock_skew | met |
+| Clock pin slew, typical corner; port skew in capture and shift | 150 ps; 1.2 ns | run 61: both pass | timing group on run 61 | met |
+| Hold buffers | under 10% of cell area | run 61: 2.06% | checks hold_share | met |
+| Scan chains | five, balanced within one flop | run 61: five chains of 2,465 and 2,466, flushed in 2,666 shifts at 40 ns | checks scan_shift | met |
+| Reset X check | no control output unknown after reset | run 61: 0 of 15 unknown | checks reset_xprop | met |
+| Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 61: 0 of 85,089 routed nets; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
+| Electrical (slew, capacitance, fanout) | every pin within limits | run 61: 37 of 37; the ECO's closing check 0 pins in 12 sessions; the other machine's build of 8f2409c: 25 of 37 (one clock net at 12 loads) | timing group on run 61 | met |
+| Antenna | nothing over the ratio | run 61: pass | whole sign-off on run 61 | met |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench of de27821 | met |
-| Testbench | every run passes, under 40 s | 12 of 12 runs, 17 of 17 items, 30.5 s and 35.1 s in two runs | bench of af163af | met |
-| Coverage | 90% of lines and branches | 99.00% lines, 97.84% branches | de27821 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | de27821 | met |
-| Labeler pixel buffer (specification 8.4) | no loss on legal images | bound of 27 entries under the conditions of 8.4; the F2 image peaks at 1 entry; denser legal images can lose pixels, always reported | `runs/label_buffer_search.rst` | open for the images 8.4 lists |
-| Power virus is the worst bench run | more power than every run | run 31, bench of af163af: workload 138.90 mW steady, 142.17 mW in its busiest 40 us; next `test=exhaust` 137.40 mW in its busiest 40 us | `runs/power_virus.rst` | met on run 31 |
-| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 59: VDD 11.2 mV (0.94%), VSS 9.50 mV (0.79%), power 142.1 mW (run 53 the same; run 46: 11.4, 9.38) | sign-off ir item, whole run on run 59 | met |
-| Static IR per rail at 1.25 times virus power | 2% (24 mV) | run 59: VDD 13.78 mV (1.15%), VSS 11.84 mV (0.99%) | `make ir` on run 59 (`runs/ir_1p25.rst`, section 9) | met |
-| IR at clock buffers and gates, 1.25 times | 18 mV | run 59: 13.78 mV (buffer), 13.33 mV (gate) | checks clock_ir on run 59 | met |
-| DRC and LVS | nothing found, pass | run 59: drc 0 violations, lvs 25 of 25 (run 53 the same) | whole sign-off on run 59 | met |
-| Full sign-off, four modes, three corners | SIGNOFF PASS | run 59: SIGNOFF OPEN, 29 passed, only the routing tool row open (run 53 the same); run 60 (clean checkout of 93de962, `make signoff`): SIGNOFF OPEN, 30 passed with the record item, the same row open | whole sign-off on runs 59 and 60 | open (tool row) |
+| Testbench | every run passes, under 40 s | 17 of 17 items, 25.8 s of simulation | bench of 65732a4 | met |
+| Coverage | 90% of lines and branches | 99.00% lines, 97.84% branches | bench of 65732a4 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | bench of 65732a4 | met |
+| Labeler pixel buffer (specification 8.4) | no loss on legal images | bound of 27 entries under the conditions of 8.4; denser legal images can lose pixels, always reported; some images inside the conditions of 8.4 passed the bound in the virus trials (not traced) | `runs/label_buffer_search.rst`, `runs/power_virus.rst` | open |
+| Power virus is the worst bench run | more power than every run, in total and in the labeler | run 61's netlist: 144.82 mW against 140.89 mW (`test=exhaust`), labeler 50.27 against 49.67 mW (run 59's the same to 0.01 mW); it misses pads and top, overlay, clock tree and SPI registers by 0.02 to 0.94 mW | `runs/power_virus.rst`, sections 3 and 10, bench of 65732a4 | met in total and labeler |
+| Virus alias links per labelled row | near the bound of 8.4, 170 a row | 27 to 32 a row, mean 29.9 (every other run 7 at most); an image at 130 a row drew 113 mW | `runs/power_virus.rst` | open: links near the bound lower the labeler's power |
+| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 61: VDD 11.7 mV (0.98%), VSS 9.67 mV (0.81%), power 144.75 mW; run 59: 11.2, 9.50 mV | sign-off ir item, whole run on run 61 | met |
+| Static IR per rail at 1.25 times virus power | 2% (24 mV) | run 61: VDD 14.39 mV (1.20%), VSS 12.06 mV (1.00%); run 59: 13.78, 11.84 mV | `make ir` on run 61 (`runs/ir_1p25.rst`, section 10) | met |
+| IR at clock buffers and gates, 1.25 times | 18 mV | run 61: 14.38 mV (buffer), 13.48 mV (gate) | checks clock_ir on run 61 | met |
+| DC current density of the grid, 1.25 times virus power | at most the kit's limit on every layer and via | run 61: VDD worst 0.325 (Metal1 cell pin), VSS 0.422 (Metal1 rail); rings 0.130, straps 0.094, SRAM straps 0.153, via arrays 0.124, SRAM pins 0.100 at most | `make em` in checks on run 61 (`runs/em.rst`, section 14) | met |
+| Supply pad currents, 1.25 times virus power | within the kit's limit | run 61: VDD pads 12.8 to 32.4 mA (136.2 mA in all), straps 0.043 and joint vias 0.025 of the limit at most | `make em` on run 61 | met |
+| DRC and LVS | nothing found, pass | run 61: lvs 25 of 25, drc not ended at this commit; run 59: drc 0 violations, lvs 25 of 25 | whole sign-off on run 61 | met on run 59; drc open on run 61 |
+| Full sign-off, four modes, three corners | SIGNOFF PASS | run 61: not ended at this commit (routing open on its tool row, the rest passed so far); run 59: SIGNOFF OPEN, 29 passed, only the routing tool row open | whole sign-off on runs 61 and 59 | open (tool row) |
 
-### Sign-off runs on runs 27 to 59
+### Sign-off runs on runs 27 to 63
 
 | Run | Checks | Result |
 |---|---|---|
+| 61 (clean checkout, flow of 1881f75, bench of 65732a4) | whole run with record | running at this commit: 27 checks ended, all passed but routing (open on its tool row); drc not ended |
+| 63 (clean checkout, the other machine's netlist, flow of 1881f75) | timing group and power, then `make ir` and `make checks` | timing group pass in full (setup +0.099 ns worst register path, hold +0.026 ns, electrical 37 of 37); power 144.73 mW; ir PASS; checks 0 of 10 failed (skew 0.552 / 0.330 ns, insertion 2.908 ns) |
+| 61 | timing group and power, then `make ir` and `make checks` | timing group pass in full (setup +0.065 ns worst register path, hold +0.0425 ns, electrical 37 of 37); power 144.75 mW on the new virus window; ir PASS (14.39 / 12.06 mV at 1.25 times); checks 0 of 10 failed |
+| 61, first ECO (test-mode cells at the old table) | timing group and power | slack failed: removal of rst_n into u_fall_reset stage2, capture and shift, fast corner, -0.0011 ns (two sd1 cells gave 0.164 ns where 0.20 was counted); every other item passed |
+| 61 (`make eco-bad`) | ECO on a copy whose mode constraints cap fanout at 6 | the ECO failed as it must: FLW-0095, 41,400 pins over a limit, all fanout |
+| Other machine (clean checkout of 8f2409c, flow of 93de962) | `make signoff` | SIGNOFF FAIL: electrical 25 of 37 (clock_split_24221289/X at 12 loads); the rest as run 59 |
 | 60 (93de962, release 1.0) | whole run with `--release` | SIGNOFF FAIL: 30 passed, routing failed on its tool row (the release bars allow nothing open); drc ran the main rules only (591), as sign-off does at a release over 10,000 cells |
 | 60 (clean checkout of 93de962, `make signoff`; run 59's database built again) | whole run, then `make ir` and `make checks` | SIGNOFF OPEN: 30 passed, routing open on its tool row; record 18 of 18; frozen, rebuilt and levels not applicable; ir PASS; checks 0 of 9 failed |
 | 59 (run 53's routed database, ECO of 067cc7d) | whole run with record | SIGNOFF OPEN: 29 passed, routing open on its tool row; frozen, rebuilt, levels and record not applicable (record written); drc 0 violations, lvs 25 of 25, power 142.1 mW, ir 11.2 / 9.50 mV |
@@ -184,51 +197,65 @@ with F2, F3 and F5 fixed, the reference model and the bench (every run
 passes, coverage and both mutant draws above their bars); constraints
 for the four modes; the flow from synthesis to GDS and hand-off views
 (GDS, LEF, Liberty and SPEF per corner, netlist with and without
-supplies, SDC per mode), each stage a script with a saved database and
-content stamps, with the clock trunk of specification 13.4 and an ECO
-that checks its ruled nets; the project's own checks, each seen to fail
-on its bad input (`make checks-bad`); the pinout table and its check,
-the integration notes (`doc/integration.rst`), the monitor's view, the
-IR stage at 1.25 times virus power with maps (`runs/ir_1p25.rst`, no
-hot spot near its limit, runs 35 and 36), the power flow and a virus that draws
-more than every other bench run (`runs/power_virus.rst`). The ECO
-extracts as sign-off does and its setup figure agrees with sign-off's
-(runs 36e, 46, 53 and 59). On run 59: setup and hold in every mode and
-corner, clocks (pin slew and port skew), electrical, clock insertion,
-skew and SRAM advance, utilization, hold share, routing layers, scan
-shift, reset X, pinout and views, IR at 1.25 times and at the clock
-cells. On runs 53 and 59, the whole sign-off: every check but the
-routing item's tool row, DRC and LVS included. `make signoff` from a
-clean checkout (run 60) rebuilds run 59 and repeats those results.
+supplies, SDC per mode), each stage a script with a saved database,
+content stamps and a logged sha256, with the clock trunk of
+specification 13.4 and an ECO that checks its ruled nets and keeps every
+net it loads within its limits; a synthesis that repeats; the project's
+own checks, each seen to fail on its bad input (`make checks-bad`, and
+`make eco-bad` for the ECO's closing check); the pinout table and its
+check, the integration notes (`doc/integration.rst`), the monitor's
+view, the IR stage at 1.25 times virus power with maps
+(`runs/ir_1p25.rst`), the grid's current density at 1.25 times
+(`make em`, `runs/em.rst`), the power flow and a virus that draws more
+than every other bench run in total and in the labeler
+(`runs/power_virus.rst`). On run 61, and on run 63 built from the other
+machine's netlist: setup and hold in every mode and corner, clocks,
+electrical, power, clock insertion, skew and SRAM advance, utilization,
+hold share, routing layers, scan shift, reset X, pinout, views, IR at
+1.25 times and at the clock cells, and EM.
 
 ### What is open
 
-- Hold and setup margins are thin on run 59: hold +0.0024 ns (a reset
-  synchroniser's removal in capture and shift at the fast corner),
-  setup +0.087 ns on the worst register path. The ECO's reroute moved
-  one record-unit path by 0.043 ns between runs 53 and 57, and runs 57
-  and 58 met skew but missed setup there (-0.019 and -0.026 ns) until
-  run 59's capture delays took that path too.
-- The power virus leads `test=exhaust` by 1.1% only (run 31), and the
-  exhaust run's labeler still draws more than the virus's.
-- Comb teeth that alternate with ridges of their own, with runs three
-  or more columns apart, overflowed the labeler's bound of 27 entries
-  and lost pixels in the power virus trials (`runs/power_virus.rst`,
-  section 4). No bench run holds that image.
+- Setup keeps +0.065 ns on run 61's worst register path (an SRAM read of
+  rec1 into the record unit's read register); hold keeps +0.0425 ns (an
+  SRAM data input at the fast corner). Both met with the same flow on
+  run 63.
+- The power virus makes 27 to 32 alias links a labelled row, not the
+  170 that specification 8.4 allows a row over a long window. Images
+  near that bound drew less power (130 links a row: 113 mW) because a
+  separate ridge gives the record unit as much work as a link and holds
+  a label for one row instead of three. The virus leads `test=exhaust`
+  by 2.8% in total and 1.2% in the labeler on run 59's netlist, and
+  misses pads and top (0.93 mW), the clock tree (0.42 mW), the overlay
+  (0.04 mW) and the SPI registers (0.02 mW); the reasons for those four
+  were not measured. The per-run table was made on run 59's netlist
+  and repeated on run 61's with the same result (144.82 against 140.89
+  mW, labeler 50.27 against 49.67 mW; `runs/power_virus.rst`, section
+  10).
+- Denser comb images, with runs and label-line events three or more
+  columns apart and no resolution over two reads, passed the pixel
+  buffer's bound of 27 entries in the virus trials (28 entries,
+  `runs/power_virus.rst`). That contradicts the bound of 8.4, and the
+  stall was not traced in the RTL. No bench run holds such an image.
 - Legal images that 8.4 lists can still overflow the labeler's buffer
   (reported, never silent).
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
-- Release 1.0 is commit 93de962, and it is not signed off. Its clean
-  checkout passed `make signoff` as above (run 60); the commits after
-  it change only the README, the documents, the run records and
-  `flow/interface_slack.py`, a report script that no make target
-  calls. `signoff run --release` on run 60's tree (23:44 to 00:25)
-  ended **SIGNOFF FAIL**: 30 passed, routing failed on its tool row
-  alone, since the release bars allow nothing open
-  (`runs/release_run.rst`). The repository has no remote, so no tag
-  `v1.0` could be pushed, and none was made.
+- A rebuild on another machine after the fix was not run. On this
+  machine every synthesis since the fix gave one netlist, and the other
+  machine's netlist gave that machine's routes here, so a clean checkout
+  of 1881f75 or later is expected to give run 61 on another machine of
+  this kind; that is shown for this machine only (`runs/rebuild.rst`,
+  section 6).
+- Release 1.0 is commit 93de962, and it is not signed off; on another
+  machine its clean checkout fails sign-off's electrical item (one
+  clock net at 12 loads). Release 1.1 is not named yet: its whole sign-off had not ended at this commit.
+- EM limits are the kit's for 105 C; timing is signed off at 125 C, for
+  which the kit gives no limit (`runs/em.rst`). Signal and clock nets
+  are not judged for current (no RMS limit in the kit); the clock
+  trunk's average current is estimated at 0.082 of the DC limit at most
+  (run 59).
 
 Known weaknesses, from probes, checks and reading:
 
@@ -355,7 +382,7 @@ Known weaknesses, from probes, checks and reading:
 | `tb/` | self-checking chip testbench, written from the specification |
 | `sdc/` | constraints by clock and interface, one file per mode and one for the flow |
 | `flow/` | Yosys, OpenROAD and klayout scripts, one per stage, the floorplan check and the make files |
-| `checks/` | the project's own checks: scan shift, four-state reset, clock skew, hold share, utilization, clock-cell IR, routing layers, pinout, hand-off views |
+| `checks/` | the project's own checks: scan shift, four-state reset, clock skew, hold share, utilization, clock-cell IR, routing layers, pinout, hand-off views (the EM check is `flow/em.py`) |
 | `views/` | abstract of the process monitor `bfd_pmon` (LEF, Liberty, model) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, integration notes, pinout (generated) |
@@ -379,13 +406,15 @@ Build directory: `build/` (make it a link to a folder under
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off checks `lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
-| `make synth`, `make floorplan`, `make pdn`, `make place` | flow stages; each saves a database under `build/flow/` and is redone only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make pdn`, `make place` | flow stages; each saves a database under `build/flow/`, logs its sha256 in `build/flow/fingerprints.txt` and is redone only when the content of its inputs changes; `NUM_THREADS` (6) sets the threads, `ROUTE_THREADS` those of global route, detailed route and the ECO |
 | `make stitch`, `make cts`, `make repair`, `make grt`, `make route`, `make eco`, `make final` | the stages after placement, up to `build/flow/6_final.odb` |
 | `make gds`, `make views` | the GDS with seal ring and fill, and the hand-off views in `build/views/` (GDS, LEF, Liberty and SPEF for each corner, netlist with and without supplies, constraints for each mode) |
 | `make pinout` | writes `doc/pinout.rst` from the final database; set `PINOUT_SOURCE` to name its run |
 | `make signoff` | rebuilds everything, runs `signoff run signoff/bfd_chip.toml` (all groups), `make ir` and `make checks` |
-| `make ir` | static drop of VDD and VSS at 1.25 times the virus power from sign-off's instance power, with reports and maps in `build/ir/` |
+| `make ir` | static drop of VDD and VSS at 1.25 times the virus power from sign-off's instance power, with reports, maps and segment currents in `build/ir/` |
+| `make em` | DC current density of every supply segment and via array of VDD and VSS against the kit's limits, from the IR stage's currents (`build/em/em.rpt`) |
 | `make checks`, `make checks-bad` | the project's own checks, and each of them failing on its bad input |
+| `make eco-bad` | the ECO on the routed database in a copy whose mode constraints cap fanout at 6; passes only if the ECO fails on fanout |
 | `make check-floorplan-bad` | shows that the floorplan check fails on damaged databases |
 
 `make ci` is what `.ci/run` calls.
