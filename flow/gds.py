@@ -158,10 +158,15 @@ front_rules = [{
 # its wires already cover 30% of the die and 4.5 um cells took it to 59%,
 # against the 60% global limit.
 metal_rules = []
+#
+# Metal4 squares are 3.4 um: with 3 um, run 61 left the window from (800,
+# 2000) to (1600, 2800), over channel A and the west SRAMs of row 1, at
+# 24.999% against the 25% minimum (M4Fil.h).
 free_cells = {10: 4.5, 30: 3.5}
+square_sides = {50: 3.4}
 for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     free = number in free_cells
-    side, pitch, clearance = (free_cells[number], 5.0, 0.42) if free else (3.0, 4.2, 0.6)
+    side, pitch, clearance = (free_cells[number], 5.0, 0.42) if free else (square_sides.get(number, 3.0), 4.2, 0.6)
     rule = {
         "name":     name,
         "fill":     [((number, 22), (0.0, 0.0, side, side))],
