@@ -106,3 +106,43 @@ release bars on the routing item's tool row alone, which stays in
 85,062 routed nets above Metal5 in ``checks/route_layers.tcl``). The
 repository has no remote, so no tag ``v1.0`` could be pushed, and none
 was made.
+
+==================================================
+Run 61: whole sign-off of the release 1.1 candidate
+==================================================
+
+Run 61 is a clean checkout built with the flow of 1881f75 (the record
+``rebuild.rst`` gives how it was brought to that commit), with the
+bench of 65732a4. After its timing group, power item, ``make ir`` and
+``make checks`` had passed (checks 0 of 10 failed), ``signoff run
+--record -j 8`` ran on its tree from 07:33 to 09:45, alone but for the
+ECO's bad case and one more build at its start. These are the three
+parts of ``make signoff``, run one by one in the same tree; the make
+target itself was not called.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 7862 s
+         fail rule/M4Fil.h: 1 of '5.18. M4Fil.h: Min. Metal4 and Metal4:filler coverage
+         ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 2400.00)
+   OPEN  routing      5 of 6 items passed (top_layer, the tool row)
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL bfd_chip (not signed off): 28 passed; failed: drc; open: routing;
+   not applicable: frozen, rebuilt, levels, record
+
+The kit's density deck reported the window from (800, 2000) to (1600,
+2800) at 24.999% (159,996.4 of 640,000 um2, 3.6 um2 short). Every other
+check passed, lvs 25 of 25 among them. ``runs/signoff.csv`` is this
+run's record: power 144.75 mW, hold +0.0425 ns, setup 0 (the lockup
+latch), 66,094 cells at synthesis, wire 6,452,250 um.
+
+The Metal4 fill squares were then made 3.4 um (6522955) and the GDS
+written again from run 61's streamed DEF by ``flow/gds.py``: Metal4 fill
+18.14% of the die against 14.78%. A klayout script that sums
+Metal4 and its fill in that window gives 159,996.4 um2 (24.999%) on the
+old GDS, as the deck did, and 167,626.3 um2 (26.19%) on the new one. The
+kit's density deck on the whole new GDS had not reached Metal4 at this
+commit, and sign-off's drc has not run on it.
+
+``signoff run --release -j 6`` on run 61's tree started at 09:31 and
+had not ended at this commit.

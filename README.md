@@ -25,10 +25,18 @@ The design is **not signed off**: sign-off's routing item stays open on
 a tool row (below). Figures below come from run 61 unless a row names
 another run: a clean checkout built with the flow of 1881f75 (RTL of
 1e58c46, bench of 65732a4), which is the flow of every later commit.
-The whole sign-off with record on run 61 had not ended at this commit:
-every check that had ended passed (lvs 25 of 25, gatesim, equiv, rtl,
-mutants, coverage, power, ir and the timing group among them), with the
-routing item open on its tool row; drc was still running.
+The whole sign-off with record on run 61 (07:33 to 09:45) ended
+**SIGNOFF FAIL**: 28 passed, routing open on its tool row, and drc
+failed on one rule, M4Fil.h: the Metal4 window from (800, 2000) to
+(1600, 2800) um held 24.999% against the 25% minimum, 3.6 um2 short.
+Run 59 passed that rule with the same fill. Every other check passed:
+lvs 25 of 25, gatesim, equiv, rtl, structure, crossings, mutants,
+coverage, power (144.75 mW), ir (11.7 and 9.67 mV), antenna, grid,
+macros, placement, faults, goals and the timing group. The Metal4 fill
+squares are now 3.4 um instead of 3 um (6522955); in that window the
+new GDS holds 26.19% (a klayout script that gives the old GDS the deck's
+24.999%), and the kit's density deck on it had not reached Metal4 at
+this commit. Sign-off's drc has not run on the new GDS.
 
 - A rebuild repeats. Yosys gave a different netlist from run to run of
   one checkout (the order of wires after `splitnets`, which names and
@@ -62,9 +70,9 @@ routing item open on its tool row; drc was still running.
   Run 63: setup +0.099 ns, hold +0.026 ns (an SRAM data input),
   electrical 37 of 37, power 144.73 mW, skew 0.552 / 0.330 ns.
 - The power virus (`test=workload`, bench of 65732a4) draws the most
-  power of every bench run in total and in the labeler on run 59's
-  netlist (144.82 against 140.88 mW for `test=exhaust`; labeler with
-  the record unit 50.26 against 49.66 mW) and makes 27 to 32 alias
+  power of every bench run in total and in the labeler on run 61's
+  netlist (144.82 against 140.89 mW for `test=exhaust`; labeler with
+  the record unit 50.27 against 49.67 mW) and makes 27 to 32 alias
   links a labelled row. Specification 8.4 now derives the most links a
   row can keep making, 170. An image at 130 links a row drew 113 mW:
   links near that bound and the labeler's lead exclude each other
@@ -115,14 +123,14 @@ The following table gives the targets against the measured results.
 | IR at clock buffers and gates, 1.25 times | 18 mV | run 61: 14.38 mV (buffer), 13.48 mV (gate) | checks clock_ir on run 61 | met |
 | DC current density of the grid, 1.25 times virus power | at most the kit's limit on every layer and via | run 61: VDD worst 0.325 (Metal1 cell pin), VSS 0.422 (Metal1 rail); rings 0.130, straps 0.094, SRAM straps 0.153, via arrays 0.124, SRAM pins 0.100 at most | `make em` in checks on run 61 (`runs/em.rst`, section 14) | met |
 | Supply pad currents, 1.25 times virus power | within the kit's limit | run 61: VDD pads 12.8 to 32.4 mA (136.2 mA in all), straps 0.043 and joint vias 0.025 of the limit at most | `make em` on run 61 | met |
-| DRC and LVS | nothing found, pass | run 61: lvs 25 of 25, drc not ended at this commit; run 59: drc 0 violations, lvs 25 of 25 | whole sign-off on run 61 | met on run 59; drc open on run 61 |
-| Full sign-off, four modes, three corners | SIGNOFF PASS | run 61: not ended at this commit (routing open on its tool row, the rest passed so far); run 59: SIGNOFF OPEN, 29 passed, only the routing tool row open | whole sign-off on runs 61 and 59 | open (tool row) |
+| DRC and LVS | nothing found, pass | run 61: lvs 25 of 25; drc one window under the Metal4 density minimum (24.999% against 25%), every other rule clean; run 59: drc 0 violations, lvs 25 of 25 | whole sign-off on run 61 | open: fill changed (6522955), sign-off drc not run again |
+| Full sign-off, four modes, three corners | SIGNOFF PASS | run 61: SIGNOFF FAIL, 28 passed, drc failed on M4Fil.h, routing open on its tool row; run 59: SIGNOFF OPEN, 29 passed, only the routing tool row open | whole sign-off on runs 61 and 59 | open (drc density window, tool row) |
 
 ### Sign-off runs on runs 27 to 63
 
 | Run | Checks | Result |
 |---|---|---|
-| 61 (clean checkout, flow of 1881f75, bench of 65732a4) | whole run with record | running at this commit: 27 checks ended, all passed but routing (open on its tool row); drc not ended |
+| 61 (clean checkout, flow of 1881f75, bench of 65732a4) | whole run with record (07:33 to 09:45) | SIGNOFF FAIL: 28 passed; drc failed on M4Fil.h (one 800 um window at 24.999% Metal4, limit 25%); routing open on its tool row; lvs 25 of 25, power 144.75 mW, ir 11.7 / 9.67 mV, hold +0.0425 ns; record written (16 figures) |
 | 63 (clean checkout, the other machine's netlist, flow of 1881f75) | timing group and power, then `make ir` and `make checks` | timing group pass in full (setup +0.099 ns worst register path, hold +0.026 ns, electrical 37 of 37); power 144.73 mW; ir PASS; checks 0 of 10 failed (skew 0.552 / 0.330 ns, insertion 2.908 ns) |
 | 61 | timing group and power, then `make ir` and `make checks` | timing group pass in full (setup +0.065 ns worst register path, hold +0.0425 ns, electrical 37 of 37); power 144.75 mW on the new virus window; ir PASS (14.39 / 12.06 mV at 1.25 times); checks 0 of 10 failed |
 | 61, first ECO (test-mode cells at the old table) | timing group and power | slack failed: removal of rst_n into u_fall_reset stage2, capture and shift, fast corner, -0.0011 ns (two sd1 cells gave 0.164 ns where 0.20 was counted); every other item passed |
@@ -239,6 +247,12 @@ hold share, routing layers, scan shift, reset X, pinout, views, IR at
   stall was not traced in the RTL. No bench run holds such an image.
 - Legal images that 8.4 lists can still overflow the labeler's buffer
   (reported, never silent).
+- Run 61 fails sign-off's drc on one rule: M4Fil.h, Metal4 coverage of
+  24.999% in the 800 um window from (800, 2000) to (1600, 2800), over
+  channel A and the west SRAMs of row 1, against 25%. The fill's margin
+  rested on the routing, as run 59 passed with the same fill. The fill
+  now uses 3.4 um Metal4 squares (6522955); sign-off's drc has not run
+  on a GDS with it, so the fix is not signed off.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
@@ -250,7 +264,7 @@ hold share, routing layers, scan shift, reset X, pinout, views, IR at
   section 6).
 - Release 1.0 is commit 93de962, and it is not signed off; on another
   machine its clean checkout fails sign-off's electrical item (one
-  clock net at 12 loads). Release 1.1 is not named yet: its whole sign-off had not ended at this commit.
+  clock net at 12 loads). Release 1.1 is not made: run 61 failed sign-off on the Metal4 density window, and the fill fix (6522955) has not been through sign-off's drc. `signoff run --release` on run 61 was running at this commit.
 - EM limits are the kit's for 105 C; timing is signed off at 125 C, for
   which the kit gives no limit (`runs/em.rst`). Signal and clock nets
   are not judged for current (no RMS limit in the kit); the clock
@@ -276,11 +290,16 @@ Known weaknesses, from probes, checks and reading:
 - The ECO reads clock arrivals in a session with three corners loaded,
   where run 55's skew read 0.04 ns and run 57's 0.06 ns wider than the
   skew check reads it; the read capture delays and the late-sink moves
-  use those arrivals (room 0.12 ns and none). Run 59 has 39 capture
-  registers on delay cells of their own (34 sg13g2_buf_2, five
-  sg13g2_dlygate4sd1_1) and 11 sinks moved up the tree: useful skew
-  that the skew check counts, made by an ECO on the routed database
-  rather than by the tree builder.
+  use those arrivals (room 0.12 ns and none). Run 61 has 42 capture
+  registers on delay cells of their own and 11 sinks moved up the tree
+  (run 59: 39 and 11): useful skew that the skew check counts, made by
+  an ECO on the routed database rather than by the tree builder. Four
+  more late sinks (contrast's `start_word`) stay, since their upper net
+  is full; they are within 0.001 to 0.003 ns of the ECO's limit, and
+  the skew check reads 0.561 ns against 0.6.
+- The ECO's capacitance and slew estimate for an edit is coarse (pin
+  capacitance and 0.2 fF/um of wire, slew grown in proportion); its
+  closing check on the extracted database is what holds the limits.
 
 - The op queue of 1e58c46 loads an entry while its content is dead.
   That it holds the same operations as before rests on the argument in
