@@ -141,8 +141,21 @@ written again from run 61's streamed DEF by ``flow/gds.py``: Metal4 fill
 18.14% of the die against 14.78%. A klayout script that sums
 Metal4 and its fill in that window gives 159,996.4 um2 (24.999%) on the
 old GDS, as the deck did, and 167,626.3 um2 (26.19%) on the new one. The
-kit's density deck on the whole new GDS had not reached Metal4 at this
-commit, and sign-off's drc has not run on it.
+kit's density deck (``density.drc``, eight threads, 10:00 to 10:19) on
+the whole new GDS found no violation: Metal4 47.67% of the die against
+35 to 60%, every other layer within its limits. Sign-off's drc has not
+run on the new GDS.
 
-``signoff run --release -j 6`` on run 61's tree started at 09:31 and
-had not ended at this commit.
+``signoff run --release -j 6`` on run 61's tree, from 09:31 to 10:19
+and beside the tail of the whole run, read the GDS of the old fill:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed (top_layer, the tool row)
+   FAIL  drc          3 of 4 items passed, 2713 s (M4Fil.h, the same window;
+                      the kit's extra rules were not run: a release of over 10,000 cells)
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL bfd_chip (not signed off): 29 passed; failed: routing, drc;
+   not applicable: frozen, rebuilt, levels
+
+Release 1.1 is therefore not made.

@@ -33,10 +33,12 @@ Run 59 passed that rule with the same fill. Every other check passed:
 lvs 25 of 25, gatesim, equiv, rtl, structure, crossings, mutants,
 coverage, power (144.75 mW), ir (11.7 and 9.67 mV), antenna, grid,
 macros, placement, faults, goals and the timing group. The Metal4 fill
-squares are now 3.4 um instead of 3 um (6522955); in that window the
-new GDS holds 26.19% (a klayout script that gives the old GDS the deck's
-24.999%), and the kit's density deck on it had not reached Metal4 at
-this commit. Sign-off's drc has not run on the new GDS.
+squares are now 3.4 um instead of 3 um (6522955); on a GDS written
+again from run 61's DEF that window holds 26.19% (a klayout script that
+gives the old GDS the deck's 24.999%), and the kit's density deck finds
+no violation in it (Metal4 47.67% of the die, limit 35 to 60%).
+Sign-off's drc has not run on the new GDS, so the fix is not signed
+off.
 
 - A rebuild repeats. Yosys gave a different netlist from run to run of
   one checkout (the order of wires after `splitnets`, which names and
@@ -123,13 +125,14 @@ The following table gives the targets against the measured results.
 | IR at clock buffers and gates, 1.25 times | 18 mV | run 61: 14.38 mV (buffer), 13.48 mV (gate) | checks clock_ir on run 61 | met |
 | DC current density of the grid, 1.25 times virus power | at most the kit's limit on every layer and via | run 61: VDD worst 0.325 (Metal1 cell pin), VSS 0.422 (Metal1 rail); rings 0.130, straps 0.094, SRAM straps 0.153, via arrays 0.124, SRAM pins 0.100 at most | `make em` in checks on run 61 (`runs/em.rst`, section 14) | met |
 | Supply pad currents, 1.25 times virus power | within the kit's limit | run 61: VDD pads 12.8 to 32.4 mA (136.2 mA in all), straps 0.043 and joint vias 0.025 of the limit at most | `make em` on run 61 | met |
-| DRC and LVS | nothing found, pass | run 61: lvs 25 of 25; drc one window under the Metal4 density minimum (24.999% against 25%), every other rule clean; run 59: drc 0 violations, lvs 25 of 25 | whole sign-off on run 61 | open: fill changed (6522955), sign-off drc not run again |
+| DRC and LVS | nothing found, pass | run 61: lvs 25 of 25; drc one window under the Metal4 density minimum (24.999% against 25%), every other rule clean; run 59: drc 0 violations, lvs 25 of 25 | whole sign-off on run 61 | open: fill changed (6522955), the kit's density deck clean on the new GDS, sign-off drc not run again |
 | Full sign-off, four modes, three corners | SIGNOFF PASS | run 61: SIGNOFF FAIL, 28 passed, drc failed on M4Fil.h, routing open on its tool row; run 59: SIGNOFF OPEN, 29 passed, only the routing tool row open | whole sign-off on runs 61 and 59 | open (drc density window, tool row) |
 
 ### Sign-off runs on runs 27 to 63
 
 | Run | Checks | Result |
 |---|---|---|
+| 61 | whole run with `--release` (09:31 to 10:19) | SIGNOFF FAIL: 29 passed, record 18 of 18; drc failed on M4Fil.h (the same window; main rules only), routing failed on its tool row (the release bars allow nothing open) |
 | 61 (clean checkout, flow of 1881f75, bench of 65732a4) | whole run with record (07:33 to 09:45) | SIGNOFF FAIL: 28 passed; drc failed on M4Fil.h (one 800 um window at 24.999% Metal4, limit 25%); routing open on its tool row; lvs 25 of 25, power 144.75 mW, ir 11.7 / 9.67 mV, hold +0.0425 ns; record written (16 figures) |
 | 63 (clean checkout, the other machine's netlist, flow of 1881f75) | timing group and power, then `make ir` and `make checks` | timing group pass in full (setup +0.099 ns worst register path, hold +0.026 ns, electrical 37 of 37); power 144.73 mW; ir PASS; checks 0 of 10 failed (skew 0.552 / 0.330 ns, insertion 2.908 ns) |
 | 61 | timing group and power, then `make ir` and `make checks` | timing group pass in full (setup +0.065 ns worst register path, hold +0.0425 ns, electrical 37 of 37); power 144.75 mW on the new virus window; ir PASS (14.39 / 12.06 mV at 1.25 times); checks 0 of 10 failed |
@@ -251,8 +254,10 @@ hold share, routing layers, scan shift, reset X, pinout, views, IR at
   24.999% in the 800 um window from (800, 2000) to (1600, 2800), over
   channel A and the west SRAMs of row 1, against 25%. The fill's margin
   rested on the routing, as run 59 passed with the same fill. The fill
-  now uses 3.4 um Metal4 squares (6522955); sign-off's drc has not run
-  on a GDS with it, so the fix is not signed off.
+  now uses 3.4 um Metal4 squares (6522955): the kit's density deck finds
+  no violation on a GDS written again with it from run 61's DEF, but
+  sign-off's drc has not run on such a GDS, so the fix is not signed
+  off.
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
@@ -264,7 +269,10 @@ hold share, routing layers, scan shift, reset X, pinout, views, IR at
   section 6).
 - Release 1.0 is commit 93de962, and it is not signed off; on another
   machine its clean checkout fails sign-off's electrical item (one
-  clock net at 12 loads). Release 1.1 is not made: run 61 failed sign-off on the Metal4 density window, and the fill fix (6522955) has not been through sign-off's drc. `signoff run --release` on run 61 was running at this commit.
+  clock net at 12 loads). Release 1.1 is not made: run 61 failed sign-off on the Metal4 density window, and the fill fix (6522955) has not been through sign-off's drc. `signoff run --release -j 6` on run 61's tree (09:31 to 10:19) ended
+  SIGNOFF FAIL: 29 passed, record 18 of 18, drc failed on the same
+  window (main rules only, as for a release over 10,000 cells) and
+  routing on its tool row, which the release bars do not allow open.
 - EM limits are the kit's for 105 C; timing is signed off at 125 C, for
   which the kit gives no limit (`runs/em.rst`). Signal and clock nets
   are not judged for current (no RMS limit in the kit); the clock
