@@ -49,20 +49,21 @@ too. The following table gives the sha256 of ``1_synth.v`` from the
 synthesis of 93de962's flow (identical in 8f2409c), run in separate
 build folders of one checkout, up to eight at once.
 
-================================================== ======== =====================
+================================================== ======== ==========================
 Condition                                          Runs     1_synth.v sha256
-================================================== ======== =====================
+================================================== ======== ==========================
 Runs 53, 59 and 60 (23 to 25 December)             3        1a8f79ccbac4fca4
-This session, default settings, 2 to 8 at once     11       f01039e5e5e69778
-                                                   5        ea3eedfae3ed2351
-                                                   2        d47d0a884c380cb5
+This session, default settings, 1 to 8 at once     10       f01039e5e5e69778 (6),
+                                                            ea3eedfae3ed2351 (2),
+                                                            d47d0a884c380cb5 (2)
+YOSYS_MAX_THREADS=1                                1        ea3eedfae3ed2351
 Fresh TMPDIR (no cached ABC library)               1        5930ddba1e77e7b5
-Fresh TMPDIR, YOSYS_MAX_THREADS=1                  1        b16d882c7402a19a
-                                                   2        ea3eedfae3ed2351,
+Fresh TMPDIR, YOSYS_MAX_THREADS=1                  3        b16d882c7402a19a,
+                                                            ea3eedfae3ed2351,
                                                             f01039e5e5e69778
-ASLR off (``setarch -R``), 4 at once               4        f01039e5e5e69778 (3),
+ASLR off (``setarch -R``), 3 and 4 at once         7        f01039e5e5e69778 (6),
                                                             ea3eedfae3ed2351 (1)
-================================================== ======== =====================
+================================================== ======== ==========================
 
 The netlists have the same cells of each type. Their logs are the same
 up to the ``insbuf`` step, which names and chains the buffers on tie and
