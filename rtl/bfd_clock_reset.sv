@@ -148,9 +148,12 @@ module bfd_clock_reset (
     .rst_n_sync (det_rst_n)
   );
 
+  // The overlay's output registers take the chip reset only. The pipeline
+  // reset empties the rate buffer instead, so the pins finish the slot in
+  // flight and go idle at a slot boundary.
   bfd_reset_sync u_ovl_reset (
     .clk        (ovl_div),
-    .rst_n      (pipe_rst_n),
+    .rst_n      (rst_n_core),
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
     .rst_n_sync (ovl_rst_n)

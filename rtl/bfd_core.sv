@@ -35,6 +35,10 @@ module bfd_core (
   localparam int FILTER_LATENCY = 7;
   localparam int HOLD_CYCLES    = 14 - FILTER_LATENCY;
 
+  // The window holds back its steps while this many values are between its
+  // output and their release, so the overlay's rate buffer never overflows
+  localparam int RATE_DEPTH     = 16;
+
   // --------------------------------------------------------------------------
   // Signals
   // --------------------------------------------------------------------------
@@ -91,6 +95,7 @@ module bfd_core (
   logic [7:0]   flt_strength;
   logic [3:0]   flt_orient;
   logic [4:0]   flt_stamp;
+  logic         ovl_pop;
 
   // Labeler and scorer
   logic         closed_valid;
@@ -168,7 +173,8 @@ module bfd_core (
   );
 
   bfd_line_buffer #(
-    .HOLD_CYCLES (HOLD_CYCLES)
+    .HOLD_CYCLES (HOLD_CYCLES),
+    .RATE_DEPTH  (RATE_DEPTH)
   ) u_line_buffer (
     .clk              (clk),
     .rst_n_core       (rst_n_core),
@@ -181,6 +187,7 @@ module bfd_core (
     .fifo_first       (fifo_first),
     .fifo_last        (fifo_last),
     .fifo_age         (fifo_age),
+    .ovl_pop          (ovl_pop),
     .fifo_pop         (fifo_pop),
     .win_valid        (win_valid),
     .win_first        (win_first),
@@ -233,7 +240,9 @@ module bfd_core (
     .flt_stamp    (flt_stamp)
   );
 
-  bfd_overlay u_overlay (
+  bfd_overlay #(
+    .DEPTH (RATE_DEPTH)
+  ) u_overlay (
     .clk            (clk),
     .rst_n_core     (rst_n_core),
     .pipe_rst_n     (pipe_rst_n),
@@ -246,6 +255,7 @@ module bfd_core (
     .flt_first      (flt_first),
     .flt_strength   (flt_strength),
     .flt_stamp      (flt_stamp),
+    .ovl_pop        (ovl_pop),
     .ovl_data       (ovl_data),
     .ovl_valid      (ovl_valid),
     .ovl_line_start (ovl_line_start)

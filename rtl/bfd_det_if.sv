@@ -93,24 +93,171 @@ module bfd_det_if (
   end
 
   // --------------------------------------------------------------------------
+  // Lost-pixel runs
+  // --------------------------------------------------------------------------
+
+  // A pixel that finds the FIFO full is dropped, but its framing is kept as
+  // a run of placeholder pixels: segments of equal length, each a line when
+  // the run starts with a first pixel. Two closed runs and the open segment
+  // wait here, and each free slot carries the oldest of them ahead of the
+  // next pixel, so every line keeps its place and its length.
+  typedef struct packed {
+    logic        first;
+    logic        ends;
+    logic [10:0] length;
+    logic [7:0]  count;
+  } run_t;
+
+  localparam int ENTRY_BITS = 37;
+
+  logic        older_valid;
+  logic        newer_valid;
+  logic        open_valid;
+  run_t        older_run;
+  run_t        newer_run;
+  logic        open_first;
+  logic [10:0] open_length;
+
+  logic        older_valid_next;
+  logic        newer_valid_next;
+  logic        open_valid_next;
+  run_t        older_run_next;
+  run_t        newer_run_next;
+  logic        open_first_next;
+  logic [10:0] open_length_next;
+
+  logic [1:0]  pending;
+  logic        full;
+  logic        attach;
+  logic        push;
+  run_t        head_run;
+  run_t        closed_run;
+  logic        closed_valid;
+  logic        overflow;
+  logic        line_error_det;
+  logic [ENTRY_BITS-1:0] entry_in;
+
+  function automatic logic joins(input run_t tail, input run_t segment);
+    return tail.first & segment.first & (tail.ends == segment.ends) &
+           (tail.length == segment.length) & (tail.count != 8'hff);
+  endfunction
+
+  assign pending = 2'(older_valid) + 2'(newer_valid) + 2'(open_valid);
+
+  // The pixel goes in only behind at most one waiting run
+  assign attach = accept & ~full & (pending <= 2'd1);
+  assign push   = ~full & (accept | (pending != 2'd0));
+
+  always_comb begin
+    if (older_valid) begin
+      head_run = older_run;
+    end else if (newer_valid) begin
+      head_run = newer_run;
+    end else begin
+      head_run = '{first: open_first, ends: 1'b0, length: open_length, count: 8'd0};
+    end
+  end
+
+  assign entry_in = {(pending != 2'd0), head_run, attach, capture_pixel, capture_start, at_last};
+
+  always_comb begin
+    older_valid_next = older_valid;
+    newer_valid_next = newer_valid;
+    open_valid_next  = open_valid;
+    older_run_next   = older_run;
+    newer_run_next   = newer_run;
+    open_first_next  = open_first;
+    open_length_next = open_length;
+    closed_valid     = 1'b0;
+    closed_run       = '0;
+
+    // Written run leaves the queue
+    if (push && (pending != 2'd0)) begin
+      if (older_valid) begin
+        older_valid_next = newer_valid;
+        older_run_next   = newer_run;
+        newer_valid_next = 1'b0;
+      end else if (newer_valid) begin
+        newer_valid_next = 1'b0;
+      end else begin
+        open_valid_next = 1'b0;
+      end
+    end
+
+    // Dropped pixel
+    if (accept && !attach) begin
+      if (open_valid_next && capture_start) begin
+        closed_valid     = 1'b1;
+        closed_run       = '{first: open_first_next, ends: 1'b0, length: open_length_next, count: 8'd0};
+        open_first_next  = 1'b1;
+        open_length_next = 11'd0;
+      end else if (open_valid_next) begin
+        open_length_next = open_length_next + 11'd1;
+        if (at_last) begin
+          closed_valid    = 1'b1;
+          closed_run      = '{first: open_first_next, ends: 1'b1, length: open_length_next, count: 8'd0};
+          open_valid_next = 1'b0;
+        end
+      end else if (at_last) begin
+        closed_valid = 1'b1;
+        closed_run   = '{first: 1'b0, ends: 1'b1, length: 11'd0, count: 8'd0};
+      end else begin
+        open_valid_next  = 1'b1;
+        open_first_next  = capture_start;
+        open_length_next = 11'd0;
+      end
+    end
+
+    // Closed segment joins the newest run or queues behind it. With both
+    // runs taken and unlike it, it is counted into the newer one.
+    if (closed_valid) begin
+      if (newer_valid_next) begin
+        if (newer_run_next.count != 8'hff) begin
+          newer_run_next.count = newer_run_next.count + 8'd1;
+        end
+      end else if (older_valid_next && joins(older_run_next, closed_run)) begin
+        older_run_next.count = older_run_next.count + 8'd1;
+      end else if (older_valid_next) begin
+        newer_valid_next = 1'b1;
+        newer_run_next   = closed_run;
+      end else begin
+        older_valid_next = 1'b1;
+        older_run_next   = closed_run;
+      end
+    end
+  end
+
+  always_ff @(posedge det_clk or negedge det_rst_n) begin
+    if (!det_rst_n) begin
+      older_valid <= 1'b0;
+      newer_valid <= 1'b0;
+      open_valid  <= 1'b0;
+    end else begin
+      older_valid <= older_valid_next;
+      newer_valid <= newer_valid_next;
+      open_valid  <= open_valid_next;
+    end
+  end
+
+  always_ff @(posedge det_clk) begin
+    older_run   <= older_run_next;
+    newer_run   <= newer_run_next;
+    open_first  <= open_first_next;
+    open_length <= open_length_next;
+  end
+
+  // --------------------------------------------------------------------------
   // FIFO write side
   // --------------------------------------------------------------------------
 
-  logic [5:0]  write_pointer;
-  logic [5:0]  write_pointer_next;
-  logic [5:0]  write_gray;
-  logic [5:0]  read_gray_sync;
-  logic [5:0]  read_gray;
-  logic        full;
-  logic        push;
-  logic        overflow;
-  logic        line_error_det;
-  logic [13:0] entry_in;
+  logic [5:0] write_pointer;
+  logic [5:0] write_pointer_next;
+  logic [5:0] write_gray;
+  logic [5:0] read_gray_sync;
+  logic [5:0] read_gray;
 
   assign full               = (write_gray == {~read_gray_sync[5:4], read_gray_sync[3:0]});
-  assign push               = accept & ~full;
   assign write_pointer_next = write_pointer + 6'd1;
-  assign entry_in           = {capture_pixel, capture_start, at_last};
 
   always_ff @(posedge det_clk or negedge det_rst_n) begin
     if (!det_rst_n) begin
@@ -128,7 +275,7 @@ module bfd_det_if (
       overflow       <= 1'b0;
       line_error_det <= 1'b0;
     end else begin
-      overflow       <= overflow | (accept & full);
+      overflow       <= overflow | (accept & ~attach);
       line_error_det <= line_error_det | framing_error;
     end
   end
@@ -144,13 +291,13 @@ module bfd_det_if (
   // Entry storage, one clock gate per entry
   // --------------------------------------------------------------------------
 
-  logic [13:0] entries [DEPTH];
+  logic [ENTRY_BITS-1:0] entries [DEPTH];
 
   genvar entry_index;
   generate
     for (entry_index = 0; entry_index < DEPTH; entry_index = entry_index + 1) begin : g_entry
-      logic        entry_clk;
-      logic [13:0] entry;
+      logic                  entry_clk;
+      logic [ENTRY_BITS-1:0] entry;
 
       bfd_clock_gate u_gate (
         .clk       (det_clk),
@@ -240,11 +387,28 @@ module bfd_det_if (
     end
   end
 
-  logic [4:0] stamps [DEPTH];
+  logic [4:0]       stamps [DEPTH];
+  logic [DEPTH-1:0] aged;
 
   always_ff @(posedge clk) begin
     if (reveal) begin
       stamps[visible_pointer[4:0]] <= cycle_count + 5'd1;
+    end
+  end
+
+  // An entry is marked aged sixteen cycles after it became visible, before
+  // its 5-bit stamp can wrap, and then loads a saturated age
+  always_ff @(posedge clk or negedge rst_n_core) begin
+    if (!rst_n_core) begin
+      aged <= '0;
+    end else begin
+      for (int index = 0; index < DEPTH; index++) begin
+        if (reveal && (visible_pointer[4:0] == 5'(index))) begin
+          aged[index] <= 1'b0;
+        end else if (cycle_count - stamps[index] == 5'd15) begin
+          aged[index] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -253,24 +417,26 @@ module bfd_det_if (
   // --------------------------------------------------------------------------
 
   // The head entry is copied out of the storage so that the window decides
-  // its step from flops. Its slot stays occupied until the pop, so the
-  // capacity is still DEPTH entries, and the copy adds no latency since no
-  // entry is popped in the cycle in which it becomes visible. A one-hot
-  // fetch pointer selects the entry, so no pointer bit fans out to all of it.
-  // The head carries its age, cycles since it became visible modulo 32,
+  // its step from flops. Its slot stays occupied until the entry is used
+  // up, so the capacity is still DEPTH entries, and the copy adds no
+  // latency since no entry is popped in the cycle in which it becomes
+  // visible. A one-hot fetch pointer selects the entry, so no pointer bit
+  // fans out to all of it. The head carries its age, saturating at 31,
   // rather than its stamp, so that the window's hold check starts at a flop.
-  logic [5:0]       fetch_pointer;
-  logic [DEPTH-1:0] fetch_select;
-  logic [13:0]      fetch_entry;
-  logic [4:0]       fetch_stamp;
-  logic             fetch_available;
-  logic             head_pop;
-  logic             head_load;
-  logic             head_clk;
+  logic [5:0]            fetch_pointer;
+  logic [DEPTH-1:0]      fetch_select;
+  logic [ENTRY_BITS-1:0] fetch_entry;
+  logic [4:0]            fetch_stamp;
+  logic                  fetch_aged;
+  logic                  fetch_available;
+  logic                  head_pop;
+  logic                  head_done;
+  logic                  head_load;
+  logic                  head_clk;
 
   assign fetch_available = (fetch_pointer != visible_pointer);
   assign head_pop        = fifo_pop & fifo_valid;
-  assign head_load       = fetch_available & (head_pop | ~fifo_valid);
+  assign head_load       = fetch_available & (head_done | ~fifo_valid);
 
   always_ff @(posedge clk or negedge rst_n_core) begin
     if (!rst_n_core) begin
@@ -286,18 +452,20 @@ module bfd_det_if (
         fetch_pointer <= fetch_pointer + 6'd1;
         fetch_select  <= {fetch_select[DEPTH-2:0], fetch_select[DEPTH-1]};
         fifo_valid    <= 1'b1;
-      end else if (head_pop) begin
+      end else if (head_done) begin
         fifo_valid <= 1'b0;
       end
     end
   end
 
   always_comb begin
-    fetch_entry = 14'd0;
+    fetch_entry = '0;
     fetch_stamp = 5'd0;
+    fetch_aged  = 1'b0;
     for (int index = 0; index < DEPTH; index++) begin
-      fetch_entry = fetch_entry | (entries[index] & {14{fetch_select[index]}});
+      fetch_entry = fetch_entry | (entries[index] & {ENTRY_BITS{fetch_select[index]}});
       fetch_stamp = fetch_stamp | (stamps[index] & {5{fetch_select[index]}});
+      fetch_aged  = fetch_aged | (aged[index] & fetch_select[index]);
     end
   end
 
@@ -308,17 +476,76 @@ module bfd_det_if (
     .gated_clk (head_clk)
   );
 
+  logic        head_run_ends;
+  logic [10:0] head_run_length;
+  logic        head_real;
+  logic [11:0] head_pixel;
+  logic        head_first;
+  logic        head_last;
+
   always_ff @(posedge head_clk) begin
-    fifo_pixel <= fetch_entry[13:2];
-    fifo_first <= fetch_entry[1];
-    fifo_last  <= fetch_entry[0];
+    head_run_ends   <= fetch_entry[34];
+    head_run_length <= fetch_entry[33:23];
+    head_real       <= fetch_entry[14];
+    head_pixel      <= fetch_entry[13:2];
+    head_first      <= fetch_entry[1];
+    head_last       <= fetch_entry[0];
   end
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      fifo_age <= cycle_count + 5'd1 - fetch_stamp;
-    end else begin
+      fifo_age <= fetch_aged ? 5'd31 : cycle_count + 5'd1 - fetch_stamp;
+    end else if (fifo_age != 5'd31) begin
       fifo_age <= fifo_age + 5'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Run expansion
+  // --------------------------------------------------------------------------
+
+  // A run goes to the window as placeholder pixels of value zero, segment
+  // by segment, ahead of the entry's own pixel
+  logic        in_run;
+  logic [10:0] segment_left;
+  logic [7:0]  count_left;
+  logic        run_over;
+  logic        present_update;
+
+  assign run_over       = (segment_left == 11'd0) & (count_left == 8'd0);
+  assign head_done      = head_pop & (in_run ? (run_over & ~head_real) : 1'b1);
+  assign present_update = head_load | (head_pop & ~head_done);
+
+  always_ff @(posedge clk) begin
+    if (present_update) begin
+      if (head_load) begin
+        in_run       <= fetch_entry[36];
+        segment_left <= fetch_entry[33:23];
+        count_left   <= fetch_entry[22:15];
+        if (fetch_entry[36]) begin
+          fifo_pixel <= 12'd0;
+          fifo_first <= fetch_entry[35];
+          fifo_last  <= fetch_entry[34] & (fetch_entry[33:23] == 11'd0);
+        end else begin
+          fifo_pixel <= fetch_entry[13:2];
+          fifo_first <= fetch_entry[1];
+          fifo_last  <= fetch_entry[0];
+        end
+      end else if (segment_left != 11'd0) begin
+        segment_left <= segment_left - 11'd1;
+        fifo_first   <= 1'b0;
+        fifo_last    <= head_run_ends & (segment_left == 11'd1);
+      end else if (count_left != 8'd0) begin
+        segment_left <= head_run_length;
+        count_left   <= count_left - 8'd1;
+        fifo_first   <= 1'b1;
+        fifo_last    <= head_run_ends & (head_run_length == 11'd0);
+      end else begin
+        in_run     <= 1'b0;
+        fifo_pixel <= head_pixel;
+        fifo_first <= head_first;
+        fifo_last  <= head_last;
+      end
     end
   end
 
@@ -335,7 +562,7 @@ module bfd_det_if (
     end else if (!local_rst_n) begin
       read_pointer <= 6'd0;
       read_gray    <= 6'd0;
-    end else if (head_pop) begin
+    end else if (head_done) begin
       read_pointer <= read_pointer_next;
       read_gray    <= read_pointer_next ^ (read_pointer_next >> 1);
     end

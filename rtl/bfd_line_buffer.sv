@@ -3,7 +3,8 @@
 // ============================================================================
 
 module bfd_line_buffer #(
-  parameter int HOLD_CYCLES = 5
+  parameter int HOLD_CYCLES = 5,
+  parameter int RATE_DEPTH  = 16
 ) (
   input  logic               clk,
   input  logic               rst_n_core,
@@ -16,6 +17,7 @@ module bfd_line_buffer #(
   input  logic               fifo_first,
   input  logic               fifo_last,
   input  logic [4:0]         fifo_age,
+  input  logic               ovl_pop,
   output logic               fifo_pop,
   output logic               win_valid,
   output logic               win_first,
@@ -95,8 +97,31 @@ module bfd_line_buffer #(
   logic        step;
   logic        word0_ok;
   logic        head_ready;
+  logic        issue;
+  logic        release_pop;
+  logic [4:0]  outstanding;
+  logic        room;
 
   assign head_ready = fifo_valid & (fifo_age >= HOLD);
+
+  // Values issued and not yet released by the overlay, against its rate
+  // buffer of RATE_DEPTH. Steps wait only while the buffer is about to
+  // fill, which takes a backlog that a burst of lines ended early leaves.
+  assign issue = step & (column >= 12'd2) & (row_count >= 3'd2);
+  assign room  = (outstanding != 5'(RATE_DEPTH));
+
+  always_ff @(posedge clk or negedge rst_n_core) begin
+    if (!rst_n_core) begin
+      release_pop <= 1'b0;
+      outstanding <= 5'd0;
+    end else if (!local_rst_n) begin
+      release_pop <= 1'b0;
+      outstanding <= 5'd0;
+    end else begin
+      release_pop <= ovl_pop;
+      outstanding <= outstanding + 5'(issue) - 5'(release_pop);
+    end
+  end
 
   // A new line needs word 0 of the stored rows in the read register first
   assign word0_ok = (previous_length == 12'd0) | word0_ready;
@@ -107,7 +132,7 @@ module bfd_line_buffer #(
     start_step = 1'b0;
     pixel_step = 1'b0;
     rep_step   = 1'b0;
-    if (in_line) begin
+    if (room && in_line) begin
       if (reps_left != 2'd0) begin
         rep_step = 1'b1;
       end else if (head_ready) begin
@@ -117,7 +142,7 @@ module bfd_line_buffer #(
           pixel_step = 1'b1;
         end
       end
-    end else if (head_ready && word0_ok) begin
+    end else if (room && head_ready && word0_ok) begin
       start_step = 1'b1;
     end
   end
@@ -215,12 +240,13 @@ module bfd_line_buffer #(
       line_done        <= 1'b0;
       line_done_cycles <= 12'd0;
     end else begin
+      // A cycle held back by the rate buffer counts as busy, not as a gap
       if (start_step) begin
         busy_count <= 12'd1;
-      end else if (step) begin
+      end else if (step || (in_line && !room)) begin
         busy_count <= busy_count + 12'd1;
       end
-      gap_cycle <= in_line & ~step;
+      gap_cycle <= in_line & ~step & room;
       line_done <= final_step;
       if (final_step) begin
         line_done_cycles <= busy_count + 12'd1;
@@ -607,7 +633,7 @@ module bfd_line_buffer #(
       output_valid <= 1'b0;
       win_valid    <= 1'b0;
     end else begin
-      output_valid <= step & (column >= 12'd2) & (row_count >= 3'd2);
+      output_valid <= issue;
       win_valid    <= output_valid;
     end
   end

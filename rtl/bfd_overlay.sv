@@ -2,7 +2,9 @@
 // bfd_overlay.sv : rate buffer, timed release and DDR overlay output
 // ============================================================================
 
-module bfd_overlay (
+module bfd_overlay #(
+  parameter int DEPTH = 16
+) (
   input  logic       clk,
   input  logic       rst_n_core,
   input  logic       pipe_rst_n,
@@ -15,6 +17,7 @@ module bfd_overlay (
   input  logic       flt_first,
   input  logic [7:0] flt_strength,
   input  logic [4:0] flt_stamp,
+  output logic       ovl_pop,
   output logic [7:0] ovl_data,
   output logic       ovl_valid,
   output logic       ovl_line_start
@@ -24,48 +27,62 @@ module bfd_overlay (
   // visible at the FIFO output. With the FIFO write, the two-stage pointer
   // synchronizer, the slot registers and the forwarded clock this puts the
   // sampling ovl_clk edge 30.1 to 32.1 cycles after the det_clk edge.
-  localparam logic [4:0] RELEASE_DELAY = 5'd24;
-
-  // No value reaches the buffer younger than this, so a smaller age has
-  // wrapped and the value is overdue
-  localparam logic [4:0] WRAP_AGE      = 5'd8;
-
-  localparam int DEPTH = 8;
+  localparam logic [6:0] RELEASE_DELAY = 7'd24;
 
   // ==========================================================================
   // Rate buffer (clk)
   // ==========================================================================
 
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
+  // Ages arrive modulo 32 and are at most 25 cycles. Each value is stamped
+  // again from a 7-bit clock, which no wait in the buffer can wrap.
+  logic [6:0]  release_clock;
+  logic [4:0]  arrival_age;
+  logic [6:0]  arrival_stamp;
+  logic [4:0]  write_pointer;
+  logic [4:0]  read_pointer;
   logic        empty;
   logic        full;
   logic        push;
   logic        pop;
   logic        due;
-  logic [13:0] entries [DEPTH];
-  logic [13:0] head;
-  logic [4:0]  head_age;
+  logic [15:0] entries [DEPTH];
+  logic [15:0] head;
+  logic [6:0]  head_age;
 
-  assign empty = (write_pointer == read_pointer);
-  assign full  = (write_pointer == {~read_pointer[3], read_pointer[2:0]});
-  assign push  = flt_valid & ~full;
+  assign empty         = (write_pointer == read_pointer);
+  assign full          = (write_pointer == {~read_pointer[4], read_pointer[3:0]});
+  assign push          = flt_valid & ~full;
+  assign arrival_age   = cycle_count - flt_stamp;
+  assign arrival_stamp = release_clock - {2'd0, arrival_age};
+
+  always_ff @(posedge clk or negedge rst_n_core) begin
+    if (!rst_n_core) begin
+      release_clock <= 7'd0;
+    end else begin
+      release_clock <= release_clock + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!(flt_valid && full));
+    assert (!flt_valid || (arrival_age <= 5'd25));
+  end
 
   genvar entry_index;
   generate
     for (entry_index = 0; entry_index < DEPTH; entry_index = entry_index + 1) begin : g_entry
       logic        entry_clk;
-      logic [13:0] entry;
+      logic [15:0] entry;
 
       bfd_clock_gate u_gate (
         .clk       (clk),
-        .enable    (push & (write_pointer[2:0] == 3'(entry_index))),
+        .enable    (push & (write_pointer[3:0] == 4'(entry_index))),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        entry <= {flt_stamp, flt_first, flt_strength};
+        entry <= {arrival_stamp, flt_first, flt_strength};
       end
 
       assign entries[entry_index] = entry;
@@ -76,27 +93,28 @@ module bfd_overlay (
   // Release
   // --------------------------------------------------------------------------
 
-  assign head     = entries[read_pointer[2:0]];
-  assign head_age = cycle_count - head[13:9];
-  assign due      = ~empty & ((head_age >= RELEASE_DELAY) | (head_age < WRAP_AGE));
+  assign head     = entries[read_pointer[3:0]];
+  assign head_age = release_clock - head[15:9];
+  assign due      = ~empty & (head_age >= RELEASE_DELAY);
 
   // Slot B of an ovl_div period is filled in its phase 0 cycle, slot A of
   // the next period in the phase 1 cycle, and phase 2 fills nothing
-  assign pop = due & (ovl_phase != 2'd2);
+  assign pop     = due & (ovl_phase != 2'd2);
+  assign ovl_pop = pop;
 
   always_ff @(posedge clk or negedge rst_n_core) begin
     if (!rst_n_core) begin
-      write_pointer <= 4'd0;
-      read_pointer  <= 4'd0;
+      write_pointer <= 5'd0;
+      read_pointer  <= 5'd0;
     end else if (!pipe_rst_n) begin
-      write_pointer <= 4'd0;
-      read_pointer  <= 4'd0;
+      write_pointer <= 5'd0;
+      read_pointer  <= 5'd0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= write_pointer + 5'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= read_pointer + 5'd1;
       end
     end
   end
