@@ -8,9 +8,9 @@ UNIT_SEEDS ?= 1 2 3 4
 
 UNIT_VERILATOR = verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: units unit-records unit-records-order
+.PHONY: units unit-records unit-records-order unit-fifo
 
-units: unit-records
+units: unit-records unit-fifo
 
 # ----------------------------------------------------------------------------
 # Record merge pipeline
@@ -38,3 +38,24 @@ unit-records-order: unit-records
 	$(UNIT_DIR)/records/records_tb +order > $(UNIT_DIR)/records.order.log 2>&1; \
 	status=$$?; grep -h "^MISS\|^field" $(UNIT_DIR)/records.order.log; \
 	grep -h -o "UNIT .*" $(UNIT_DIR)/records.order.log | head -1; exit $$status
+
+# ----------------------------------------------------------------------------
+# Detector FIFO framing through overflow
+# ----------------------------------------------------------------------------
+
+# Mixed runs count lines of other lengths without failing on them
+
+unit-fifo:
+	@mkdir -p $(UNIT_DIR)
+	$(UNIT_VERILATOR) --assert --top-module bfd_det_if_tb --Mdir $(UNIT_DIR)/fifo -o fifo_tb \
+	  tests/units/sg13g2_slgcp_1.sv $(UNIT_RTL)/bfd_clock_gate.sv $(UNIT_RTL)/bfd_sync.sv \
+	  $(UNIT_RTL)/bfd_det_if.sv tests/units/bfd_det_if_tb.sv > $(UNIT_DIR)/fifo.build.log 2>&1
+	@failed=0; \
+	for seed in $(UNIT_SEEDS); do for mode in uniform mixed; do \
+	  log=$(UNIT_DIR)/fifo.$$mode.seed$$seed.log; \
+	  $(UNIT_DIR)/fifo/fifo_tb +seed=$$seed +$$mode > $$log 2>&1 || failed=$$((failed + 1)); \
+	  grep -h "^line\|^pixel" $$log | head -5; \
+	  grep -h -o "UNIT .*" $$log | head -1 || echo "seed $$seed: no result"; \
+	done; done; \
+	echo "unit-fifo: $$failed of $$(( 2 * $(words $(UNIT_SEEDS)) )) runs failed"; \
+	test $$failed -eq 0

@@ -98,9 +98,10 @@ module bfd_det_if (
 
   // A pixel that finds the FIFO full is dropped, but its framing is kept as
   // a run of placeholder pixels: segments of equal length, each a line when
-  // the run starts with a first pixel. Two closed runs and the open segment
+  // the run starts with a first pixel. RUNS closed runs and the open segment
   // wait here, and each free slot carries the oldest of them ahead of the
-  // next pixel, so every line keeps its place and its length.
+  // next pixel, so every line keeps its place and its length. A segment that
+  // finds every run taken and unlike it is counted into the newest one.
   typedef struct packed {
     logic        first;
     logic        ends;
@@ -109,29 +110,27 @@ module bfd_det_if (
   } run_t;
 
   localparam int ENTRY_BITS = 37;
+  localparam int RUNS       = 4;
 
-  logic        older_valid;
-  logic        newer_valid;
+  run_t        queue [RUNS];
+  logic [2:0]  queued;
   logic        open_valid;
-  run_t        older_run;
-  run_t        newer_run;
   logic        open_first;
   logic [10:0] open_length;
 
-  logic        older_valid_next;
-  logic        newer_valid_next;
+  run_t        queue_next [RUNS];
+  logic [2:0]  queued_next;
   logic        open_valid_next;
-  run_t        older_run_next;
-  run_t        newer_run_next;
   logic        open_first_next;
   logic [10:0] open_length_next;
 
-  logic [1:0]  pending;
+  logic [2:0]  pending;
   logic        full;
   logic        attach;
   logic        push;
   run_t        head_run;
   run_t        closed_run;
+  run_t        tail_run;
   logic        closed_valid;
   logic        overflow;
   logic        line_error_det;
@@ -142,43 +141,39 @@ module bfd_det_if (
            (tail.length == segment.length) & (tail.count != 8'hff);
   endfunction
 
-  assign pending = 2'(older_valid) + 2'(newer_valid) + 2'(open_valid);
+  assign pending = queued + 3'(open_valid);
 
   // The pixel goes in only behind at most one waiting run
-  assign attach = accept & ~full & (pending <= 2'd1);
-  assign push   = ~full & (accept | (pending != 2'd0));
+  assign attach = accept & ~full & (pending <= 3'd1);
+  assign push   = ~full & (accept | (pending != 3'd0));
 
   always_comb begin
-    if (older_valid) begin
-      head_run = older_run;
-    end else if (newer_valid) begin
-      head_run = newer_run;
+    if (queued != 3'd0) begin
+      head_run = queue[0];
     end else begin
       head_run = '{first: open_first, ends: 1'b0, length: open_length, count: 8'd0};
     end
   end
 
-  assign entry_in = {(pending != 2'd0), head_run, attach, capture_pixel, capture_start, at_last};
+  assign entry_in = {(pending != 3'd0), head_run, attach, capture_pixel, capture_start, at_last};
 
   always_comb begin
-    older_valid_next = older_valid;
-    newer_valid_next = newer_valid;
+    queue_next       = queue;
+    queued_next      = queued;
     open_valid_next  = open_valid;
-    older_run_next   = older_run;
-    newer_run_next   = newer_run;
     open_first_next  = open_first;
     open_length_next = open_length;
     closed_valid     = 1'b0;
     closed_run       = '0;
+    tail_run         = '0;
 
     // Written run leaves the queue
-    if (push && (pending != 2'd0)) begin
-      if (older_valid) begin
-        older_valid_next = newer_valid;
-        older_run_next   = newer_run;
-        newer_valid_next = 1'b0;
-      end else if (newer_valid) begin
-        newer_valid_next = 1'b0;
+    if (push && (pending != 3'd0)) begin
+      if (queued != 3'd0) begin
+        for (int index = 0; index < RUNS - 1; index++) begin
+          queue_next[index] = queue[index + 1];
+        end
+        queued_next = queued - 3'd1;
       end else begin
         open_valid_next = 1'b0;
       end
@@ -208,40 +203,34 @@ module bfd_det_if (
       end
     end
 
-    // Closed segment joins the newest run or queues behind it. With both
-    // runs taken and unlike it, it is counted into the newer one.
+    // Closed segment joins the newest run or queues behind it
     if (closed_valid) begin
-      if (newer_valid_next) begin
-        if (newer_run_next.count != 8'hff) begin
-          newer_run_next.count = newer_run_next.count + 8'd1;
+      if (queued_next != 3'd0) begin
+        tail_run = queue_next[queued_next - 3'd1];
+      end
+      if ((queued_next != 3'd0) && (joins(tail_run, closed_run) || (queued_next == 3'(RUNS)))) begin
+        if (tail_run.count != 8'hff) begin
+          queue_next[queued_next - 3'd1].count = tail_run.count + 8'd1;
         end
-      end else if (older_valid_next && joins(older_run_next, closed_run)) begin
-        older_run_next.count = older_run_next.count + 8'd1;
-      end else if (older_valid_next) begin
-        newer_valid_next = 1'b1;
-        newer_run_next   = closed_run;
       end else begin
-        older_valid_next = 1'b1;
-        older_run_next   = closed_run;
+        queue_next[queued_next] = closed_run;
+        queued_next             = queued_next + 3'd1;
       end
     end
   end
 
   always_ff @(posedge det_clk or negedge det_rst_n) begin
     if (!det_rst_n) begin
-      older_valid <= 1'b0;
-      newer_valid <= 1'b0;
-      open_valid  <= 1'b0;
+      queued     <= 3'd0;
+      open_valid <= 1'b0;
     end else begin
-      older_valid <= older_valid_next;
-      newer_valid <= newer_valid_next;
-      open_valid  <= open_valid_next;
+      queued     <= queued_next;
+      open_valid <= open_valid_next;
     end
   end
 
   always_ff @(posedge det_clk) begin
-    older_run   <= older_run_next;
-    newer_run   <= newer_run_next;
+    queue       <= queue_next;
     open_first  <= open_first_next;
     open_length <= open_length_next;
   end
