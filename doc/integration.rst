@@ -118,18 +118,22 @@ spi_sclk   spi_sclk  50 ns min.       asynchronous to clk, runs only in a frame
 ovl_clk    ovl_clk   25 ns            output, clk divided by three, 50% duty
 ========== ========= ================ =========================================
 
-In capture and shift, clk runs at 40 ns and clocks every register.
-det_clk and spi_sclk are then unused.
+det_clk must run continuously, because each pixel, the last of a line
+included, reaches the core only with the det_clk edge after the one that
+delivered it. In capture and shift, clk runs at 40 ns and clocks every
+register. det_clk and spi_sclk are then unused.
 
 3.2 Reset
 ---------
 
 rst_n clears every domain asynchronously. It must be low for at least
 100 ns with clk running, and spi_cs_n must be high when it rises. The
-core leaves reset two clk cycles after rst_n rises and the first SPI
-frame may start 100 ns after it. The detector and overlay domains leave
-reset two of their own clock edges after the pipeline reset ends. The
-pipeline reset (CTRL.RUN low, or memory BIST) lasts at least one clk
+core leaves reset two clk cycles after rst_n rises, and the first SPI
+frame may start once rst_n has risen. The detector domain leaves reset
+two det_clk edges after the pipeline reset ends, and the overlay's
+output registers two ovl_div edges after the core. A pipeline reset
+leaves the overlay slot in flight whole and empties the slots after it.
+The pipeline reset (CTRL.RUN low, or memory BIST) lasts at least one clk
 cycle, and the SPI frame logic is cleared while spi_cs_n is high, for at
 least 50 ns between frames. The scope of each reset is given in
 specification 3.2.

@@ -56,25 +56,31 @@ slot that it samples.
 A pixel is taken on a det_clk rising edge with det_valid high. The
 first pixel of a line carries det_line_start. Lines have LINE_LENGTH
 pixels, 64 to 2,048, and may follow one another on consecutive edges.
-The port drops pixels while the pipeline is in reset (chip reset,
-CTRL.RUN low or memory BIST), and after every reset it drops pixels
-until the first one with det_line_start.
+det_clk must run continuously, because each pixel, the last of a line
+included, reaches the core only with the det_clk edge after the one
+that delivered it. The port drops pixels while the pipeline is in reset
+(chip reset, CTRL.RUN low or memory BIST), and after every reset it
+drops pixels until the first one with det_line_start.
 
 The following table gives the outcome of each irregular input.
 
 ================================== ===============================================================
 Input                              Outcome
 ================================== ===============================================================
-gap inside a line                  accepted; later values of the line are delayed by the gap,
-                                   and GAP_CYCLES counts the core cycles spent waiting
+gap inside a line                  accepted; the values that wait for pixels after the gap leave
+                                   later (section 3), and GAP_CYCLES counts the core cycles
+                                   spent waiting
 det_line_start in mid-line         the earlier line ends where it stopped and is processed as a
                                    shorter line; the new pixel is column 0; STATUS.LINE_ERR set
 pixel after the last of a line,    dropped; STATUS.LINE_ERR set
 without det_line_start
 pixel with det_valid low           ignored, whatever the other inputs
 FIFO full                          the pixel is dropped and STATUS.FIFO_OVF set; the line keeps
-                                   its length and its values are wrong; at 75 MHz or slower with
-                                   the core at 120 MHz the FIFO cannot fill
+                                   its place and its length and its values are wrong, and so can
+                                   be those of the rows after it (specification 4.2, which also
+                                   gives the limit for lines lost whole); at 75 MHz or slower with
+                                   the core at 120 MHz the FIFO cannot fill unless lines ended
+                                   early come in a burst (specification 5.2)
 LINE_LENGTH written while running  ignored
 lines ended early in a burst, or   the labeler's pixel buffer can fill; the rest of a row that
 foreground denser than the         meets it full reads as background, the row keeps its end and
@@ -90,10 +96,23 @@ Each half period of ovl_clk carries one slot: ovl_data, ovl_valid and
 ovl_line_start change 8.333 ns before the ovl_clk edge that samples
 them. The values of each centre row leave in column order, the first
 with ovl_line_start high. A slot without a value has all three low.
-Values of row r-2 leave while row r is received. The value of (r-2, x)
-leaves between 30 and 33 clk cycles (250 to 275 ns) after the det_clk
-edge that delivered pixel (r, x), plus the length of any gap before
-pixel (r, x+2). The first two rows after a reset produce no values.
+The first two rows after a reset produce no values.
+
+Values of row r-2 leave while row r is received. The ovl_clk edge that
+samples the value of (r-2, x) comes at the later of two times:
+
+* 28.5 to 30.5 clk cycles after the det_clk edge that follows the one
+  that delivered pixel (r, x);
+* 21.5 to 25 clk cycles after the det_clk edge that follows the one that
+  delivered pixel (r, x+2), or for the row's last two values the last
+  pixel of the line (the next first pixel if the line was ended early).
+
+Values that follow a burst of lines ended early can leave later, until
+the backlog that the burst leaves has drained (specification 11.2).
+
+A pipeline reset (CTRL.RUN written 0, or bist_en raised) leaves the
+slot in flight whole, and the slots after it are empty. Only the chip
+reset changes the pins outside their slot timing (specification 3.2).
 
 4 SPI port
 ==========
@@ -145,8 +164,8 @@ write 1 to a STATUS sticky bit set in the same  the bit stays set (the event win
 cycle
 counter increment and RUN 0 to 1 in one cycle   the counter is cleared (the clear wins)
 spi_cs_n rising 0 to 20 ns after edge 32        the write takes effect once, exactly
-any SPI access while rst_n is low or in the     reads return zero, writes are ignored
-100 ns after it rises
+any SPI access while rst_n is low               reads return zero, writes are ignored
+a frame that starts after rst_n has risen       carried out
 =============================================== =================================================
 
 5 Core events
@@ -175,7 +194,8 @@ rises when the test ends, with bist_fail high if any SRAM failed, and
 both stay until bist_en falls. A test of all 14 SRAMs takes about 5,200
 clk cycles (43 us). When bist_en falls the pipeline restarts and the
 detector port waits for det_line_start. BIST_STATUS and BIST_FAIL_MAP
-keep the result until the next test or chip reset.
+keep the result until the next test or chip reset. A test that bist_en
+ends before bist_done rises leaves both registers zero.
 
 7 Interrupt
 ===========

@@ -142,7 +142,7 @@ chip reset         rst_n low                      100 ns          every domain, 
 pipeline reset     chip reset, CTRL.RUN low,      one clk cycle   detector interface (both FIFO sides),
                    memory BIST active                             line buffer, contrast, filter valids,
                                                                   labeler, scorer and record queue,
-                                                                  overlay (both domains)
+                                                                  overlay rate buffer
 SPI frame reset    spi_cs_n high, chip reset      50 ns           SPI bit counter and shift register
 ================== ============================== =============== ==========================================
 
@@ -150,7 +150,11 @@ rst_n must be low for at least 100 ns with clk running, and spi_cs_n
 must be high when rst_n rises. The core domain leaves reset two clk
 cycles after rst_n rises, the det_clk domain two det_clk edges after
 the pipeline reset ends, and the ovl_div domain two ovl_div rising
-edges after it. The first SPI frame may start 100 ns after rst_n rises.
+edges after the core domain. The overlay's output registers take the
+chip reset only. The pipeline reset empties the rate buffer, so the
+pins finish the slot in flight and carry empty slots from the next slot
+boundary on. The first SPI frame may start once rst_n has risen,
+because the core domain leaves reset long before edge 8 of any frame.
 
 The chip reset stops ovl_clk at once, in whatever phase it is, and an
 edge that this makes carries no slot: the overlay pins are undefined from
@@ -189,11 +193,12 @@ clock edge changes. No chain ends on the first stage of a synchronizer.
 -----------------------
 
 det_pixel, det_valid and det_line_start are captured on the rising edge
-of det_clk by registers next to the pads. A line is a sequence of valid
-pixels whose first carries det_line_start. Within a line the detector
-sends pixels on consecutive det_clk edges, and a gap (edges with
-det_valid low) is allowed. A new line may start on the edge after the
-last pixel of the previous one.
+of det_clk by registers next to the pads, and a captured pixel is framed
+and written into the FIFO (4.2) on the next edge. A line is a sequence
+of valid pixels whose first carries det_line_start. Within a line the
+detector sends pixels on consecutive det_clk edges, and a gap (edges
+with det_valid low) is allowed. A new line may start on the edge after
+the last pixel of the previous one.
 
 The line length is ``LINE_LENGTH`` (section 10.3), 64 to 2,048 pixels.
 The framing logic counts the accepted pixels of a line. The pixel at
@@ -224,11 +229,44 @@ det_line_start, and that pixel is column 0 of the first row.
 4.2 FIFO
 --------
 
-Written pixels enter a 32-entry asynchronous FIFO of 14-bit entries
-(pixel, first, last) with Gray-coded pointers, each synchronized by two
-stages. A pixel that finds the FIFO full is dropped and sets
-STATUS.FIFO_OVF. The framing counts it as accepted, so the line keeps
-its length and is corrupt.
+Written pixels enter a 32-entry asynchronous FIFO with Gray-coded
+pointers, each synchronized by two stages. An entry holds a pixel with
+its first and last marks and may carry a run of lost pixels ahead of
+it. A pixel that finds the FIFO full is dropped and sets
+STATUS.FIFO_OVF. The framing counts it as accepted, and its marks are
+kept in a run: up to 256 segments of equal length, each a line of its
+own when the run starts with a first pixel. Four closed runs and the
+open segment wait for a free entry. Each free entry takes the oldest of
+them ahead of the next pixel, and a pixel that arrives while more than
+one waits joins them. The window takes a run as pixels of value zero,
+so a line that lost pixels keeps its place and its length. Its values
+are wrong, and so can be those of later rows whose windows or contrast
+estimates (section 6) take it in.
+
+Lines lost whole keep their lengths while their runs fit. A line that
+finds the four runs taken by lines of other lengths is counted into the
+newest run, so it keeps its place and takes that run's length. This
+takes lines of five or more lengths lost in one burst.
+
+The entry is 37 bits wide. The following table gives its fields.
+
+========= ====== ==================================================
+Bits      Field  Content
+========= ====== ==================================================
+36        run    a run of lost pixels comes ahead of the pixel
+35        first  the run starts with a first pixel
+34        ends   each segment of the run ends with a last pixel
+33 to 23  length pixels in a segment, less one
+22 to 15  count  segments in the run, less one
+14        pixel  the entry holds a pixel (bits 13 to 0)
+13 to 2   value  pixel value
+1         first  first pixel of a line
+0         last   pixel at count LINE_LENGTH - 1
+========= ====== ==================================================
+
+Sixteen clk cycles after an entry becomes visible at the read side, it
+is marked old, and from then on it reads as 31 cycles old, so that no
+wait in the FIFO wraps its 5-bit age.
 
 LINE_ERR and FIFO_OVF are sticky in the det_clk domain, reach the
 register file through two-stage synchronizers, and are cleared by the
@@ -298,12 +336,16 @@ pixel ``w[2][2]`` to the contrast estimator.
 -----------------
 
 ``LINE_CYCLES`` holds the largest number of clk cycles that the window
-was busy with one line since the pipeline reset: the cycles of its L
-pixel steps and two replicated columns and any stall from downstream,
-without the cycles spent waiting for the FIFO. The pipeline has no
-downstream stall, so each line takes L+2 busy cycles. ``GAP_CYCLES``
-counts the cycles inside a line in which the window waited for a pixel,
-saturating at 65,535.
+was busy with one line since the counters were last cleared (10.3): the
+cycles of its L pixel steps and two replicated columns and any stall
+from downstream, without the cycles spent waiting for the FIFO. The
+only stall from downstream is the overlay's rate buffer (11.2), which
+holds the window back only after a burst of lines ended early, so a line
+otherwise takes L+2 busy cycles. A line ended early takes the same, and
+its wait for word 0 (5.2) is left out. ``GAP_CYCLES`` counts the cycles
+inside a line in which the window waited for a pixel, saturating at
+65,535. For a line ended early these include the wait after its last
+pixel until the next first pixel.
 
 6 Contrast estimator
 ====================
@@ -780,11 +822,12 @@ hold lowers A_max by a third.
 -----------
 
 A component is closed at the end of row y when it had pixels in row y-1
-and has none in row y. Its closing is found while row y+1 is processed.
-Records of components closed at the end of the same row are handed to
-the scorer in the column order of their first pixel in row y-1, and
-before any record of a later row. Components with no closing (the image
-stops) are not reported.
+and has none in row y. Its closing is found once row y has ended, as the
+label line is read ahead of row y+1, so the closings of the last row
+before the image stops may be reported in part. Records of components
+closed at the end of the same row are handed to the scorer in the column
+order of their first pixel in row y-1, and before any record of a later
+row. Components with no closing (the image stops) are not reported.
 
 Closings reach the scorer as the label line of row y is read ahead of
 use, so those of one row can follow each other as closely as one a clk
@@ -932,7 +975,9 @@ Writes take effect in the clk cycle after they are captured. Reads
 return the value in the cycle of capture. A write to a read-only
 register or an unused address is ignored, and a read of an unused
 address returns zero. Registers marked *idle* may be written only while
-CTRL.RUN is 0; a write while RUN is 1 is ignored.
+CTRL.RUN is 0; a write while RUN is 1 is ignored. The pop of a REC_DATA3
+read takes effect two clk cycles after its capture and removes the
+record that the read returned.
 
 10.3 Register map
 -----------------
@@ -967,6 +1012,9 @@ Addr   Name             Access Reset     Content
 0x16   PIXEL_DROP       R      0         pixel positions lost at the labeler's full
                                          buffer, background included, saturating
 ====== ================ ====== ========= ===========================================
+
+Bits outside a register's fields read as zero, and writes to them are
+ignored.
 
 STATUS bits: 0 FIFO_OVF, 1 LINE_ERR (both cleared by the pipeline
 reset, writes ignored), 2 LABEL_EXH, 3 QUEUE_OVF (sticky, write 1 to
@@ -1007,8 +1055,8 @@ value of (r-2, x). For every pixel whose next two pixels of the line
 arrive on the following two det_clk edges, with det_clk at 13.333 ns,
 the latency lies between LAT_MIN and LAT_MIN + 3 clk cycles, with
 LAT_MIN = 30 cycles (250 ns) and LAT_MIN + 3 no more than 48 cycles.
-A gap after pixel x of the row adds its length to the latency of the
-values that wait for it.
+This is one case of the rule for every value, which the bfd_chip
+interface description gives in section 3.
 
 To keep the spread within three cycles, each value carries the clk
 cycle at which its reference pixel became visible at the FIFO output,
@@ -1016,8 +1064,18 @@ and the overlay releases it a fixed number of cycles later into the
 next free slot. The spread then comes from the synchronizer (one cycle)
 and the slot alignment (1.5 cycles). Overlay output is 80 million slots
 a second against at most 75 million pixels, so about one slot in
-sixteen is empty, and the rate buffer of eight values covers the two
-replicated columns of each line.
+sixteen is empty. The rate buffer holds sixteen values, and the window
+holds back its steps while sixteen values are between its output and
+their release, so no value is lost. Only a burst of lines ended early
+holds the window back.
+
+A burst of lines ended early leaves a backlog, because each of its lines
+costs the window about six cycles (5.2). Values after it leave later
+than the range above until the backlog has drained, by 64 x 1.5 x
+(80/75 - 1) = 6.4 cycles a 64-pixel line. A burst that overflows the
+FIFO leaves the most: the lines that lost pixels still send all their
+values (4.2), and while the backlog exceeds what the FIFO holds, later
+lines lose pixels too.
 
 12 Memory BIST
 ==============
@@ -1035,7 +1093,8 @@ Every macro port is idle for at least one cycle before and after its
 BIST_EN inputs change, because those inputs have no timing arc. When
 the test ends, bist_done rises and bist_fail shows whether any collar
 failed. Both stay until bist_en falls. The result stays readable in
-BIST_STATUS and BIST_FAIL_MAP until the next test or chip reset.
+BIST_STATUS and BIST_FAIL_MAP until the next test or chip reset. A test
+that bist_en ends before bist_done rises leaves both registers zero.
 
 13 Floorplan
 ============

@@ -8,7 +8,8 @@ scores closed components for elongation and queues a 64-bit record for
 each candidate. A controller reads records over SPI and receives an 8-bit
 ridge strength per pixel on a DDR overlay port. The core runs at 120 MHz
 with 14 SRAM macros inside a ring of 72 pads and the monitor of the
-previous part.
+previous part. `ORIENTATIONS` is 4, chosen at the first synthesis
+(run 2).
 
 ![routed chip](runs/bfd_chip_routed.png)
 
