@@ -11,4 +11,5 @@ include flow/signoff.mk
 include flow/ir.mk
 include flow/em.mk
 include flow/power.mk
+include flow/bench.mk
 include flow/units.mk

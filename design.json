@@ -76,11 +76,11 @@
       "+test=resets +seed=2",
       "+test=exhaust",
       "+test=overflow",
-      "+test=mbist",
-      "+test=spi",
+      "+test=spi+mbist",
       "+test=random +seed=39",
       "+test=random +seed=47",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=backlog+overlay_reset+burst_latency+burst_framing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,7 +28,9 @@ localparam real OVL_SETUP_MIN    = 8.0;
 localparam real OVL_HOLD_MIN     = 4.0;
 localparam int  MAX_ERRORS       = 20;
 localparam int  FIFO_DEPTH       = 32;
+localparam int  RATE_BUFFER      = 16;
 localparam int  ONE_PIXEL_CYCLES = 6;
+localparam int  FAULTS_SHOWN     = 3;
 
 // Bounds in clk cycles on the hand-overs between the pins and the core:
 // the synchronizer stages, one cycle of sampling phase and one of margin.
@@ -93,6 +95,7 @@ typedef struct {
   int  strength;
   bit  line_start;
   real reference_ns;
+  real nominal_ns;
   real deadline_ns;
 } overlay_expect_t;
 
@@ -133,6 +136,8 @@ class bfd_tb_env;
   real         watchdog_ns  = 2.0e6;
   bit          monitors_on  = 0;
   int          errors       = 0;
+  int          part_errors  = 0;
+  string       part_name    = "";
   bfd_model    model;
   bfd_image    image;
   bfd_random   random;
@@ -183,7 +188,7 @@ class bfd_tb_env;
   function void fail(string message);
     errors++;
     $display("[%s] ERROR %s", now_us(), message);
-    if (errors >= MAX_ERRORS)
+    if (errors - part_errors >= MAX_ERRORS)
       finish_run("too many errors");
   endfunction
 
@@ -344,6 +349,16 @@ class bfd_tb_env;
       if (extra < 0)
         extra = 0;
       expect_value.deadline_ns = expect_value.reference_ns + (LAT_MIN + LAT_SPREAD) * clk_period + extra + backlog_slack_ns;
+      expect_value.nominal_ns  = expect_value.deadline_ns;
+      if (row_mode && row + 2 < slack_line_limit)
+        expect_value.deadline_ns += slack_line_ns;
+      if (row_mode) begin
+        if (!model_row_values.exists(row))
+          model_row_values[row] = 0;
+        model_row_values[row]++;
+        if (column == 0)
+          model_rows++;
+      end
       overlay_expected.push_back(expect_value);
       last_centre_row = row;
       if (column == 0)
@@ -423,8 +438,13 @@ class bfd_tb_env;
   function void overlay_value(int data, bit line_start, real now);
     overlay_expect_t expect_value;
     real latency;
+    ovl_value_ns = now;
     if (!overlay_compare) begin
       overlay_ignored++;
+      return;
+    end
+    if (row_mode) begin
+      row_value(data, line_start, now);
       return;
     end
     if (overlay_expected.size() == 0) begin
@@ -466,7 +486,7 @@ class bfd_tb_env;
     if (pins.bist_en)
       bist_low_ns = $realtime;
     if (monitors_on) begin
-      if (overlay_expected.size() > 0 &&
+      if (!row_mode && overlay_expected.size() > 0 &&
           overlay_expected[0].deadline_ns < overlay_cut_ns &&
           $realtime > overlay_expected[0].deadline_ns + 0.5 * clk_period) begin
         overlay_expect_t lost;
@@ -484,6 +504,282 @@ class bfd_tb_env;
   endfunction
 
   bit  pipeline_held   = 1;
+
+  // ==========================================================================
+  // Overlay rows
+  // ==========================================================================
+
+  // In row mode a row start at the pins realigns the comparison on the next
+  // column 0 of the model, so that a row of the wrong length is reported
+  // once, by its count. The faults of a row are held until its last value
+  // is in, because a late value at the end of a row can free the row.
+  bit    row_mode         = 0;
+  int    pin_row          = -1;
+  int    pin_row_values   = 0;
+  int    model_row_values [int];
+  int    model_rows       = 0;
+  int    slack_line_limit = 0;
+  real   slack_line_ns    = 0;
+  real   ovl_value_ns     = -1.0;
+  real   strict_min       = 1.0e9;
+  real   strict_max       = -1.0;
+  int    strict_count     = 0;
+  int    fault_counts [string];
+
+  // row judgement
+  real   row_latency      [int];
+  int    row_mismatches   [int];
+  int    row_matches      [int];
+  int    row_outside      [int];
+  string row_outside_text [int];
+  bit    row_late         [int];
+  bit    row_lossy        [int];
+  int    held_rows        [$];
+  string held_kinds       [$];
+  string held_messages    [$];
+  int    judged_row       = -1;
+  bit    lossy_enable     = 0;
+  int    drain_row        = -1;
+  int    recovered_row    = -1;
+  int    lossy_mismatches = 0;
+  string lossy_example    = "";
+
+  function void rows_reset();
+    pin_row          = -1;
+    pin_row_values   = 0;
+    model_rows       = 0;
+    slack_line_limit = 0;
+    slack_line_ns    = 0;
+    strict_min       = 1.0e9;
+    strict_max       = -1.0;
+    strict_count     = 0;
+    judged_row       = -1;
+    lossy_enable     = 0;
+    drain_row        = -1;
+    recovered_row    = -1;
+    lossy_mismatches = 0;
+    lossy_example    = "";
+    model_row_values.delete();
+    row_latency.delete();
+    row_mismatches.delete();
+    row_matches.delete();
+    row_outside.delete();
+    row_outside_text.delete();
+    row_late.delete();
+    row_lossy.delete();
+    held_rows.delete();
+    held_kinds.delete();
+    held_messages.delete();
+  endfunction
+
+  // A fault that repeats in every later value is printed a few times and
+  // then only counted
+  function void fault(string kind, string message);
+    if (!fault_counts.exists(kind))
+      fault_counts[kind] = 0;
+    fault_counts[kind]++;
+    if (fault_counts[kind] <= FAULTS_SHOWN)
+      fail({part_name, ": ", message});
+  endfunction
+
+  function void report_faults(string where);
+    foreach (fault_counts[kind])
+      if (fault_counts[kind] > FAULTS_SHOWN)
+        fail($sformatf("%s: %0d %s faults in all", where, fault_counts[kind], kind));
+    fault_counts.delete();
+  endfunction
+
+  function void hold_fault(int row, string kind, string message);
+    held_rows.push_back(row);
+    held_kinds.push_back(kind);
+    held_messages.push_back(message);
+  endfunction
+
+  function void close_row();
+    int expected;
+    if (pin_row < 0)
+      return;
+    expected = model_row_values.exists(pin_row) ? model_row_values[pin_row] : 0;
+    if (pin_row_values != expected)
+      fault("row", $sformatf("overlay row %0d carries %0d values, expected %0d", pin_row, pin_row_values, expected));
+    pin_row_values = 0;
+  endfunction
+
+  function void row_value(int data, bit line_start, real now);
+    overlay_expect_t expect_value;
+    real latency;
+    int  row;
+
+    if (line_start) begin
+      close_row();
+      pin_row++;
+      while (overlay_expected.size() > 0 && !overlay_expected[0].line_start)
+        void'(overlay_expected.pop_front());
+    end
+    else if (pin_row < 0) begin
+      fault("row", $sformatf("overlay value %0d before the first ovl_line_start", data));
+      return;
+    end
+    pin_row_values++;
+    if (overlay_expected.size() == 0) begin
+      fault("extra", $sformatf("overlay value %0d in row %0d with none expected", data, pin_row));
+      return;
+    end
+
+    // a row longer than the model's, reported when it closes
+    if (!line_start && overlay_expected[0].line_start)
+      return;
+
+    expect_value = overlay_expected.pop_front();
+    overlay_checked++;
+    row = expect_value.row;
+    if (row > judged_row + 1)
+      judge_rows(row - 1);
+
+    latency = (now - expect_value.reference_ns) / clk_period;
+    if (!row_latency.exists(row) || latency > row_latency[row])
+      row_latency[row] = latency;
+    if (latency < LAT_MIN - 0.001 || now > expect_value.nominal_ns + 0.001) begin
+      if (!row_outside.exists(row)) begin
+        row_outside[row]      = 0;
+        row_outside_text[row] = $sformatf("overlay (%0d, %0d) latency %0.2f cycles", row, expect_value.column, latency);
+      end
+      row_outside[row]++;
+    end
+
+    if (data != expect_value.strength) begin
+      if (!row_mismatches.exists(row))
+        row_mismatches[row] = 0;
+      row_mismatches[row]++;
+      hold_fault(row, "value", $sformatf("overlay (%0d, %0d) is %0d in row %0d, expected %0d", row,
+                                         expect_value.column, data, pin_row, expect_value.strength));
+      return;
+    end
+    if (!row_matches.exists(row))
+      row_matches[row] = 0;
+    row_matches[row]++;
+    if (latency < LAT_MIN - 0.001)
+      hold_fault(row, "latency", $sformatf("overlay (%0d, %0d) latency %0.2f cycles, below %0d",
+                                           row, expect_value.column, latency, LAT_MIN));
+    if (now > expect_value.deadline_ns + 0.001)
+      hold_fault(row, "latency", $sformatf("overlay (%0d, %0d) latency %0.2f cycles, %0.2f cycles late",
+                                           row, expect_value.column, latency,
+                                           (now - expect_value.deadline_ns) / clk_period));
+    if (row + 2 >= slack_line_limit) begin
+      strict_count++;
+      if (latency < strict_min)
+        strict_min = latency;
+      if (latency > strict_max)
+        strict_max = latency;
+    end
+  endfunction
+
+  // A pixel that finds the FIFO full waits behind 32 entries and 16 rate-buffer values of one 1.5-cycle slot or more,
+  // so a line can lose pixels only if a value of its pixels leaves more than (32 + 16) x 1.5 = 72 cycles after them
+  localparam real LOSS_LATENCY = (FIFO_DEPTH + RATE_BUFFER) * 1.5;
+
+  function void judge_rows(int last);
+    while (judged_row < last) begin
+      judged_row++;
+      judge_row(judged_row);
+    end
+  endfunction
+
+  // The values of row r are timed from pixels of line r + 2, which the
+  // windows of rows r to r + 4 hold, so a row is lossy while the backlog of
+  // a burst drains if it or one of the four rows before it has a value
+  // later than LOSS_LATENCY. The faults of a lossy row are only counted.
+  // Once a row after the burst has every value within 30 to 33 cycles, no
+  // later row is lossy and every later value must stay within them.
+  function void judge_row(int row);
+    bit lossy;
+
+    if (row_latency.exists(row) && row_latency[row] > LOSS_LATENCY)
+      row_late[row] = 1;
+    lossy = 0;
+    if (lossy_enable && recovered_row < 0 && row + 2 < slack_line_limit)
+      for (int back = 0; back < 5; back++)
+        if (row_late.exists(row - back))
+          lossy = 1;
+    if (lossy) begin
+      row_lossy[row] = 1;
+      if (row_mismatches.exists(row))
+        lossy_mismatches += row_mismatches[row];
+    end
+    else if (drain_row >= 0 && row >= drain_row && row_latency.exists(row)) begin
+      if (recovered_row < 0 && !row_outside.exists(row))
+        recovered_row = row;
+      else if (recovered_row >= 0 && row_outside.exists(row))
+        fault("latency", $sformatf("%s, outside %0d to %0d cycles after row %0d was back within them",
+                                   row_outside_text[row], LAT_MIN, LAT_MIN + LAT_SPREAD, recovered_row));
+    end
+
+    while (held_rows.size() > 0 && held_rows[0] <= row) begin
+      if (!lossy)
+        fault(held_kinds[0], held_messages[0]);
+      else if (lossy_example == "" && held_kinds[0] == "value")
+        lossy_example = held_messages[0];
+      void'(held_rows.pop_front());
+      void'(held_kinds.pop_front());
+      void'(held_messages.pop_front());
+    end
+  endfunction
+
+  function int lossy_first();
+    int row;
+    void'(row_lossy.first(row));
+    return row;
+  endfunction
+
+  function int lossy_last();
+    int row;
+    void'(row_lossy.last(row));
+    return row;
+  endfunction
+
+  // End of a row-mode section. The last row closes once the model has no
+  // value left to send or after a bounded wait, since lossy values may be
+  // late by any amount.
+  task settle_rows(string where, bit overflow_allowed);
+    bit [15:0] status;
+    real       limit;
+
+    wait_stream_done();
+    limit = $realtime + 4000.0;
+    while (overlay_expected.size() > 0 && $realtime < limit)
+      @(posedge pins.clk);
+    #(200.0);
+    close_row();
+    judge_rows(model_rows - 1);
+    if (overlay_expected.size() > 0)
+      fail($sformatf("%s: %0d overlay values never sent, the first (%0d, %0d)", where,
+                     overlay_expected.size(), overlay_expected[0].row, overlay_expected[0].column));
+    if (pin_row + 1 != model_rows)
+      fail($sformatf("%s: %0d overlay rows, expected %0d", where, pin_row + 1, model_rows));
+
+    reg_read(REG_STATUS, status);
+    if (status[0] && !overflow_allowed)
+      fail($sformatf("%s: STATUS.FIFO_OVF set", where));
+    if (lossy_mismatches > 0 && !status[0])
+      fail($sformatf("%s: %0d values of lossy rows differ with STATUS.FIFO_OVF clear, the first: %s",
+                     where, lossy_mismatches, lossy_example));
+    else if (lossy_mismatches > 0)
+      note($sformatf("%s: %0d values of %0d lossy rows (%0d to %0d) differ after the FIFO overflowed", where,
+                     lossy_mismatches, row_lossy.num(), lossy_first(), lossy_last()));
+    if (drain_row >= 0 && recovered_row < 0)
+      fail($sformatf("%s: latency never back within %0d to %0d cycles from row %0d on", where,
+                     LAT_MIN, LAT_MIN + LAT_SPREAD, drain_row));
+    else if (drain_row >= 0)
+      note($sformatf("%s: latency back within %0d to %0d cycles at row %0d", where,
+                     LAT_MIN, LAT_MIN + LAT_SPREAD, recovered_row));
+    report_faults(where);
+    if (strict_count > 0)
+      note($sformatf("%s: %0d rows, STATUS 0x%04h, latency %0.2f to %0.2f cycles over %0d values from line %0d on",
+                     where, pin_row + 1, status, strict_min, strict_max, strict_count, slack_line_limit));
+    else
+      note($sformatf("%s: %0d rows, STATUS 0x%04h, no latency judged", where, pin_row + 1, status));
+    pin_row = -1;
+  endtask
 
   // ==========================================================================
   // SPI master
@@ -750,6 +1046,7 @@ class bfd_tb_env;
     end
     model.reset();
     frame_reset();
+    rows_reset();
   endfunction
 
   function void clear_counters();
@@ -778,6 +1075,7 @@ class bfd_tb_env;
     #(0.5);
     model.reset();
     frame_reset();
+    rows_reset();
     model_feed      = 1;
     pipeline_held   = 0;
     hold_line_start = 0;
@@ -2512,6 +2810,328 @@ class bfd_tb_env;
   endtask
 
   // ==========================================================================
+  // Bursts of one-pixel lines
+  // ==========================================================================
+
+  // (32 FIFO entries + 16 rate-buffer values) / (64 x (80/75 - 1) = 4.3 values a line) = 11.2 lines, after up to 1.9 lines for the one-pixel lines
+  localparam int DRAIN_LINES    = 14;
+  localparam int BURST_LENGTH   = 64;
+  localparam int FRAMING_IDLE   = 40;
+  localparam int FRAMING_LINES  = 12;
+  localparam int RECOVERY_LINES = 48;
+
+  // CONTRAST_FLOOR at the top of its range fixes RECIP, so a pixel lost at
+  // a full FIFO changes the five rows whose window holds it and no later
+  // row through the column state. The noise gives neighbouring columns
+  // different strengths of 0 to about 8.
+  task burst_config(int threshold, int size_min);
+    write_config(BURST_LENGTH, threshold, 16'hFFF0, size_min, 4096, 0);
+    image.clear();
+    image.background = 1500;
+    image.noise      = 700;
+    image.noise_seed = 37;
+  endtask
+
+  task burst_start();
+    start_run(CTRL_IE_REC);
+    row_mode = 1;
+  endtask
+
+  task send_burst(int first_line, int count);
+    for (int line = first_line; line < first_line + count; line++)
+      send_row(line, 1);
+  endtask
+
+  // The FIFO may overflow, and the backlog drains from first_row on
+  function void lossy_after(int first_row);
+    lossy_enable = 1;
+    drain_row    = first_row;
+  endfunction
+
+  // values of lines before strict_line wait behind the backlog
+  function void backlog_until(int strict_line);
+    slack_line_limit = strict_line;
+    slack_line_ns    = (FIFO_DEPTH + RATE_BUFFER) * ONE_PIXEL_CYCLES * clk_period;
+  endfunction
+
+  // ==========================================================================
+  // Test: backlog
+  // ==========================================================================
+
+  // Full lines after a few one-pixel lines, and after a burst that leaves
+  // the FIFO full: every row carries its 64 values in column order.
+  task test_backlog();
+    burst_config(255, 8);
+    burst_start();
+    send_rows(0, 6, BURST_LENGTH);
+    send_burst(6, 3);
+    backlog_until(23);
+    send_rows(9, 14, BURST_LENGTH);
+    settle_rows("three one-pixel lines", 0);
+
+    // Eleven one-pixel lines at six cycles each leave about eight of them
+    // in the FIFO, and the pixels that arrive behind them every 1.6 cycles
+    // fill it. It may overflow, which frees the values of lossy rows.
+    stop_run();
+    burst_start();
+    send_rows(0, 6, BURST_LENGTH);
+    send_burst(6, 11);
+    lossy_after(17);
+    backlog_until(33);
+    send_rows(17, 16, BURST_LENGTH);
+    settle_rows("eleven one-pixel lines", 1);
+  endtask
+
+  // ==========================================================================
+  // Test: overlay_reset
+  // ==========================================================================
+
+  // The pipeline reset, from CTRL.RUN and from bist_en, lands at each of
+  // the three rising clk edges of the ovl_clk period while 64-pixel lines
+  // stream. The overlay monitor stays on throughout: the pins may change
+  // only 8.333 ns before an ovl_clk edge, and ovl_valid must be low once
+  // the reset holds.
+  task test_overlay_reset();
+    burst_config(255, 8);
+    for (int phase = 0; phase < 3; phase++) begin
+      burst_start();
+      reset_in_stream(0, phase * clk_period);
+    end
+    for (int phase = 0; phase < 3; phase++) begin
+      if (phase == 0)
+        burst_start();
+      reset_in_stream(1, phase * clk_period);
+    end
+    send_rows(0, 8, BURST_LENGTH);
+    settle_rows("after the resets", 0);
+  endtask
+
+  task reset_in_stream(bit bist, real offset);
+    int cycles;
+    send_rows(0, 12, BURST_LENGTH);
+    while (frame_row < 5)
+      @(posedge pins.det_clk);
+
+    @(posedge pins.ovl_clk);
+    #(offset + 0.5);
+    poller_pause();
+    overlay_cut_ns = $realtime;
+    // the hand-over bound, and two cycles for the slot in flight
+    if (bist) begin
+      pins.bist_en = 1;
+      repeat (BIST_ASSERT_MAX + 2)
+        @(posedge pins.clk);
+    end
+    else begin
+      ctrl_shadow = ctrl_shadow & ~CTRL_RUN;
+      reg_write(REG_CTRL, ctrl_shadow);
+      while ($realtime < spi_edge32_ns + (RUN_ASSERT_MAX + 2) * clk_period)
+        @(posedge pins.clk);
+    end
+    if ($realtime - ovl_value_ns > 16 * clk_period)
+      fail($sformatf("bench: %s: the overlay was idle when the reset came", part_name));
+    enter_reset(bist);
+    ovl_timing_check = 1;
+    beats.delete();
+    note($sformatf("%s reset %0.3f ns after ovl_clk rose, last value at %0.3f us",
+                   bist ? "bist_en" : "CTRL.RUN", offset + 0.5, ovl_value_ns / 1000.0));
+    if (!bist) begin
+      repeat (20)
+        @(posedge pins.clk);
+      return;
+    end
+
+    cycles = 0;
+    while (!pins.bist_done && cycles < BIST_MAX_CYCLES) begin
+      @(posedge pins.clk);
+      cycles++;
+    end
+    if (!pins.bist_done)
+      fail("bist_done did not rise");
+    hold_line_start = 1;
+    @(posedge pins.det_clk);
+    @(posedge pins.det_clk);
+    pins.bist_en = 0;
+    open_after($realtime + BIST_RELEASE_MAX * clk_period);
+  endtask
+
+  // ==========================================================================
+  // Test: burst_latency
+  // ==========================================================================
+
+  // 64-pixel lines back to back after six one-pixel lines, which do not
+  // overflow the FIFO. From DRAIN_LINES lines after the burst on, every
+  // value must leave within the latency of 11.2 and every row must carry
+  // the model's values.
+  task test_burst_latency();
+    burst_config(255, 8);
+    burst_start();
+    send_rows(0, 6, BURST_LENGTH);
+    send_burst(6, 6);
+    backlog_until(12 + DRAIN_LINES);
+    send_rows(12, DRAIN_LINES + 8, BURST_LENGTH);
+    settle_rows("six one-pixel lines", 0);
+  endtask
+
+  // ==========================================================================
+  // Test: burst_recovery
+  // ==========================================================================
+
+  // The same after 107 one-pixel lines, which overflow the FIFO, with 48
+  // full lines after them. Every line that lost pixels keeps all its values
+  // and their window steps, so the backlog can be far larger than the FIFO
+  // and the rate buffer hold, and this run fails while it drains.
+  task test_burst_recovery();
+    int    first_full;
+    int    last_row;
+    int    back_row;
+    int    wrong_rows;
+    string wrong;
+
+    first_full = 113;
+    burst_config(255, 8);
+    burst_start();
+    send_rows(0, 6, BURST_LENGTH);
+    send_burst(6, 107);
+    lossy_after(first_full);
+    backlog_until(first_full + DRAIN_LINES);
+    send_rows(first_full, RECOVERY_LINES, BURST_LENGTH);
+    settle_rows("107 one-pixel lines", 1);
+
+    // rows of the full lines after the burst, less the last two, which no
+    // later line completes
+    last_row   = first_full + RECOVERY_LINES - 3;
+    back_row   = -1;
+    wrong_rows = 0;
+    for (int row = first_full; row <= last_row; row++) begin
+      if (row_outside.exists(row) || !row_latency.exists(row))
+        back_row = -1;
+      else if (back_row < 0)
+        back_row = row;
+      if (!row_matches.exists(row) || row_matches[row] != BURST_LENGTH)
+        wrong_rows++;
+    end
+    wrong = $sformatf("%0d of %0d rows after the burst with wrong or missing values", wrong_rows,
+                      last_row - first_full + 1);
+    if (back_row >= 0)
+      note($sformatf("RECOVERY latency within %0d to %0d cycles from row %0d (%0d lines after the burst), %s",
+                     LAT_MIN, LAT_MIN + LAT_SPREAD, back_row, back_row - first_full, wrong));
+    else if (row_latency.exists(last_row))
+      note($sformatf("RECOVERY latency not back within %0d to %0d cycles by row %0d (up to %0.1f cycles there), %s",
+                     LAT_MIN, LAT_MIN + LAT_SPREAD, last_row, row_latency[last_row], wrong));
+    else
+      note($sformatf("RECOVERY latency not back within %0d to %0d cycles by row %0d, %s",
+                     LAT_MIN, LAT_MIN + LAT_SPREAD, last_row, wrong));
+  endtask
+
+  // ==========================================================================
+  // Test: burst_framing
+  // ==========================================================================
+
+  // Six full lines, a burst of one-pixel lines that overflows the FIFO,
+  // then twelve full lines each followed by 40 idle edges. Every line sent
+  // must give its own row, and the two ridges after the burst must give
+  // records with their own ROW.
+  task test_burst_framing();
+    framing_part(60);
+    stop_run();
+    framing_part(107);
+  endtask
+
+  task framing_part(int count);
+    string       where;
+    int          first_full;
+    int          later;
+    bit          loose;
+    bit [15:0]   status;
+    bit [15:0]   value;
+    int          dropped;
+    logic [63:0] record;
+    logic [63:0] expected [$];
+    logic [63:0] read [$];
+
+    where      = $sformatf("%0d one-pixel lines", count);
+    first_full = 6 + count;
+    burst_config(12, 8);
+    image.horizontal(first_full + 6, 6, 22, RIDGE);
+    image.horizontal(first_full + 7, 36, 54, RIDGE);
+    burst_start();
+    collect_records();
+    send_rows(0, 6, BURST_LENGTH);
+    send_burst(6, count);
+    lossy_after(first_full);
+    backlog_until(first_full + FRAMING_LINES);
+    for (int line = first_full; line < first_full + FRAMING_LINES; line++) begin
+      send_row(line, BURST_LENGTH);
+      push_idle(FRAMING_IDLE);
+    end
+    settle_rows(where, 1);
+
+    // records of the full lines
+    poller_pause();
+    forever begin
+      reg_read(REG_QUEUE_LEVEL, value);
+      if (value == 0)
+        break;
+      repeat (value) begin
+        read_record(record);
+        records_collected.push_back(record);
+      end
+    end
+    foreach (record_expected[index])
+      if (record_expected[index].record[26:11] >= first_full)
+        expected.push_back(record_expected[index].record);
+    foreach (records_collected[index])
+      if (records_collected[index][26:11] >= first_full)
+        read.push_back(records_collected[index]);
+    if (expected.size() != 2)
+      fail($sformatf("bench: %s: %0d records after the burst in the model, expected 2", where, expected.size()));
+    reg_read(REG_CLOSE_DROP, value);
+    dropped = value;
+    reg_read(REG_QUEUE_DROP, value);
+    dropped += value;
+    reg_read(REG_STATUS, status);
+
+    // Once the labeler has lost pixels of the burst (STATUS.PIX_LOSS), a
+    // ridge after it may lose pixels as well, and so may a ridge in a lossy
+    // row at the FIFO, so only its ROW is held
+    foreach (expected[index]) begin
+      loose = status[5] || row_lossy.exists(int'(expected[index][26:11]));
+      later = -1;
+      foreach (read[position])
+        if (later < 0 && (read[position] == expected[index] ||
+                          (loose && read[position][26:11] == expected[index][26:11])))
+          later = position;
+      if (later >= 0)
+        read.delete(later);
+      else if (dropped > 0)
+        dropped--;
+      else if (status[5])
+        note($sformatf("%s: record %s not read, with STATUS.PIX_LOSS set", where, record_text(expected[index])));
+      else
+        fail($sformatf("%s: record %s never read", where, record_text(expected[index])));
+    end
+    // A lossy row may give records of its own, but never in place of one
+    // the model expects
+    foreach (read[index])
+      if (row_lossy.exists(int'(read[index][26:11])))
+        note($sformatf("%s: record %s read in a lossy row", where, record_text(read[index])));
+      else
+        fail($sformatf("%s: record %s read, none expected in row %0d", where, record_text(read[index]),
+                       read[index][26:11]));
+    foreach (records_collected[index])
+      note($sformatf("%s: record %s", where, record_text(records_collected[index])));
+
+    if (status[1] != 1)
+      fail($sformatf("%s: STATUS.LINE_ERR clear after lines ended early", where));
+    if (!status[0])
+      note($sformatf("%s: STATUS.FIFO_OVF clear, the burst did not overflow the FIFO", where));
+    records_collect = 0;
+    records_compare = 1;
+    record_expected.delete();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2552,10 +3172,53 @@ class bfd_tb_env;
     finish_run();
   endtask
 
+  // +test may name several tests joined by '+', which run one after another
+  function void split_tests(output string parts [$]);
+    int first;
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name.getc(index) == "+") begin
+        parts.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
+  endfunction
+
+  // A later test of a list starts from a chip reset, with its generators
+  // seeded as in a run of its own. Only the det_clk phase stays that of
+  // the first test.
+  task next_part(string name);
+    note($sformatf("%s done with %0d faults", part_name, errors - part_errors));
+    part_errors = errors;
+    random.set_seed(seed * 7919 + name.len() * 131 + name.getc(0));
+    pin_random.set_seed(seed * 7919 + name.len() * 131 + name.getc(0) + 1);
+    void'(random.range(0, 9));
+    traffic_enable       = 0;
+    filler_enable        = 0;
+    junk_when_idle       = 0;
+    row_mode             = 0;
+    poller_enable        = 0;
+    poll_interval        = 2000.0;
+    spi_cs_gap_ns        = SPI_CS_HIGH;
+    queue_overflow_legal = 0;
+    expect_fifo_ovf      = 0;
+    expect_queue_ovf     = 0;
+    expect_queue_drop    = 0;
+    expect_pix_loss      = 0;
+    wait_stream_done();
+    chip_reset();
+    first_access();
+    reg_expect(REG_ID, 16'hBFD1, "ID");
+    note($sformatf("test %s", name));
+  endtask
+
   task run();
+    string parts [$];
     note($sformatf("test %s seed %0d clk %0.3f ns det_clk %0.3f ns from %0.3f ns, %0d orientations",
                    test_name, seed, clk_period, DET_PERIOD, det_offset, bfd_pkg::ORIENTATIONS));
-    watchdog_ns = watchdog_for(test_name);
+    split_tests(parts);
+    watchdog_ns = 0;
+    foreach (parts[index])
+      watchdog_ns += watchdog_for(parts[index]);
     fork
       watchdog();
       spi_master();
@@ -2563,19 +3226,29 @@ class bfd_tb_env;
     join_none
     power_on_reset();
 
-    case (test_name)
-      "workload":  test_workload();
-      "staircase": test_staircase();
-      "lines":     test_lines();
-      "resets":    test_resets();
-      "exhaust":   test_exhaust();
-      "overflow":  test_overflow();
-      "mbist":     test_mbist();
-      "spi":       test_spi();
-      "random":    test_random();
-      "wrap":      test_wrap();
-      default:     fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (parts[index]) begin
+      if (index > 0)
+        next_part(parts[index]);
+      part_name = parts[index];
+      case (parts[index])
+        "workload":       test_workload();
+        "staircase":      test_staircase();
+        "lines":          test_lines();
+        "resets":         test_resets();
+        "exhaust":        test_exhaust();
+        "overflow":       test_overflow();
+        "mbist":          test_mbist();
+        "spi":            test_spi();
+        "random":         test_random();
+        "wrap":           test_wrap();
+        "backlog":        test_backlog();
+        "overlay_reset":  test_overlay_reset();
+        "burst_latency":  test_burst_latency();
+        "burst_framing":  test_burst_framing();
+        "burst_recovery": test_burst_recovery();
+        default:          fail($sformatf("unknown test %s", parts[index]));
+      endcase
+    end
     finish_run();
   endtask
 
