@@ -219,6 +219,7 @@ class bfd_tb_env;
   bit          hold_line_start = 0;
   bit          filler_enable   = 0;
   bit          junk_when_idle  = 0;
+  bit          idle_noise      = 0;
   bit          model_feed      = 0;
   longint      det_edges       = 0;
 
@@ -240,7 +241,7 @@ class bfd_tb_env;
   function void det_launch();
     beat_t beat;
     beat = '0;
-    if (beats.size() > 0 && !(beats[0].line_start && hold_line_start))
+    if (beats.size() > 0 && !(beats[0].valid && beats[0].line_start && hold_line_start))
       beat = beats.pop_front();
     else if (hold_line_start && filler_enable) begin
       beat.valid = 1;
@@ -1211,11 +1212,18 @@ class bfd_tb_env;
     @(posedge pins.det_clk);
   endtask
 
+  // With idle_noise set, det_line_start and det_pixel take random values
+  // while det_valid is low, which the chip must ignore
   task push_idle(int count);
     beat_t beat;
     beat = '0;
-    repeat (count)
+    repeat (count) begin
+      if (idle_noise) begin
+        beat.line_start = random.chance(30);
+        beat.pixel      = 12'(random.range(0, 4095));
+      end
       beats.push_back(beat);
+    end
   endtask
 
   // One row of the image; gap_percent of the pixels after column 0 are
@@ -2814,17 +2822,22 @@ class bfd_tb_env;
   // ==========================================================================
 
   // (32 FIFO entries + 16 rate-buffer values) / (64 x (80/75 - 1) = 4.3 values a line) = 11.2 lines, after up to 1.9 lines for the one-pixel lines
-  localparam int DRAIN_LINES    = 14;
-  localparam int BURST_LENGTH   = 64;
-  localparam int FRAMING_IDLE   = 40;
-  localparam int FRAMING_LINES  = 12;
-  localparam int RECOVERY_LINES = 48;
+  localparam int DRAIN_LINES     = 14;
+  localparam int BURST_LENGTH    = 64;
+  localparam int FRAMING_IDLE    = 40;
+  localparam int FRAMING_LINES   = 12;
+  localparam int FRAMING_GAP_PCT = 10;
+  localparam int FRAMING_GAP_MAX = 3;
+  localparam int RECOVERY_LINES  = 48;
 
   // CONTRAST_FLOOR at the top of its range fixes RECIP, so a pixel lost at
   // a full FIFO changes the five rows whose window holds it and no later
   // row through the column state. The noise gives neighbouring columns
   // different strengths of 0 to about 8.
   task burst_config(int threshold, int size_min);
+    // line starts and pixels on idle edges
+    junk_when_idle = 1;
+    idle_noise     = 1;
     write_config(BURST_LENGTH, threshold, 16'hFFF0, size_min, 4096, 0);
     image.clear();
     image.background = 1500;
@@ -3029,9 +3042,11 @@ class bfd_tb_env;
   // ==========================================================================
 
   // Six full lines, a burst of one-pixel lines that overflows the FIFO,
-  // then twelve full lines each followed by 40 idle edges. Every line sent
-  // must give its own row, and the two ridges after the burst must give
-  // records with their own ROW.
+  // then twelve full lines each followed by 40 idle edges. One pixel in ten
+  // of these lines follows 1 to 3 idle edges as well, so a line start with
+  // det_valid low falls inside lines that lose pixels at the full FIFO.
+  // Every line sent must give its own row, and the two ridges after the
+  // burst must give records with their own ROW.
   task test_burst_framing();
     framing_part(60);
     stop_run();
@@ -3062,7 +3077,7 @@ class bfd_tb_env;
     lossy_after(first_full);
     backlog_until(first_full + FRAMING_LINES);
     for (int line = first_full; line < first_full + FRAMING_LINES; line++) begin
-      send_row(line, BURST_LENGTH);
+      send_row(line, BURST_LENGTH, 1, FRAMING_GAP_PCT, FRAMING_GAP_MAX);
       push_idle(FRAMING_IDLE);
     end
     settle_rows(where, 1);
@@ -3195,6 +3210,7 @@ class bfd_tb_env;
     traffic_enable       = 0;
     filler_enable        = 0;
     junk_when_idle       = 0;
+    idle_noise           = 0;
     row_mode             = 0;
     poller_enable        = 0;
     poll_interval        = 2000.0;
