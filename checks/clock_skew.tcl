@@ -64,12 +64,42 @@ if {[info exists ::env(CLOCK_SKEW_CORNER)]} {
     }
   }
   if {$routed} {
+    # The cut resistances and the capacitance spread are read from the ECO
+    # script, so that this check and the ECO extract exactly as sign-off does
+    # and cannot drift apart.
+    set stream [open flow/eco.tcl]
+    set eco_text [read $stream]
+    close $stream
+    foreach name {extract_cuts extract_spread} {
+      if {![regexp -line "^set $name +(\\{.*\\})\$" $eco_text - value]} {
+        error "clock_skew: no $name in flow/eco.tcl"
+      }
+      set $name [lindex $value 0]
+    }
+    set spread [dict get $extract_spread $corner]
+
+    foreach {layer ohms} $extract_cuts {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    # The timer sees the extraction only through a SPEF.
-    write_spef $check_dir/clock_skew_$corner.spef
-    read_spef $check_dir/clock_skew_$corner.spef
-    puts $output "parasitics\textracted"
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+
+    # The timer sees the extraction only through a SPEF, whose capacitance
+    # unit carries the corner's spread.
+    set spef $check_dir/clock_skew_$corner.spef
+    write_spef $spef
+    set stream [open $spef]
+    set text [read $stream]
+    close $stream
+    if {[string first "*C_UNIT 1 PF" $text] < 0} {
+      error "clock_skew: no *C_UNIT 1 PF line in $spef"
+    }
+    set stream [open $spef w]
+    puts -nonewline $stream [string map [list "*C_UNIT 1 PF" "*C_UNIT $spread PF"] $text]
+    close $stream
+    unset text
+    read_spef $spef
+    puts $output "parasitics\textracted, cut resistances, capacitance x$spread"
   } else {
     estimate_parasitics -placement
     puts $output "parasitics\testimated from placement"
