@@ -91,6 +91,8 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 61    release-candidate   1881f75      final       +0.065    0.00       +0.0425    0         0        66,094 cells
 62    route-four-threads  3c71ee6      ECO         (ad)      --         --         0         0        --
 63    other-netlist       1881f75      final       +0.099    0.00       +0.026     0         0        --
+64    old-rtl-rebuild     1c4a10a      final       (ae)      --         --         0         0        65,163 cells
+65    fifo-mend           34bc333      ECO         -0.498    -4.0       (ae)       0         0        69,221 cells
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -262,9 +264,14 @@ in ``routed_chip_2.rst``, runs 19 to 23 in ``routed_chip_3.rst``, runs
 to 35 in ``routed_chip_7.rst``, runs 36 to 38 in ``routed_chip_8.rst``, runs
 36e and 39 to 48 in ``routed_chip_9.rst``, runs 49 to 59 in
 ``routed_chip_10.rst``, run 60 and the release bars in
-``release_run.rst``, runs 61 to 63 in ``rebuild.rst``.
+``release_run.rst``, runs 61 to 63 in ``rebuild.rst``, runs 64 and 65
+in ``fifo_overlay_mend.rst``.
 
 Runs 59 to 63 give sign-off's figures (timing group, extracted
 parasitics) in place of the placement estimates. Run 61a is run 61's
 first ECO, with the test-mode cells counted at the old table. (ad) Run 62
 wrote the same global-route, detailed-route and ECO databases as run 61.
+(ae) Run 64 is a clean build of 1c4a10a, made again
+for the clock skew check; its netlist is run 61's, and sign-off was
+not run on it. Run 65 stopped in the ECO on its closing electrical check
+(76 pins); its slack is the ECO's after sizing, slow corner, extracted.

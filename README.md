@@ -22,25 +22,69 @@ and upper tree levels of run 61 are in `runs/clock_tree_routed.png`
 
 ## State
 
-The design is **not signed off**: sign-off's routing item stays open on
-a tool row (below). Figures below come from run 61 unless a row names
-another run: a clean checkout built with the flow of 1881f75 (RTL of
-1e58c46, bench of 65732a4), which is the flow of every later commit.
-The whole sign-off with record on run 61 (07:33 to 09:45) ended
-**SIGNOFF FAIL**: 28 passed, routing open on its tool row, and drc
-failed on one rule, M4Fil.h: the Metal4 window from (800, 2000) to
-(1600, 2800) um held 24.999% against the 25% minimum, 3.6 um2 short.
-Run 59 passed that rule with the same fill. Every other check passed:
-lvs 25 of 25, gatesim, equiv, rtl, structure, crossings, mutants,
-coverage, power (144.75 mW), ir (11.7 and 9.67 mV), antenna, grid,
-macros, placement, faults, goals and the timing group. The Metal4 fill
-squares are now 3.4 um instead of 3 um (6522955); on a GDS written
-again from run 61's DEF that window holds 26.19% (a klayout script that
-gives the old GDS the deck's 24.999%), and the kit's density deck finds
-no violation in it (Metal4 47.67% of the die, limit 35 to 60%).
-Sign-off's drc has not run on the new GDS, so the fix is not signed
-off.
+The design is **not signed off**, and the RTL on main has no closed
+layout yet. main holds the mended RTL of the detector FIFO, window and
+overlay (4266564, 34bc333; `runs/fifo_overlay_mend.rst`). Its first
+layout, run 65 (a clean checkout of 34bc333 through the flow of
+1881f75), stopped in the ECO: setup -0.498 ns after sizing (26
+endpoints, slow corner), and 76 pins over an electrical limit at the
+stage's closing check (six read-port inputs of rec1 on one tie cell
+placed across the macro, 2.46 ns of slew against 0.6, and one clock
+gate copy at 0.33 pF against 0.30). Its cell area after hold repair is
+8% over the old RTL's (1,674,390 against 1,548,119 um2), 53.8%
+utilization there, so it would end near 55% against 52% (+- 2). No
+sign-off item, `make ir` or `make checks` has run on the mended RTL's
+layout.
 
+Every layout figure below that names run 59, 61 or 63 comes from the
+RTL before the mends (that of 1c4a10a, first landed at 1e58c46), with
+the flow of 1881f75 and the bench of 65732a4. On run 61 the whole
+sign-off with record (07:33 to 09:45) ended **SIGNOFF FAIL**: 28
+passed, routing open on its tool row, and drc failed on one rule,
+M4Fil.h: the Metal4 window from (800, 2000) to (1600, 2800) um held
+24.999% against the 25% minimum, 3.6 um2 short. Run 59 passed that rule
+with the same fill. Every other check passed: lvs 25 of 25, gatesim,
+equiv, rtl, structure, crossings, mutants, coverage, power (144.75 mW),
+ir (11.7 and 9.67 mV), antenna, grid, macros, placement, faults, goals
+and the timing group. The Metal4 fill squares are now 3.4 um instead of
+3 um (6522955); on a GDS written again from run 61's DEF that window
+holds 26.19% (a klayout script that gives the old GDS the deck's
+24.999%), and the kit's density deck finds no violation in it (Metal4
+47.67% of the die, limit 35 to 60%). Sign-off's drc has not run on the
+new GDS, so the fix is not signed off.
+
+- The four defects on the path from the detector port to the overlay
+  port are mended in the RTL, each with a bench test that fails on
+  1c4a10a and passes on 34bc333 (4b5b66d, 6b7cf8a): overlay values are
+  no longer dropped after lines ended early (rate buffer of 16 with a
+  7-bit release stamp, and the window holds its steps while 16 values
+  wait); a pipeline reset leaves the overlay slot in flight whole; the
+  FIFO age saturates instead of wrapping; and a pixel lost at a full
+  FIFO keeps its marks, so every line keeps its place and its length
+  (specification 4.2, with its one limit for lines of several lengths
+  lost whole in one burst). The bench passes 17 of 17 items, coverage
+  99.05% of lines and 97.84% of branches, mutants 26 of 30 and 16 of
+  20 (sign-off on 4b5b66d). `make unit-fifo` holds the FIFO's framing
+  to its lines through overflow.
+- After a burst of 107 one-pixel lines that overflows the FIFO, values
+  come back to 30 to 33 cycles only after the backlog has drained at
+  6.4 cycles a 64-pixel line: about 64 lines, not a few
+  (`make check-burst_recovery`, a listed miss). Lines that lose pixels
+  keep their lengths, so their values and window steps stay in the
+  backlog.
+- The clock skew check extracts each corner as sign-off does, with
+  maximum RC at the slow corner (6c760f2). On run 64, a clean build of
+  1c4a10a whose netlist is run 61's, it reads 0.587 ns slow and 0.317
+  ns fast (0.561 and 0.338 with the kit's rules alone): met, with 0.013
+  ns to spare.
+- The routing pending row is narrowed to `bfd_chip:routing:top_layer`.
+  No whole sign-off has run since, so it is not shown that nothing else
+  in the routing check fails on a layout of the mended RTL.
+- The specification, interface description, integration notes and this
+  README were corrected for SPI frames after the chip reset, det_clk,
+  the overlay latency rule (one rule for every value, measured over
+  det_clk periods of 13.333 to 160 ns on 1c4a10a and 34bc333),
+  closings at the end of an image and register details (aebb21c).
 - A rebuild repeats. Yosys gave a different netlist from run to run of
   one checkout (the order of wires after `splitnets`, which names and
   chains the tie and alias buffers), so a clean checkout of 93de962 on
@@ -97,27 +141,28 @@ The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining; 63,608 with F2, F3 and F5 fixed; 65,163 with the prefix sums mapped apart | runs 2, 15, 31 and 52 | off by 104%, estimate corrected |
+| Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining; 63,608 with F2, F3 and F5 fixed; 65,163 with the prefix sums mapped apart; 69,221 with the FIFO, window and overlay mended | runs 2, 15, 31, 52 and 65 | off by 116%, estimate corrected |
 | Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass (66,094 cells at synthesis) | whole sign-off on run 59 | met |
 | A clean checkout builds the same chip | same netlist and databases on every run | five syntheses at once and runs 61 to 63: one netlist (2b176632684a0b14); placement, routes and ECO the same at four and six threads | runs 61 to 63, 1881f75 | met on this machine |
-| Routed setup, every mode, slow corner | no negative slack | run 61: met (worst register path +0.065 ns); run 63: +0.099 ns; run 59: +0.087 ns | timing group on runs 61, 63 and 59 | met |
+| Routed setup, every mode, slow corner | no negative slack | mended RTL, run 65: -0.498 ns after the ECO's sizing, stopped in the ECO; old RTL, run 61: met (worst register path +0.065 ns); run 63: +0.099 ns; run 59: +0.087 ns | ECO log of run 65; timing group on runs 61, 63 and 59 | open on the mended RTL |
 | Routed hold and removal, every mode and corner | no negative slack | run 61: +0.0425 ns (an SRAM data input, fast corner); run 63: +0.026 ns; run 61 before the test-cell fix: -0.0011 ns; run 59: +0.0024 ns | timing group on runs 61 and 63 | met |
 | Overlay outputs, every mode | met | no overlay output fails (runs 25 to 63) | timing group on run 61 | met |
-| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | run 61: 53.3% | checks utilization | met |
+| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | mended RTL, run 65: 53.8% after hold repair (run 61 gained 1.3 points after that, so about 55% at the end); old RTL, run 61: 53.3% | repair report of run 65; checks utilization on run 61 | open on the mended RTL |
 | Clock insertion from the clk pad, routed | 3.5 ns | run 61: 2.919 ns (run 59: 2.916) | checks clock_skew | met |
-| Clock skew, SRAM pins included | 0.6 ns, slow and fast | run 61: 0.561 ns slow, 0.338 ns fast (run 59: 0.565, 0.333) | checks clock_skew | met |
+| Clock skew, SRAM pins included | 0.6 ns, slow (maximum RC) and fast | old RTL, run 64 (run 61's netlist), sign-off's extraction: 0.587 ns slow, 0.317 ns fast; run 61 with the kit's rules alone: 0.561, 0.338; mended RTL: not measured (run 65 has no final database; after the tree 0.875 ns spread with placement estimates) | checks clock_skew (6c760f2) on run 64 | met on the old RTL, open on the mended RTL |
 | SRAM clock advance | at most 0.3 ns | run 61: 0.136 ns at most | checks clock_skew | met |
 | Clock pin slew, typical corner; port skew in capture and shift | 150 ps; 1.2 ns | run 61: both pass | timing group on run 61 | met |
 | Hold buffers | under 10% of cell area | run 61: 2.06% | checks hold_share | met |
 | Scan chains | five, balanced within one flop | run 61: five chains of 2,465 and 2,466, flushed in 2,666 shifts at 40 ns | checks scan_shift | met |
 | Reset X check | no control output unknown after reset | run 61: 0 of 15 unknown | checks reset_xprop | met |
 | Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 61: 0 of 85,089 routed nets; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
-| Electrical (slew, capacitance, fanout) | every pin within limits | run 61: 37 of 37; the ECO's closing check 0 pins in 12 sessions; the other machine's build of 8f2409c: 25 of 37 (one clock net at 12 loads) | timing group on run 61 | met |
+| Electrical (slew, capacitance, fanout) | every pin within limits | mended RTL, run 65: 76 pins over at the ECO's closing check (rec1's A_DIN[12] to [17] on one tie net, 2.46 ns against 0.6; one clock gate copy, 0.33 against 0.30 pF); run 61: 37 of 37; the ECO's closing check 0 pins in 12 sessions; the other machine's build of 8f2409c: 25 of 37 (one clock net at 12 loads) | timing group on run 61 | met |
 | Antenna | nothing over the ratio | run 61: pass | whole sign-off on run 61 | met |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench of de27821 | met |
-| Testbench | every run passes, under 40 s | 17 of 17 items, 25.8 s of simulation | bench of 65732a4 | met |
-| Coverage | 90% of lines and branches | 99.00% lines, 97.84% branches | bench of 65732a4 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | bench of 65732a4 | met |
+| Testbench | every run passes, under 40 s | 17 of 17 items; 46 to 62 s of simulation in sign-off runs on a loaded machine (36.7 s before the four new tests) | bench of 4b5b66d and 6b7cf8a | passes; time open, not measured on a quiet machine |
+| Coverage | 90% of lines and branches | 99.05% lines, 97.84% branches | bench and RTL of 4b5b66d | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20; survivor 104 (in the FIFO's run queue) caught by the bench of 6b7cf8a in a copy made by hand, sign-off's draw not repeated | bench and RTL of 4b5b66d | met |
+| Overlay path after lines ended early, FIFO overflow and pipeline reset | no value lost, 30 to 33 cycles, every line in its place, pins in slot timing | bench tests backlog, overlay_reset, burst_latency and burst_framing pass; after 107 one-pixel lines that overflow the FIFO the latency returns only after about 64 lines | bench of 6b7cf8a; `make check-burst_recovery` | met, except the recovery after an overflowing burst |
 | Labeler pixel buffer (specification 8.4) | no loss on legal images | bound of 27 entries under the conditions of 8.4; denser legal images can lose pixels, always reported; some images inside the conditions of 8.4 passed the bound in the virus trials (not traced) | `runs/label_buffer_search.rst`, `runs/power_virus.rst` | open |
 | Power virus is the worst bench run | more power than every run, in total and in the labeler | run 61's netlist: 144.82 mW against 140.89 mW (`test=exhaust`), labeler 50.27 against 49.67 mW (run 59's the same to 0.01 mW); it misses pads and top, overlay, clock tree and SPI registers by 0.02 to 0.94 mW | `runs/power_virus.rst`, sections 3 and 10, bench of 65732a4 | met in total and labeler |
 | Virus alias links per labelled row | near the bound of 8.4, 170 a row | 27 to 32 a row, mean 29.9 (every other run 7 at most); an image at 130 a row drew 113 mW | `runs/power_virus.rst` | open: links near the bound lower the labeler's power |
@@ -127,12 +172,14 @@ The following table gives the targets against the measured results.
 | DC current density of the grid, 1.25 times virus power | at most the kit's limit on every layer and via | run 61: VDD worst 0.325 (Metal1 cell pin), VSS 0.422 (Metal1 rail); rings 0.130, straps 0.094, SRAM straps 0.153, via arrays 0.124, SRAM pins 0.100 at most | `make em` in checks on run 61 (`runs/em.rst`, section 14) | met |
 | Supply pad currents, 1.25 times virus power | within the kit's limit | run 61: VDD pads 12.8 to 32.4 mA (136.2 mA in all), straps 0.043 and joint vias 0.025 of the limit at most | `make em` on run 61 | met |
 | DRC and LVS | nothing found, pass | run 61: lvs 25 of 25; drc one window under the Metal4 density minimum (24.999% against 25%), every other rule clean; run 59: drc 0 violations, lvs 25 of 25 | whole sign-off on run 61 | open: fill changed (6522955), the kit's density deck clean on the new GDS, sign-off drc not run again |
-| Full sign-off, four modes, three corners | SIGNOFF PASS | run 61: SIGNOFF FAIL, 28 passed, drc failed on M4Fil.h, routing open on its tool row; run 59: SIGNOFF OPEN, 29 passed, only the routing tool row open | whole sign-off on runs 61 and 59 | open (drc density window, tool row) |
+| Full sign-off, four modes, three corners | SIGNOFF PASS | mended RTL: not run (no final database); run 61: SIGNOFF FAIL, 28 passed, drc failed on M4Fil.h, routing open on its tool row; run 59: SIGNOFF OPEN, 29 passed, only the routing tool row open | whole sign-off on runs 61 and 59 | open (drc density window, tool row) |
 
-### Sign-off runs on runs 27 to 63
+### Sign-off runs on runs 27 to 63 and the mended RTL
 
 | Run | Checks | Result |
 |---|---|---|
+| main 4b5b66d (RTL of 34bc333) | lock, design, bench, coverage, mutants | pass: 17 of 17, 99.05% / 97.84%, 26 of 30 and 16 of 20 |
+| RTL of 1c4a10a with the bench of 6b7cf8a | design, bench | bench 16 of 17: the new entry fails in all four tests |
 | 61 | whole run with `--release` (09:31 to 10:19) | SIGNOFF FAIL: 29 passed, record 18 of 18; drc failed on M4Fil.h (the same window; main rules only), routing failed on its tool row (the release bars allow nothing open) |
 | 61 (clean checkout, flow of 1881f75, bench of 65732a4) | whole run with record (07:33 to 09:45) | SIGNOFF FAIL: 28 passed; drc failed on M4Fil.h (one 800 um window at 24.999% Metal4, limit 25%); routing open on its tool row; lvs 25 of 25, power 144.75 mW, ir 11.7 / 9.67 mV, hold +0.0425 ns; record written (16 figures) |
 | 63 (clean checkout, the other machine's netlist, flow of 1881f75) | timing group and power, then `make ir` and `make checks` | timing group pass in full (setup +0.099 ns worst register path, hold +0.026 ns, electrical 37 of 37); power 144.73 mW; ir PASS; checks 0 of 10 failed (skew 0.552 / 0.330 ns, insertion 2.908 ns) |
@@ -204,8 +251,11 @@ its findings L1 to L11 and their state are in `doc/design_review.rst`.
 
 ### What is closed
 
-The specification, interface description and review table; the RTL
-with F2, F3 and F5 fixed, the reference model and the bench (every run
+On the mended RTL: the four mends with their bench tests (each fails on
+1c4a10a), the FIFO's unit bench, the clock skew check at sign-off's
+extraction, the narrowed routing pending row, and the corrected
+documents. On the old RTL, as follows: the specification, interface
+description and review table; the RTL with F2, F3 and F5 fixed, the reference model and the bench (every run
 passes, coverage and both mutant draws above their bars); constraints
 for the four modes; the flow from synthesis to GDS and hand-off views
 (GDS, LEF, Liberty and SPEF per corner, netlist with and without
@@ -227,6 +277,29 @@ hold share, routing layers, scan shift, reset X, pinout, views, IR at
 1.25 times and at the clock cells, and EM.
 
 ### What is open
+
+- The mended RTL has no closed layout. Run 65 stopped in the ECO with
+  setup at -0.498 ns and 76 pins over an electrical limit, and its
+  utilization would end near 55% (`runs/fifo_overlay_mend.rst`, section
+  3). Three causes were read and none is mended yet: a gated branch of
+  the scorer engine 0.5 ns late after the tree, which leaves the ECO no
+  room for capture delays; a tie cell placed across rec1 from the pins it
+  ties; and the 37-bit FIFO entries, 8% of cell area, against a die sized
+  from the old RTL. The whole sign-off, `make ir` and `make checks` wait
+  for that layout.
+- After a burst of lines ended early that overflows the FIFO, the
+  latency returns to 30 to 33 cycles only once the backlog has drained,
+  about 64 lines after 107 one-pixel lines, and those lines lose pixels
+  meanwhile (`make check-burst_recovery`, in `signoff/pending`). Every
+  line that lost pixels keeps its length and its window steps, so this
+  cannot be shorter than the overlay's spare 6.4 cycles a line allows.
+- Lines of five or more lengths lost whole in one burst: beyond four
+  waiting runs a lost line takes the newest run's length (specification
+  4.2); the unit bench's mixed runs show 0 to 2 such lines in 500 to 900.
+- The bench's 17 items took 46 to 62 s in sign-off runs on a loaded
+  machine, against 40 s; it was not timed on a quiet machine.
+- Sign-off's mutant draw was not repeated after 6b7cf8a, and coverage
+  leaves one branch of the run queue (a run of 256 segments) unreached.
 
 - Setup keeps +0.065 ns on run 61's worst register path (an SRAM read of
   rec1 into the record unit's read register); hold keeps +0.0425 ns (an
@@ -444,5 +517,7 @@ Build directory: `build/` (make it a link to a folder under
 | `make checks`, `make checks-bad` | the project's own checks, and each of them failing on its bad input |
 | `make eco-bad` | the ECO on the routed database in a copy whose mode constraints cap fanout at 6; passes only if the ECO fails on fanout |
 | `make check-floorplan-bad` | shows that the floorplan check fails on damaged databases |
+| `make units` | the unit benches: the record merge pipeline (`unit-records`) and the detector FIFO's framing through overflow (`unit-fifo`) |
+| `make check-burst_recovery` | the chip bench's run of 107 one-pixel lines that overflow the FIFO, held to a return within a few lines; fails on the mended RTL and is a listed miss |
 
 `make ci` is what `.ci/run` calls.
