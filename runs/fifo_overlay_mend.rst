@@ -137,13 +137,27 @@ run:
   routing put that region's latest sink at 4.73 ns. With the spread
   already at the skew limit the ECO could not delay the capture of the
   labeler's accumulator registers (FLW-0077), which it does on run 64.
+  The late branch hangs on ``clock_gate_copy_165`` at (1930, 2007) um,
+  whose first buffer stands at (2127, 1799) um and whose sinks lie near
+  (1940, 2325) um, so its clock runs about 250 um south and back (read
+  from the tree database with an odb probe):
+
+  ::
+
+      clock_gate_copy_net_165                  sg13g2_slgcp_1   at 1930080 2007180
+      clknet_0_clock_gate_copy_net_165         sg13g2_buf_16    at 2126880 1799280
+      clknet_2_3__leaf_clock_gate_copy_net_165 sg13g2_buf_16    at 1944000 2022300
+      u_engine/clock_split_net_15922968        sg13g2_buf_16    at 1953120 2336040
 * Six unused read-port inputs of rec1 (``A_DIN[12]`` to ``[17]``) on one
   tie cell, ``u_rec1/u_macro_115``, whose routed net of seven pins reads a
   slew of 2.46 ns at the slow corner against 0.6, and one clock gate copy
   (``clock_gate_copy_165``) at 0.33 pF against 0.30. Placement put the
   tie cell at (2144, 1769) um, below the macro's south-west corner, while
   the pins lie on its north edge (y = 2023.5 um), so the net runs around
-  or over the macro.
+  or over the macro. The tie cell and the gate copy's first buffer stand
+  about 35 um apart, at rec1's south-west corner beside the
+  vertical channel; why placement and the tree put cells there was not
+  traced.
 * Area. The detector interface's 37-bit entries take the cell area 8%
   over run 64's. Run 61, the same flow on the old RTL, ended at 53.3%
   utilization, so run 65 would end near 55%, over the 52% (+- 2) target.
