@@ -161,8 +161,15 @@ run:
 * Area. The detector interface's 37-bit entries take the cell area 8%
   over run 64's. Run 61, the same flow on the old RTL, ended at 53.3%
   utilization, so run 65 would end near 55%, over the 52% (+- 2) target.
-  The die and core were sized from the cell area at RTL freeze; the mended
-  RTL needs them sized again, or a narrower entry.
+  The floorplan sizes the core from the cell area measured at RTL freeze
+  (1,528,750 um2, ``flow/floorplan.tcl``); run 65's measured 1,674,390
+  um2 would give a core side of 2,712 um and a die of about 3,423 um,
+  but the specification's die goal is 11,350,161 um2 at most (3,369 um
+  square), so the die cannot grow. The entry must shrink instead: an
+  entry of 23 bits that carries a run either in place of the pixel (a
+  run of any size) or as a count of up to 127 placeholder pixels ahead of
+  it is estimated at about 25,000 um2 less at synthesis, which would
+  still leave about 54.4%.
 
 4 Skew check at sign-off's extraction
 =====================================

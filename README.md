@@ -285,7 +285,8 @@ hold share, routing layers, scan shift, reset X, pinout, views, IR at
   the scorer engine 0.5 ns late after the tree, which leaves the ECO no
   room for capture delays; a tie cell placed across rec1 from the pins it
   ties; and the 37-bit FIFO entries, 8% of cell area, against a die sized
-  from the old RTL. The whole sign-off, `make ir` and `make checks` wait
+  from the old RTL, which the specification's die goal (11,350,161 um2)
+  does not let grow. The whole sign-off, `make ir` and `make checks` wait
   for that layout.
 - After a burst of lines ended early that overflows the FIFO, the
   latency returns to 30 to 33 cycles only once the backlog has drained,
