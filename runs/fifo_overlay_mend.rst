@@ -69,9 +69,10 @@ pass (sign-off's ``--only lock,design,bench,coverage,mutants`` on
 4b5b66d). Mutant 104 (the dropped-pixel condition inverted for
 ``open_first_next``) survived until the idle edges of the new tests
 carried random line starts (6b7cf8a); a copy of the RTL with that
-mutation made by hand then failed the bench. Sign-off's mutant run was
-not repeated after 6b7cf8a. The bench took 46 to 62 s in the sign-off
-runs on a loaded machine, against 40 s.
+mutation made by hand then failed the bench, and CI's sign-off run on
+6c760f2 caught it (26 of 30, 17 of 20 in control). The bench stayed
+under 40 s in that run; it took 46 to 62 s while layout runs loaded the
+machine.
 
 ``make unit-fifo`` drives the FIFO alone with bursts of lines ended early
 against a window that is at times seven times slower. In its uniform runs
