@@ -63,8 +63,8 @@ new GDS, so the fix is not signed off.
   FIFO keeps its marks, so every line keeps its place and its length
   (specification 4.2, with its one limit for lines of several lengths
   lost whole in one burst). The bench passes 17 of 17 items, coverage
-  99.05% of lines and 97.84% of branches, mutants 26 of 30 and 16 of
-  20 (sign-off on 4b5b66d). `make unit-fifo` holds the FIFO's framing
+  99.05% of lines and 97.84% of branches, mutants 26 of 30 and 17 of
+  20 (CI's sign-off run on 6c760f2). `make unit-fifo` holds the FIFO's framing
   to its lines through overflow.
 - After a burst of 107 one-pixel lines that overflows the FIFO, values
   come back to 30 to 33 cycles only after the backlog has drained at
@@ -178,6 +178,7 @@ The following table gives the targets against the measured results.
 
 | Run | Checks | Result |
 |---|---|---|
+| main 6c760f2, CI by hand on a clean clone | lock, design, bench, coverage, mutants | pass: 17 of 17 under 40 s, 99.05% / 97.84%, 26 of 30 and 17 of 20 |
 | main 4b5b66d (RTL of 34bc333) | lock, design, bench, coverage, mutants | pass: 17 of 17, 99.05% / 97.84%, 26 of 30 and 16 of 20 |
 | RTL of 1c4a10a with the bench of 6b7cf8a | design, bench | bench 16 of 17: the new entry fails in all four tests |
 | 61 | whole run with `--release` (09:31 to 10:19) | SIGNOFF FAIL: 29 passed, record 18 of 18; drc failed on M4Fil.h (the same window; main rules only), routing failed on its tool row (the release bars allow nothing open) |
