@@ -155,7 +155,12 @@ run:
   (``clock_gate_copy_165``) at 0.33 pF against 0.30. Placement put the
   tie cell at (2144, 1769) um, below the macro's south-west corner, while
   the pins lie on its north edge (y = 2023.5 um), so the net runs around
-  or over the macro. The tie cell and the gate copy's first buffer stand
+  or over the macro. The tie stands at the same place in run 64, where a
+  buffer from an earlier repair (``u_rec1/electrical_2426439``, at (2140,
+  1901) um) drives the six pins; in run 65 no stage buffered the net,
+  and why the ECO's electrical step, which takes SRAM inputs over 0.5 ns
+  of slew, left it was not traced. The tie cell
+  and the gate copy's first buffer stand
   about 35 um apart, at rec1's south-west corner beside the
   vertical channel; why placement and the tree put cells there was not
   traced.
