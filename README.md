@@ -14,7 +14,8 @@ previous part. `ORIENTATIONS` is 4, chosen at the first synthesis
 ![routed chip](runs/bfd_chip_routed.png)
 
 The picture is the routed chip of run 61 (`runs/rebuild.rst`), the
-release candidate, drawn by `flow/layout_picture.tcl`: pad ring, SRAM
+release candidate built from the RTL before the FIFO, window and overlay
+mends, drawn by `flow/layout_picture.tcl`: pad ring, SRAM
 rows with their pins facing the logic channels, the monitor keep-out in
 the south-west corner, and the signal routing. The routed clock trunk
 and upper tree levels of run 61 are in `runs/clock_tree_routed.png`
