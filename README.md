@@ -38,8 +38,10 @@ sign-off item, `make ir` or `make checks` has run on the mended RTL's
 layout.
 
 Every layout figure below that names run 59, 61 or 63 comes from the
-RTL before the mends (that of 1c4a10a, first landed at 1e58c46), with
-the flow of 1881f75 and the bench of 65732a4. On run 61 the whole
+RTL before the mends (that of 1c4a10a, first landed at 1e58c46). Run 61
+is a clean checkout built with the flow of 1881f75 and the bench of
+65732a4, and the figures below are its own unless a row names another
+run. On run 61 the whole
 sign-off with record (07:33 to 09:45) ended **SIGNOFF FAIL**: 28
 passed, routing open on its tool row, and drc failed on one rule,
 M4Fil.h: the Metal4 window from (800, 2000) to (1600, 2800) um held
@@ -65,8 +67,8 @@ new GDS, so the fix is not signed off.
   (specification 4.2, with its one limit for lines of several lengths
   lost whole in one burst). The bench passes 17 of 17 items, coverage
   99.05% of lines and 97.84% of branches, mutants 26 of 30 and 17 of
-  20 (CI's sign-off run on 6c760f2). `make unit-fifo` holds the FIFO's framing
-  to its lines through overflow.
+  20 (CI's sign-off run on 6c760f2). `make unit-fifo` holds the
+  FIFO's framing to its lines through overflow.
 - After a burst of 107 one-pixel lines that overflows the FIFO, values
   come back to 30 to 33 cycles only after the backlog has drained at
   6.4 cycles a 64-pixel line: about 64 lines, not a few
