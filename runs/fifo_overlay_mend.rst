@@ -8,7 +8,7 @@ Runs 64 and 65: the detector FIFO, window and overlay mended
 
 A simulation of the chip from its pins found four defects on the path
 from the detector port to the overlay port. All four were in the RTL of
-every layout up to run 63. The mends are in 4266564 and 34bc333, the
+runs 59 to 63. The mends are in 4266564 and 34bc333, the
 bench runs that show them in 4b5b66d, and run 65 is a clean checkout of
 34bc333 through the whole flow. Run 64 is a clean checkout of 1c4a10a,
 the RTL before the mends, built at the same time to give the clock skew
