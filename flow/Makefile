@@ -70,7 +70,7 @@ endef
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS)
 ROUTE_RUN    = NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS)
 
-.PHONY: synth floorplan scan pdn place stitch cts repair grt route eco final flow-clean FORCE
+.PHONY: synth floorplan scan pdn place stitch cts repair grt route eco close final flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(FLOW_BUILD)/1_synth.v
@@ -84,6 +84,7 @@ repair:    $(FLOW_BUILD)/4_4_hold_capture.odb
 grt:       $(FLOW_BUILD)/5_1_grt.odb
 route:     $(FLOW_BUILD)/5_2_route.odb
 eco:       $(FLOW_BUILD)/5_3_eco.odb
+close:     $(FLOW_BUILD)/5_5_close.odb
 final:     $(FLOW_BUILD)/6_final.odb
 
 # ----------------------------------------------------------------------------
@@ -198,11 +199,25 @@ $(FLOW_BUILD)/5_3_eco.sha: $(FLOW_BUILD)/5_2_route.odb FORCE
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.sha
 	$(call run_stage,5_3_eco,$(ROUTE_RUN) flow/eco.tcl)
 
+# Two closing rounds, each on the extracted parasitics of the stage before
+# it, with the ECO's extraction settings (flow/close.tcl).
+$(FLOW_BUILD)/5_4_close.sha: $(FLOW_BUILD)/5_3_eco.odb FORCE
+	$(call update_stamp,$< flow/close.tcl flow/eco.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_4_close.odb: $(FLOW_BUILD)/5_4_close.sha
+	$(call run_stage,5_4_close,CLOSE_FROM=5_3_eco CLOSE_TO=5_4_close CLOSE_ROUND=1 $(ROUTE_RUN) flow/close.tcl)
+
+$(FLOW_BUILD)/5_5_close.sha: $(FLOW_BUILD)/5_4_close.odb FORCE
+	$(call update_stamp,$< flow/close.tcl flow/eco.tcl $(TECH_SCRIPT) $(SDC_FILE) $(SDC_PARTS),$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_5_close.odb: $(FLOW_BUILD)/5_5_close.sha
+	$(call run_stage,5_5_close,CLOSE_FROM=5_4_close CLOSE_TO=5_5_close CLOSE_ROUND=2 $(ROUTE_RUN) flow/close.tcl)
+
 # ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
 
-$(FLOW_BUILD)/6_final.sha: $(FLOW_BUILD)/5_3_eco.odb FORCE
+$(FLOW_BUILD)/6_final.sha: $(FLOW_BUILD)/5_5_close.odb FORCE
 	$(call update_stamp,$< flow/final.tcl $(TECH_SCRIPT),)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.sha

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/tech.tcl
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_5_close.odb
 
 set block [ord::get_db_block]
 

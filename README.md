@@ -568,7 +568,7 @@ Build directory: `build/` (make it a link to a folder under
 |---|---|
 | `make ci` | the test command: sign-off checks `lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | flow stages; each saves a database under `build/flow/`, logs its sha256 in `build/flow/fingerprints.txt` and is redone only when the content of its inputs changes; `NUM_THREADS` (6) sets the threads, `ROUTE_THREADS` those of global route, detailed route and the ECO |
-| `make stitch`, `make cts`, `make repair`, `make grt`, `make route`, `make eco`, `make final` | the stages after placement, up to `build/flow/6_final.odb` |
+| `make stitch`, `make cts`, `make repair`, `make grt`, `make route`, `make eco`, `make close`, `make final` | the stages after placement, up to `build/flow/6_final.odb`; `make close` runs the two closing rounds of `flow/close.tcl` on the ECO's routed and extracted database (late launch and capture clocks, early clock sinks, slow edges, sizing; each round routed and extracted again) |
 | `make gds`, `make views` | the GDS with seal ring and fill, and the hand-off views in `build/views/` (GDS, LEF, Liberty and SPEF for each corner, netlist with and without supplies, constraints for each mode) |
 | `make pinout` | writes `doc/pinout.rst` from the final database; set `PINOUT_SOURCE` to name its run |
 | `make signoff` | rebuilds everything, runs `signoff run signoff/bfd_chip.toml` (all groups), `make ir` and `make checks` |
