@@ -287,50 +287,73 @@ script ended. It was taken out again.
 ====================
 
 Run 66's tree (a clean checkout of 285a37d with the flow files of
-099734c) wrote its GDS and views (``make gds views``, 00:43 to 01:00),
-then ran the whole sign-off with record (``signoff run
-signoff/bfd_chip.toml --record -j 8``, from 01:00), and, once its
-power item had written the instance power, ``make ir`` and ``make
-checks`` beside it. The sign-off run was stopped at 03:16 in its drc
-(the kit's deck extra0 had run 1 h 52 min), to land within the
-session: it gave no verdict, and drc and the checks after it, the
-record among them, were not reached, so ``signoff.csv`` has no row of
-it. Slack fails, routing is open on its tool row, every other check
-that ran passed.
+099734c) wrote its GDS and views (``make gds views``, 00:43 to 01:00 on
+27 December), then ran the whole sign-off with record (``signoff run
+signoff/bfd_chip.toml --record -j 8``, from 01:00), and, once its power
+item had written the instance power, ``make ir`` and ``make checks``
+beside it. That sign-off run was stopped at 03:16 in its drc (the kit's
+deck extra0 had run 1 h 52 min), to land within the session, and gave
+no verdict.
 
-Sign-off's lines, from its log:
+The whole run with record was made again on the same database, in the
+same tree moved to d3a12f8 (whose flow files are 099734c's), from 04:48
+to 08:14 on 27 December (``-j 8``, beside the closing-round runs of
+section 7). It ran to its verdict, **SIGNOFF FAIL**: 28 passed, slack
+failed (setup only), routing open on its tool row. drc passed 3 of 3 in
+12,290 s (the deck extra0 alone ran from 05:09 to 08:13), so the
+3.4 um Metal4 fill of 6522955 is through sign-off's drc: the density
+deck found nothing, and the 934 Pad.fR markers inside the kit's pad
+cells are not counted. The record wrote ``runs/signoff.csv`` (power
+149.468 mW, setup -0.51794 ns, hold +0.040767 ns, 70,152 cells at
+synthesis, wire 6,982,950 um).
+
+Sign-off's lines, from the log of that second run:
 
 ::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 3 s
-    PASS  size         2 of 2 items passed, 32 s
-    PASS  structure    7 of 7 items passed, 76 s
-    PASS  bench        17 of 17 items passed, 92 s
-    PASS  antenna      1 of 1 items passed, 192 s
-    PASS  crossings    17 of 17 items passed, 309 s
-    PASS  coverage     3 of 3 items passed, 320 s
-    PASS  equiv        6 of 6 items passed, 341 s
-    PASS  placement    3 of 3 items passed, 346 s
-    PASS  parasitics   3 of 3 items passed, 518 s
-    PASS  electrical   37 of 37 items passed, 519 s
-    FAIL  slack        82 of 84 items passed, 530 s
-    PASS  corners      18 of 18 items passed, 600 s
-    PASS  grid         11 of 11 items passed, 695 s
-    PASS  exceptions   3 of 3 items passed, 921 s
-    PASS  gatesim      24 of 24 items passed, 1031 s
-    PASS  clocks       26 of 26 items passed, 1054 s
-    PASS  constrained  33 of 33 items passed, 1137 s
-    PASS  sdc          44 of 44 items passed, 1145 s
-    PASS  power        5 of 5 items passed, 1161 s
-    PASS  macros       19 of 19 items passed, 1209 s
-    OPEN  routing      5 of 6 items passed, 1357 s
-    PASS  ir           2 of 2 items passed, 1611 s
-    PASS  rtl          7 of 7 items passed, 1709 s
-    PASS  mutants      2 of 2 items passed, 1852 s
-    PASS  lvs          25 of 25 items passed, 4072 s
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  bench        17 of 17 items passed, 85 s
+    PASS  antenna      1 of 1 items passed, 182 s
+    PASS  placement    3 of 3 items passed, 211 s
+    PASS  coverage     3 of 3 items passed, 290 s
+    PASS  crossings    17 of 17 items passed, 301 s
+    PASS  grid         11 of 11 items passed, 380 s
+    PASS  equiv        6 of 6 items passed, 386 s
+    PASS  parasitics   3 of 3 items passed, 578 s
+    PASS  electrical   37 of 37 items passed, 580 s
+    FAIL  slack        82 of 84 items passed, 589 s
+    PASS  corners      18 of 18 items passed, 591 s
+    PASS  gatesim      24 of 24 items passed, 899 s
+    PASS  exceptions   3 of 3 items passed, 1127 s
+    PASS  clocks       26 of 26 items passed, 1128 s
+    PASS  constrained  33 of 33 items passed, 1129 s
+    PASS  sdc          44 of 44 items passed, 1132 s
+    OPEN  routing      5 of 6 items passed, 1214 s
+    PASS  macros       19 of 19 items passed, 1214 s
+    PASS  power        5 of 5 items passed, 1240 s
+    PASS  ir           2 of 2 items passed, 1566 s
+    PASS  rtl          7 of 7 items passed, 1768 s
+    PASS  mutants      2 of 2 items passed, 1795 s
+    PASS  lvs          25 of 25 items passed, 3924 s
+    PASS  drc          3 of 3 items passed, 12290 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 100 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL bfd_chip (not signed off): 28 passed; failed: slack; open: routing; not applicable: frozen, rebuilt, levels, record
+
+Slack, from the same log::
+
+    fail setup/func/slow_1p08V_125C: -0.51794 ns (at least 0), u_core/u_labeler/u_records/final_merge[23]$_DFF_P_/Q to u_core/u_labeler/u_records/g_accumulator[1].accumulator_q[209]$_DFF_P_/D; 17 of 28818 endpoints miss, by 5.377 ns in all
+    fail setup/mbist/slow_1p08V_125C: the same path, 17 of 28816 endpoints
+
+Both runs found the same for every check that the first one reached
+(lvs 25 of 25, electrical 37 of 37, ir 11.6 / 9.89 mV, hold +0.0408 ns).
 
 ``make ir`` at 1.25 times the virus power: VDD 14.17 mV, VSS 12.32 mV
 (limit 24 mV). ``make checks``, 2 of 10 failed:
@@ -358,10 +381,142 @@ lines 214 to 351), after it had read the earliest register clock as
 2.515 ns and allowed 2.995 ns at the latest. Without those four the
 spread is 0.578 ns. The fast corner reads 0.353 ns.
 
-7 Not run
+7 Closing rounds (run 68)
+=========================
+
+The ECO picks its edits on the routed database before its repairs and
+judges them only once its round is routed and extracted, so on run 66 it
+ended at -0.518 ns with the record unit's accumulate loop short and the
+skew at 0.709 ns. ``flow/close.tcl`` adds two closing rounds after it
+(stages ``5_4_close`` and ``5_5_close``, ``make close``), each on the
+extracted parasitics of the stage before, with the ECO's extraction:
+late launch clocks (a balancing delay cell on the launch clock of a
+missing path, swapped for a smaller cell where the registers below it
+allow), early clock sinks (buffers ahead of register clock pins more
+than 0.58 ns before the latest), late captures (buffers ahead of the
+clock pin of a register that misses setup by up to 0.3 ns, while its
+outputs keep setup, its inputs hold and its clock stays no later than
+the latest register's), slow edges (a ``sg13g2_buf_8`` on each net of a
+path within 0.1 ns of the limit whose load sees an edge over 0.35 ns,
+0.45 ns in the second round), and sizing; then legalisation with every
+unchanged cell locked, reroute of the changed nets, extraction.
+
+The tries on run 66's ECO database (``5_3_eco.odb``, sha256 937a3d4c),
+each the first round's result, figures from the round's own session
+(flow constraints, func, extracted parasitics, setup at the slow corner,
+hold at the fast one, clock spread without derate at the slow corner):
+
+=== ============================================== ================= ===========
+Try Change                                         Setup, hold (ns)  Clock spread
+=== ============================================== ================= ===========
+1   sizing, then slow edges (none left after        -0.142, +0.041    0.710
+    sizing), early sinks from a delay table; a
+    resized gate of the worst path moved 96.9 um
+2   slow edges before sizing, cells within 12 um    stopped           --
+    of a change free to move: 11,369 router
+    violations after the first pass, about 4,000
+    after the fourth (try 1: 589 and 13)
+3   resized cells moved over 10 um set back (14     -0.205, +0.041    0.614
+    of 28); the early sinks' sg13g2_buf_2 took
+    0.095 ns, not the table's 0.13
+4   limit 25 um (10 set back), early sinks timed    -0.107, +0.041    0.572
+    cell by cell (10 cells), late launch clocks
+    (none passed their margins)
+5   late captures (21 cells); latest register       0.000, +0.018     0.685
+    clock 3.131 -> 3.243 ns: the session read
+    each new cell at about 0.098 ns, routed they
+    took 0.145 to 0.159 ns
+=== ============================================== ================= ===========
+
+A second round on try 4's database (before the late captures existed)
+buffered one slow edge of 0.36 ns at an ``sg13g2_xor2_1``'s loads (27
+fF); the buffer took 0.24 ns and left its path at -0.101 ns where its
+two late-capture cells had read +0.069 ns, so the second round takes
+only edges over 0.45 ns. Run 68 is the flow of aa93156: each late
+capture cell counts as at least 0.17 ns of clock.
+
+Run 68 (tree at aa93156, ``make close final gds views``, six threads;
+round 1 08:02 to 08:26, round 2 08:26 to 08:39, final database, GDS and
+views to 08:53): round 1 put 26 slow-edge buffers, 10
+early-sink and 16 late-capture cells (52 cells), set back 9 of its
+resized cells, and rerouted 278 nets without a router violation; round
+2 found nothing left but one pin swap. Each round's own session:
+
+::
+
+    Closing round 1 on 5_3_eco.odb, func constraints of the flow, extracted parasitics
+    before       setup WNS   -0.518 TNS      -5.38 (slow)  hold WNS   0.041 TNS     0.00 (fast)
+    after        setup WNS    0.000 TNS       0.00 (slow)  hold WNS   0.041 TNS     0.00 (fast)
+    before       register clock 2.421 to 3.131 ns, skew 0.709 ns (slow, no derate)
+    after        register clock 2.558 to 3.130 ns, skew 0.572 ns (slow, no derate)
+    Closing round 2 on 5_4_close.odb: the same figures after it
+
+Sign-off on run 68, with every check but drc, goals, faults and the
+four RTL checks (bench, coverage, mutants and rtl, which passed on the
+same RTL in the whole run on run 66): ``signoff run signoff/bfd_chip.toml --only
+lock,design,size,structure,antenna,crossings,equiv,placement,parasitics,electrical,slack,corners,grid,exceptions,gatesim,clocks,constrained,sdc,power,macros,routing,ir,lvs
+-j 8``, 08:53 to 09:50. Such a run is no sign-off and writes no record.
+Its lines:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  placement    3 of 3 items passed, 54 s
+    PASS  structure    7 of 7 items passed, 61 s
+    PASS  antenna      1 of 1 items passed, 99 s
+    PASS  equiv        6 of 6 items passed, 176 s
+    PASS  crossings    17 of 17 items passed, 181 s
+    PASS  grid         11 of 11 items passed, 246 s
+    PASS  parasitics   3 of 3 items passed, 404 s
+    PASS  electrical   37 of 37 items passed, 409 s
+    PASS  slack        84 of 84 items passed, 414 s
+    PASS  corners      18 of 18 items passed, 415 s
+    PASS  gatesim      24 of 24 items passed, 820 s
+    PASS  clocks       26 of 26 items passed, 826 s
+    PASS  exceptions   3 of 3 items passed, 826 s
+    PASS  constrained  33 of 33 items passed, 827 s
+    PASS  sdc          44 of 44 items passed, 830 s
+    PASS  macros       19 of 19 items passed, 850 s
+    OPEN  routing      5 of 6 items passed, 861 s
+    PASS  power        5 of 5 items passed, 912 s
+    PASS  ir           2 of 2 items passed, 1232 s
+    PASS  lvs          25 of 25 items passed, 3338 s
+    SIGNOFF PARTIAL bfd_chip (not signed off): 22 passed; open: routing; not run: bench, coverage, mutants, rtl, frozen, drc, rebuilt, levels, goals, faults, record
+
+Setup holds in every mode and corner: the worst register path is
+``wrap_count_5[2]`` to ``sum_fix_6[15]``, +0.0135 ns (func and mbist,
+slow corner), next the contrast unit's ``column_offset_s1[16]`` to
+``write_high[31]``, +0.111 ns, and rec1's reads, +0.114 ns; a scan
+lockup latch behind the overlay's ``slot_b[3]`` reads 0.000 ns by time
+borrowing, as on run 61. Hold: +0.0406 ns at the fast corner (func,
+capture, mbist; shift +0.0407 ns). The instances' power sums to
+149.55 mW; IR at 1.0 times 11.6 mV (VDD) and 9.89 mV (VSS).
+
+``make ir`` at 1.25 times: VDD 14.18 mV, VSS 12.33 mV. ``make
+checks``, 9 of 10:
+
+::
+
+    PASS scan_shift: every bit of all 5 chains arrives after its reported length (lengths 2681 2680 2680 2680 2680, 2881 shifts at 40 ns)
+    PASS reset_xprop: 0 of 15 outputs unknown after reset; ID read 0xbfd1
+    PASS clock_skew: slow insertion 3.130 skew 0.572 advance 0.112 ns; fast insertion 1.467 skew 0.305 advance 0.042 ns; limits 3.5, 0.6 and 0.3 ns
+    PASS hold_share: 2.28% of standard-cell area (2480 cells, 40202 of 1760739 um2; 110 at SRAM inputs; limit 10%)
+    FAIL utilization: 55.4% (cells 1760739 um2, SRAMs 2043099 um2, core less keep-out 6867563 um2; target 52% +- 2)
+    PASS clock_ir: VDD 14.13 mV at clkbuf_5_20_0_clock_trunk_vertical_2_net_regs; VSS 12.33 mV at clkbuf_5_17__f_clock_trunk_a_2_net_regs, 4537 clock cells, limit 18.0 mV
+    PASS route_layers: 91704 routed nets, 0 with wires above Metal5, 0 ports above it outside a bond pad; 51 ports on bond pads
+    PASS pinout: 72 pads on the sides of section 13.2, groups contiguous with their clocks in the middle, every pad as in doc/pinout.rst
+    PASS views: 14 views read; LEF and 3 models hold the 51 signal ports; worst func path at slow with SPEF: slack 0.000 ns, u_core/u_overlay/slot_b[3]$_DFF_NN0_/Q to scan_lockup_4_1731/D
+    PASS em: VDD worst 0.364 on Metal1 (cell pin); VSS worst 0.347 on Metal1 (cell pin), 1352600 segments and 70282 via arrays judged, limit 1.0
+
+drc was not run on run 68: on run 66 it took 12,290 s, and the
+session had not that long left once run 68 was built.
+
+8 Not run
 =========
 
 A release run, a rebuild on another machine and the kit's stricter
-antenna deck were not run on run 66. Sign-off's drc on run 66 was
-stopped before its end, so the 3.4 um Metal4 fill squares of 6522955
-are still not through sign-off's drc.
+antenna deck were not run on runs 66 and 68. drc, goals, faults, the
+four RTL checks and the record were not run on run 68, so run 68 has no
+sign-off verdict.

@@ -95,6 +95,7 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 65    fifo-mend           34bc333      ECO         -0.498    -4.0       (ae)       0         0        69,221 cells
 66    tie-pins-far-gates  099734c      final       -0.518    -5.38      +0.041     0         0        69,221 cells
 67    shared-ties         a370df8      final       -0.938    -261.35    -0.597     0         0        69,221 cells
+68    close-rounds        aa93156      final       +0.0135   0.00       +0.0406    0         0        69,221 cells
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -278,4 +279,8 @@ for the clock skew check; its netlist is run 61's, and sign-off was
 not run on it. Run 65 stopped in the ECO on its closing electrical check
 (76 pins); its slack is the ECO's after sizing, slow corner, extracted.
 Runs 66 and 67 give the ECO's slack and hold at its end, extracted; run
-66's setup is sign-off's as well.
+66's setup is sign-off's as well. Run 68 is run 66's routed database
+through the two closing rounds of ``flow/close.tcl`` (aa93156); its
+figures are sign-off's (run without drc), worst register path, the
+scan lockup latch at 0.000 ns by time borrowing aside
+(``fifo_overlay_mend.rst``, section 7).

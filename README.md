@@ -13,8 +13,8 @@ previous part. `ORIENTATIONS` is 4, chosen at the first synthesis
 
 ![routed chip](runs/bfd_chip_routed.png)
 
-The picture is the routed chip of run 66 (`runs/fifo_overlay_mend.rst`,
-section 5), the mended RTL's layout that sign-off ran on, drawn by
+The picture is the routed chip of run 68 (`runs/fifo_overlay_mend.rst`,
+section 7), the mended RTL's best layout, drawn by
 `flow/layout_picture.tcl`: pad ring, SRAM
 rows with their pins facing the logic channels, the monitor keep-out in
 the south-west corner, and the signal routing. The routed clock trunk
@@ -25,30 +25,43 @@ and upper tree levels of run 61 are in `runs/clock_tree_routed.png`
 
 The design is **not signed off**. main holds the mended RTL of the
 detector FIFO, window and overlay (4266564, 34bc333;
-`runs/fifo_overlay_mend.rst`), and its best layout is run 66: run 65's
-netlist through the flow of 099734c, whose files main holds again since
-aec9b7c. That flow places each shared tie cell by its loads' pins (run
-65 had tied six of rec1's inputs from across the macro) and cuts a clock
-gate's loads into parts of four or more where they span over 900 um
-(run 65's latest clk sink 3.970 ns after the tree, run 66's 3.526 ns,
-spread 0.875 against 0.442 ns). On run 66 the whole sign-off with
-record ran from 01:00 until it was stopped at 03:16, in its drc, to
-land within the session, so it gave **no verdict**, and drc and the
-checks after it (the record among them) were not reached. Of the rest,
-25 checks passed;
-setup misses by 0.518 ns (TNS 5.377 ns) on 17 endpoints of the record
-unit's accumulate loop, `final_merge[23]` to `g_accumulator[0..1].accumulator_q`,
-in func and mbist at the slow corner; every other mode, corner and
-hold is met (slack 82 of 84 items), electrical 37 of 37, power
-passes, ir passes, and routing fails only on its tool row (top_layer,
-the 51 ports on the bond pads), so the narrowed pending row holds on
-the mended RTL. lvs passes 25 of 25, and drc had not finished when the run was stopped at 03:16, to land within the session. `make ir` at 1.25 times reads 14.17 mV (VDD)
-and 12.32 mV (VSS) against 24 mV. `make checks` fails 2 of 10: clock_skew (0.709 ns at the slow corner against 0.6; four filter-bank registers left early when the ECO gave seven other loads of their leaf capture delays) and utilization. Utilization ends at 55.4%
-against 52% (+- 2): the mended FIFO's 37-bit entries take the cell area
-8% over the old RTL's, and the die goal (11,350,161 um2) does not let
-the die grow. Run 67 shared ties over larger squares (55.1%), and its
-ECO ended worse (setup -0.938 ns, hold -0.597 ns), so that change is
-out again.
+`runs/fifo_overlay_mend.rst`), and its best layout is run 68: run 66's
+routed database (run 65's netlist through the flow of 099734c) taken
+through the two closing rounds of aa93156 (`flow/close.tcl`, `make
+close`; `runs/fifo_overlay_mend.rst`, section 7). The rounds read the
+ECO's extracted result and add late-capture and early-sink buffers on
+register clock pins (within the latest register clock), strong buffers
+on slow edges, and sizing, then route and extract again. On run 68, a
+sign-off run of every check but drc, goals, faults and the four RTL
+checks (bench, coverage, mutants, rtl, which passed on the same RTL in
+the whole run on run 66) passed all it ran but routing's tool row
+(SIGNOFF PARTIAL, 22 passed, 08:53 to 09:50 on 27 December): **setup is met in
+every mode and corner** (slack 84 of 84 items; worst register path
++0.0135 ns, `wrap_count_5[2]` to `sum_fix_6[15]` of the record unit;
+a scan lockup latch at 0.000 ns by time borrowing, as before), hold
++0.0406 ns (fast corner), electrical 37 of 37, power (149.55 mW, the
+instances' sum) and ir pass, lvs 25 of 25. drc was not run on run 68:
+on run 66 it took 3 h 25 min, more than the session had left, so run
+68 has no verdict, and a whole sign-off on it is the next step. `make
+ir` at 1.25 times reads 14.18 mV (VDD) and 12.33 mV (VSS) against 24
+mV.
+`make checks` passes 9 of 10: clock_skew now passes (0.572 ns slow,
+0.305 ns fast, insertion 3.130 ns), and utilization fails (55.4%).
+
+On run 66 itself the whole sign-off with record ran to its verdict
+(04:48 to 08:14 on 27 December): **SIGNOFF FAIL**, 28 passed, slack
+failed (setup -0.518 ns on 17 endpoints of the record unit's accumulate
+loop, `final_merge[23]` to `g_accumulator[0..1].accumulator_q`, func and
+mbist at the slow corner), routing open on its tool row (top_layer, the
+51 ports on the bond pads). **drc passed** (3 of 3, 12,290 s), so the
+3.4 um Metal4 fill of 6522955 is through sign-off's drc on the mended
+RTL's layout; lvs 25 of 25, electrical 37 of 37, hold +0.0408 ns, power
+149.468 mW, ir, mutants and coverage pass. Its figures are in
+`runs/signoff.csv`. Utilization ends at 55.4% on run 66 against 52% (+-
+2): the mended FIFO's 37-bit entries take the cell area 8% over the old
+RTL's, and the die goal (11,350,161 um2) does not let the die grow. Run
+67 shared ties over larger squares (55.1%), and its ECO ended worse
+(setup -0.938 ns, hold -0.597 ns), so that change is out again.
 
 Every layout figure below that names run 59, 61 or 63 comes from the
 RTL before the mends (that of 1c4a10a, first landed at 1e58c46). Run 61
@@ -66,8 +79,8 @@ and the timing group. The Metal4 fill squares are now 3.4 um instead of
 3 um (6522955); on a GDS written again from run 61's DEF that window
 holds 26.19% (a klayout script that gives the old GDS the deck's
 24.999%), and the kit's density deck finds no violation in it (Metal4
-47.67% of the die, limit 35 to 60%). Sign-off's drc has not run on the
-new GDS, so the fix is not signed off.
+47.67% of the die, limit 35 to 60%). Sign-off's drc passed with that
+fill on run 66, the mended RTL's layout (3 of 3, 27 December).
 
 - The four defects on the path from the detector port to the overlay
   port are mended in the RTL, each with a bench test that fails on
@@ -161,20 +174,20 @@ The following table gives the targets against the measured results.
 | Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining; 63,608 with F2, F3 and F5 fixed; 65,163 with the prefix sums mapped apart; 69,221 with the FIFO, window and overlay mended | runs 2, 15, 31, 52 and 65 | off by 116%, estimate corrected |
 | Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass (66,094 cells at synthesis) | whole sign-off on run 59 | met |
 | A clean checkout builds the same chip | same netlist and databases on every run | five syntheses at once and runs 61 to 63: one netlist (2b176632684a0b14); placement, routes and ECO the same at four and six threads | runs 61 to 63, 1881f75 | met on this machine |
-| Routed setup, every mode, slow corner | no negative slack | mended RTL, run 66: -0.518 ns, 17 endpoints of the record unit's accumulate loop (func and mbist; TNS -5.377 ns), every other mode and corner met; run 67: -0.938 ns at its ECO's end; old RTL, run 61: met (worst register path +0.065 ns); run 63: +0.099 ns; run 59: +0.087 ns | whole sign-off on run 66; timing group on runs 61, 63 and 59 | open on the mended RTL |
-| Routed hold and removal, every mode and corner | no negative slack | mended RTL, run 66: +0.0408 ns (fast corner); old RTL, run 61: +0.0425 ns (an SRAM data input, fast corner); run 63: +0.026 ns; run 61 before the test-cell fix: -0.0011 ns; run 59: +0.0024 ns | whole sign-off on run 66; timing group on runs 61 and 63 | met |
+| Routed setup, every mode, slow corner | no negative slack | mended RTL, run 68: met in every mode and corner (worst register path +0.0135 ns, `wrap_count_5[2]` to `sum_fix_6[15]`; a scan lockup latch at 0.000 ns by time borrowing); run 66: -0.518 ns, 17 endpoints of the record unit's accumulate loop (func and mbist; TNS -5.377 ns), every other mode and corner met; run 67: -0.938 ns at its ECO's end; old RTL, run 61: met (worst register path +0.065 ns); run 63: +0.099 ns; run 59: +0.087 ns | sign-off without drc on run 68; whole sign-off on run 66; timing group on runs 61, 63 and 59 | met on run 68, not yet in a whole sign-off |
+| Routed hold and removal, every mode and corner | no negative slack | mended RTL, run 68: +0.0406 ns (fast corner); run 66: +0.0408 ns; old RTL, run 61: +0.0425 ns (an SRAM data input, fast corner); run 63: +0.026 ns; run 61 before the test-cell fix: -0.0011 ns; run 59: +0.0024 ns | sign-off without drc on run 68; whole sign-off on run 66; timing group on runs 61 and 63 | met |
 | Overlay outputs, every mode | met | no overlay output fails (runs 25 to 63) | timing group on run 61 | met |
-| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | mended RTL, run 66: 55.4% (cells 1,759,750 um2); run 67 (shared ties, taken out): 55.1%; old RTL, run 61: 53.3% | checks utilization on runs 66 and 67, and on run 61 | open on the mended RTL: three layouts, best 55.1% |
-| Clock insertion from the clk pad, routed | 3.5 ns | mended RTL, run 66: 3.131 ns (slow, sign-off's extraction); old RTL, run 61: 2.919 ns (run 59: 2.916) | checks clock_skew | met |
-| Clock skew, SRAM pins included | 0.6 ns, slow (maximum RC) and fast | mended RTL, run 66: 0.709 ns slow, 0.353 ns fast (four filter-bank registers at 2.421 ns, whose leaf lost seven loads to the ECO's capture delays; 0.578 ns without them); old RTL, run 64 (run 61's netlist), sign-off's extraction: 0.587 ns slow, 0.317 ns fast; run 61 with the kit's rules alone: 0.561, 0.338 | checks clock_skew on runs 66 and 64 | open on the mended RTL |
-| SRAM clock advance | at most 0.3 ns | run 66: 0.112 ns at most; run 61: 0.136 ns | checks clock_skew | met |
+| Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | mended RTL, run 68: 55.4% (cells 1,760,739 um2); run 66: 55.4% (cells 1,759,750 um2); run 67 (shared ties, taken out): 55.1%; old RTL, run 61: 53.3% | checks utilization on runs 68, 66 and 67, and on run 61 | open on the mended RTL: four layouts, best 55.1% |
+| Clock insertion from the clk pad, routed | 3.5 ns | mended RTL, run 68: 3.130 ns; run 66: 3.131 ns (slow, sign-off's extraction); old RTL, run 61: 2.919 ns (run 59: 2.916) | checks clock_skew | met |
+| Clock skew, SRAM pins included | 0.6 ns, slow (maximum RC) and fast | mended RTL, run 68: 0.572 ns slow, 0.305 ns fast (the closing rounds put the four early filter-bank registers behind two buffers each); run 66: 0.709 ns slow, 0.353 ns fast (four filter-bank registers at 2.421 ns, whose leaf lost seven loads to the ECO's capture delays; 0.578 ns without them); old RTL, run 64 (run 61's netlist), sign-off's extraction: 0.587 ns slow, 0.317 ns fast; run 61 with the kit's rules alone: 0.561, 0.338 | checks clock_skew on runs 68, 66 and 64 | met on run 68 |
+| SRAM clock advance | at most 0.3 ns | runs 68 and 66: 0.112 ns at most; run 61: 0.136 ns | checks clock_skew | met |
 | Clock pin slew, typical corner; port skew in capture and shift | 150 ps; 1.2 ns | run 61: both pass | timing group on run 61 | met |
-| Hold buffers | under 10% of cell area | run 66: 2.28%; run 61: 2.06% | checks hold_share | met |
-| Scan chains | five, balanced within one flop | run 66: five chains of 2,680 and 2,681, flushed in 2,881 shifts at 40 ns; run 61: 2,465 and 2,466 | checks scan_shift | met |
-| Reset X check | no control output unknown after reset | runs 66 and 61: 0 of 15 unknown | checks reset_xprop | met |
-| Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 66: 0 of 91,652 routed nets; run 61: 0 of 85,089; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
-| Electrical (slew, capacitance, fanout) | every pin within limits | mended RTL, run 66: 37 of 37, the ECO's closing check 0 pins in 12 sessions (run 65: 76 pins, the tie across rec1 and one gate copy, both mended in 099734c); run 61: 37 of 37; the other machine's build of 8f2409c: 25 of 37 (one clock net at 12 loads) | whole sign-off on run 66; timing group on run 61 | met |
-| Antenna | nothing over the ratio | runs 66 and 61: pass | whole sign-off on runs 66 and 61 | met |
+| Hold buffers | under 10% of cell area | runs 68 and 66: 2.28%; run 61: 2.06% | checks hold_share | met |
+| Scan chains | five, balanced within one flop | runs 68 and 66: five chains of 2,680 and 2,681, flushed in 2,881 shifts at 40 ns; run 61: 2,465 and 2,466 | checks scan_shift | met |
+| Reset X check | no control output unknown after reset | runs 68, 66 and 61: 0 of 15 unknown | checks reset_xprop | met |
+| Signal wires on Metal1 to Metal5 | nothing above Metal5 | run 68: 0 of 91,704 routed nets; run 66: 0 of 91,652; run 61: 0 of 85,089; 51 ports on bond pads | checks route_layers | met (sign-off item is a tool row) |
+| Electrical (slew, capacitance, fanout) | every pin within limits | mended RTL, run 68: 37 of 37 (the closing rounds have no closing check of their own in every mode; sign-off's item is the judge); run 66: 37 of 37, the ECO's closing check 0 pins in 12 sessions (run 65: 76 pins, the tie across rec1 and one gate copy, both mended in 099734c); run 61: 37 of 37; the other machine's build of 8f2409c: 25 of 37 (one clock net at 12 loads) | sign-off without drc on run 68; whole sign-off on run 66; timing group on run 61 | met |
+| Antenna | nothing over the ratio | runs 68, 66 and 61: pass | sign-off on run 68 (without drc); whole sign-off on runs 66 and 61 | met |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench of de27821 | met |
 | Testbench | every run passes, under 40 s | 17 of 17 items; under 40 s in CI's sign-off run on 6c760f2 (no over-40 s note), 46 to 62 s when the machine was loaded with layout runs | bench of 6b7cf8a | met |
 | Coverage | 90% of lines and branches | 99.05% lines, 97.84% branches | bench and RTL of 4b5b66d | met |
@@ -183,18 +196,20 @@ The following table gives the targets against the measured results.
 | Labeler pixel buffer (specification 8.4) | no loss on legal images | bound of 27 entries under the conditions of 8.4; denser legal images can lose pixels, always reported; some images inside the conditions of 8.4 passed the bound in the virus trials (not traced) | `runs/label_buffer_search.rst`, `runs/power_virus.rst` | open |
 | Power virus is the worst bench run | more power than every run, in total and in the labeler | run 61's netlist: 144.82 mW against 140.89 mW (`test=exhaust`), labeler 50.27 against 49.67 mW (run 59's the same to 0.01 mW); it misses pads and top, overlay, clock tree and SPI registers by 0.02 to 0.94 mW | `runs/power_virus.rst`, sections 3 and 10, bench of 65732a4 | met in total and labeler |
 | Virus alias links per labelled row | near the bound of 8.4, 170 a row | 27 to 32 a row, mean 29.9 (every other run 7 at most); an image at 130 a row drew 113 mW | `runs/power_virus.rst` | open: links near the bound lower the labeler's power |
-| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 66: VDD 11.6 mV (0.96%), VSS 9.89 mV (0.82%), power passes; run 61: 11.7 and 9.67 mV, 144.75 mW | sign-off ir item, whole runs on runs 66 and 61 | met |
-| Static IR per rail at 1.25 times virus power | 2% (24 mV) | run 66: VDD 14.17 mV (1.18%), VSS 12.32 mV (1.03%); run 61: 14.39 and 12.06 mV | `make ir` on runs 66 and 61 (`runs/ir_1p25.rst`, section 10, for run 61) | met |
-| IR at clock buffers and gates, 1.25 times | 18 mV | run 66: 14.13 mV (VDD, a tree buffer of the vertical region), 12.32 mV (VSS); run 61: 14.38 mV (buffer), 13.48 mV (gate) | checks clock_ir on runs 66 and 61 | met |
-| DC current density of the grid, 1.25 times virus power | at most the kit's limit on every layer and via | run 66: VDD worst 0.364, VSS 0.347 (both Metal1 cell pins); run 61: VDD worst 0.325 (Metal1 cell pin), VSS 0.422 (Metal1 rail); rings 0.130, straps 0.094, SRAM straps 0.153, via arrays 0.124, SRAM pins 0.100 at most | `make em` in checks on runs 66 and 61 (`runs/em.rst`, section 14, for run 61) | met |
+| Static IR per rail at 1.0 times virus power | 1.6% (19.2 mV) | run 68: VDD 11.6 mV (0.96%), VSS 9.89 mV, power passes (149.55 mW, the instances' sum); run 66: VDD 11.6 mV (0.96%), VSS 9.89 mV (0.82%), power passes (149.468 mW); run 61: 11.7 and 9.67 mV, 144.75 mW | sign-off ir item on run 68 (without drc), whole runs on runs 66 and 61 | met |
+| Static IR per rail at 1.25 times virus power | 2% (24 mV) | run 68: VDD 14.18 mV, VSS 12.33 mV; run 66: VDD 14.17 mV (1.18%), VSS 12.32 mV (1.03%); run 61: 14.39 and 12.06 mV | `make ir` on runs 68, 66 and 61 (`runs/ir_1p25.rst`, section 10, for run 61) | met |
+| IR at clock buffers and gates, 1.25 times | 18 mV | run 68: 14.13 mV (VDD), 12.33 mV (VSS); run 66: 14.13 mV (VDD, a tree buffer of the vertical region), 12.32 mV (VSS); run 61: 14.38 mV (buffer), 13.48 mV (gate) | checks clock_ir on runs 68, 66 and 61 | met |
+| DC current density of the grid, 1.25 times virus power | at most the kit's limit on every layer and via | runs 68 and 66: VDD worst 0.364, VSS 0.347 (both Metal1 cell pins); run 61: VDD worst 0.325 (Metal1 cell pin), VSS 0.422 (Metal1 rail); rings 0.130, straps 0.094, SRAM straps 0.153, via arrays 0.124, SRAM pins 0.100 at most | `make em` in checks on runs 68, 66 and 61 (`runs/em.rst`, section 14, for run 61) | met |
 | Supply pad currents, 1.25 times virus power | within the kit's limit | run 61: VDD pads 12.8 to 32.4 mA (136.2 mA in all), straps 0.043 and joint vias 0.025 of the limit at most | `make em` on run 61 | met |
-| DRC and LVS | nothing found, pass | mended RTL, run 66: lvs 25 of 25; drc had not finished when the run was stopped at 03:16, to land within the session; run 61: lvs 25 of 25, drc one window under the Metal4 density minimum; run 59: drc 0 violations, lvs 25 of 25 | whole sign-off on runs 66, 61 and 59 | open: drc |
-| Full sign-off, four modes, three corners | SIGNOFF PASS | mended RTL, run 66: no verdict (stopped at 03:16 in drc), 25 passed, slack failed (setup -0.518 ns), routing open on its tool row; run 61: SIGNOFF FAIL, 28 passed, drc failed on M4Fil.h, routing open on its tool row; run 59: SIGNOFF OPEN, 29 passed, only the routing tool row open | whole sign-off on runs 66, 61 and 59 | open (setup on the accumulate loop, tool row, drc not run to its end) |
+| DRC and LVS | nothing found, pass | mended RTL, run 68: lvs 25 of 25, drc not run; run 66: drc 3 of 3 (12,290 s; the 3.4 um Metal4 fill passes), lvs 25 of 25; run 61: lvs 25 of 25, drc one window under the Metal4 density minimum; run 59: drc 0 violations, lvs 25 of 25 | sign-off on run 68 (without drc); whole sign-off on runs 66, 61 and 59 | met on run 66; drc not run on run 68 |
+| Full sign-off, four modes, three corners | SIGNOFF PASS | mended RTL, run 68: SIGNOFF PARTIAL (drc, goals, faults and the four RTL checks not run), 22 passed, routing open on its tool row; run 66: SIGNOFF FAIL, 28 passed, slack failed (setup -0.518 ns), routing open on its tool row, drc passed; run 61: SIGNOFF FAIL, 28 passed, drc failed on M4Fil.h, routing open on its tool row; run 59: SIGNOFF OPEN, 29 passed, only the routing tool row open | sign-off without drc on run 68; whole sign-off on runs 66, 61 and 59 | open (no whole run on run 68; tool row) |
 
 ### Sign-off runs on runs 27 to 63 and the mended RTL
 
 | Run | Checks | Result |
 |---|---|---|
+| 68 (run 66's routed database through the closing rounds of aa93156) | `signoff run --only` every check but drc, goals, faults, bench, coverage, mutants and rtl (-j 8, 08:53 to 09:50), then `make ir` and `make checks` | SIGNOFF PARTIAL, 22 passed, routing open on its tool row; slack 84 of 84 (worst register path +0.0135 ns), hold +0.0406 ns, electrical 37 of 37, power, ir 11.6 / 9.89 mV, lvs 25 of 25; `make ir` 14.18 / 12.33 mV; checks 9 of 10 (clock_skew 0.572 / 0.305 ns; utilization 55.4% fails) |
+| 66, second whole run (same database, tree at d3a12f8) | whole run with record, 04:48 to 08:14 on 27 December | SIGNOFF FAIL: 28 passed; slack failed (setup -0.518 ns, 17 endpoints of the accumulate loop, func and mbist, slow); routing open on its tool row; drc 3 of 3 (12,290 s), lvs 25 of 25, electrical 37 of 37, hold +0.0408 ns, power 149.468 mW; record in `runs/signoff.csv` |
 | 66 (mended RTL: run 65's netlist, flow of 099734c) | whole run with record (from 01:00, stopped at 03:16 in drc), then `make ir` and `make checks` | no verdict (stopped in drc): 25 passed; slack failed (setup -0.518 ns, 17 endpoints of the accumulate loop, func and mbist, slow); drc had not finished when the run was stopped at 03:16, to land within the session; routing open on its tool row; lvs 25 of 25, electrical 37 of 37, hold +0.0408 ns, power passes, ir 11.6 / 9.89 mV, mutants and coverage pass; `make ir` 14.17 / 12.32 mV; checks 2 of 10 failed (clock_skew 0.709 ns, utilization 55.4%) |
 | main aec9b7c, CI by hand on a clean clone | `.ci/run`: lock, design, bench, coverage, mutants, flow to placement, early sign-off, floorplan check | pass, 4 of 4 steps in 1,205 s: 17 of 17 (46 s in all, the machine loaded by run 66's sign-off), 99.05% / 97.84%, 26 of 30 and 17 of 20 |
 | main 6c760f2, CI by hand on a clean clone | lock, design, bench, coverage, mutants | pass: 17 of 17 under 40 s, 99.05% / 97.84%, 26 of 30 and 17 of 20 |
@@ -274,8 +289,10 @@ its findings L1 to L11 and their state are in `doc/design_review.rst`.
 On the mended RTL: the four mends with their bench tests (each fails on
 1c4a10a), the FIFO's unit bench, the clock skew check at sign-off's
 extraction, the narrowed routing pending row, and the corrected
-documents. On its layout, run 66 (whole sign-off, `make ir` and `make
-checks`): hold in every mode and corner, setup in every mode and corner
+documents. On its best layout, run 68 (sign-off without drc, `make ir`
+and `make checks`): setup and hold in every mode and corner, electrical,
+power, IR, LVS and the project's checks but utilization (clock skew 0.572 ns, hold share, scan shift, reset X, clock-cell IR, routing layers, pinout, views, EM). On run 66 (whole sign-off, `make ir` and `make
+checks`): drc (with the 3.4 um Metal4 fill), hold in every mode and corner, setup in every mode and corner
 but the accumulate loop's func and mbist paths at the slow corner,
 electrical, clocks, corners, parasitics, constraints, crossings,
 equivalence, gate-level simulation, power, IR at 1.0 and 1.25 times and
@@ -305,23 +322,26 @@ hold share, routing layers, scan shift, reset X, pinout, views, IR at
 
 ### What is open
 
-- The mended RTL's layout misses setup. On run 66, sign-off's slack item
-  fails by 0.518 ns on 17 endpoints of the record unit's accumulate loop
-  (func and mbist, slow corner), whose gates each drive 0.04 to 0.12 pF
-  to the next one about 200 um away; the ECO could not delay their
-  capture for want of skew room (FLW-0077) and sizes only. Runs 65 to 67
-  have the same netlist; their ECOs began at -1.838, -5.511 and -2.234
-  ns and ended at -0.498 (after sizing, where run 65 stopped), -0.518
-  and -0.938 ns (run 67 on the labeler's run list), against -0.594 and
-  0.000 after sizing on run 64, the old RTL's netlist. The synthesis of an unchanged unit is not the same
-  from one RTL to the next (the record unit, unchanged since 1c4a10a,
-  maps to other cells with the mended FIFO; Yosys's names and so the
-  mapper's order move with the whole design), so the loop's structure
-  came with the mends. An ECO that buffered as well did not help (run
-  67: 0.097 ns, then the same end; run 66: a crash in the incremental
-  global route). Not tried: a placement fence for the loop, as the
-  record correction has, and timing-driven placement.
-- Utilization is 55.4% on run 66 against 52% (+- 2); run 67's shared
+- No whole sign-off has run on run 68, the layout that meets setup, so
+  the mended RTL is not signed off: drc was not run on it (3 h 25 min on
+  run 66, more than the session had left), nor the record. Run 68 adds
+  52 cells to run 66 in its first closing round and none in its second
+  (one pin swap, and the trunk's ruled nets routed again), so drc on it is expected
+  to find what it found on run 66, nothing; that is not shown. The
+  whole run on run 66 failed on setup (-0.518 ns on 17 endpoints of the
+  record unit's accumulate loop), which run 68 meets (+0.0135 ns worst
+  register path).
+- The closing rounds (`flow/close.tcl`) judge their edits in a session
+  whose new nets are not yet extracted, so it reads each new clock
+  buffer at about 0.098 ns where it takes 0.145 to 0.159 ns routed; the
+  script counts each cell as at least 0.17 ns of clock, 0.17 ns of
+  setup and 0.09 ns of hold instead. They have no closing electrical
+  check in every mode of their own, as the ECO has; sign-off's
+  electrical item passed on run 68. `flow/close.tcl` repeats the ECO's
+  session set-up and its lock, legalise and reroute block
+  (`duplicates`); moving those into one file sourced by both would
+  change the ECO stage's stamp and rerun it, and was left.
+- Utilization is 55.4% on runs 66 and 68 against 52% (+- 2); run 67's shared
   ties gave 55.1%, and are out again with its layout. The detector
   interface is 117,859 um2 at synthesis against 49,843 before the mends
   (run 65's report), most of it the 37-bit entries' registers, and the
@@ -329,14 +349,12 @@ hold share, routing layers, scan shift, reset X, pinout, views, IR at
   buffers in the clock tree (3,461 sg13g2_buf_16, 157,000 um2 on run
   65, every tree level the same size), and a FIFO entry that carries a
   run or a pixel in fewer bits (a specification change).
-- Clock skew on run 66 is 0.709 ns at the slow corner against 0.6
-  (`make checks`, sign-off's extraction; 0.353 ns fast). The earliest
-  sinks are four filter-bank registers at 2.421 ns: the ECO gave seven
-  other loads of their leaf capture delays, and the lighter leaf then
-  clocked the four 0.094 ns ahead of the earliest register that the
-  ECO had measured its skew room from (2.515 ns). Without those four the
-  spread is 0.578 ns. The ECO does not measure the earliest sink again
-  after its capture delays; that is not mended.
+- Clock skew: run 66 read 0.709 ns at the slow corner against 0.6
+  (four filter-bank registers left early when the ECO gave seven other
+  loads of their leaf capture delays; the ECO does not measure the
+  earliest sink again after its capture delays, and that is not mended
+  in the ECO). Run 68's closing rounds put those registers behind two
+  buffers each, and the check reads 0.572 ns slow and 0.305 ns fast.
 - After a burst of lines ended early that overflows the FIFO, the
   latency returns to 30 to 33 cycles only once the backlog has drained,
   about 64 lines after 107 one-pixel lines, and those lines lose pixels
@@ -376,10 +394,8 @@ hold share, routing layers, scan shift, reset X, pinout, views, IR at
   24.999% in the 800 um window from (800, 2000) to (1600, 2800), over
   channel A and the west SRAMs of row 1, against 25%. The fill's margin
   rested on the routing, as run 59 passed with the same fill. The fill
-  now uses 3.4 um Metal4 squares (6522955): the kit's density deck finds
-  no violation on a GDS written again with it from run 61's DEF, but
-  sign-off's drc has not run on such a GDS, so the fix is not signed
-  off.
+  now uses 3.4 um Metal4 squares (6522955), and sign-off's drc passed
+  on run 66's GDS with them (whole run of 27 December, 3 of 3).
 - Sign-off's routing top_layer item counts the bond pads' TopMetal2
   openings as signal routing (tool row; `checks/route_layers.tcl`
   stands in).
@@ -391,7 +407,7 @@ hold share, routing layers, scan shift, reset X, pinout, views, IR at
   section 6).
 - Release 1.0 is commit 93de962, and it is not signed off; on another
   machine its clean checkout fails sign-off's electrical item (one
-  clock net at 12 loads). Release 1.1 is not made: run 61 failed sign-off on the Metal4 density window, and the fill fix (6522955) has not been through sign-off's drc. `signoff run --release -j 6` on run 61's tree (09:31 to 10:19) ended
+  clock net at 12 loads). Release 1.1 is not made: no layout of the mended RTL has passed a whole sign-off (run 66 fails on setup; run 68, which meets it, has had no whole run). `signoff run --release -j 6` on run 61's tree (09:31 to 10:19) ended
   SIGNOFF FAIL: 29 passed, record 18 of 18, drc failed on the same
   window (main rules only, as for a release over 10,000 cells) and
   routing on its tool row, which the release bars do not allow open.
