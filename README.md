@@ -189,7 +189,7 @@ The following table gives the targets against the measured results.
 | Electrical (slew, capacitance, fanout) | every pin within limits | mended RTL, run 68: 37 of 37 (the closing rounds have no closing check of their own in every mode; sign-off's item is the judge); run 66: 37 of 37, the ECO's closing check 0 pins in 12 sessions (run 65: 76 pins, the tie across rec1 and one gate copy, both mended in 099734c); run 61: 37 of 37; the other machine's build of 8f2409c: 25 of 37 (one clock net at 12 loads) | sign-off without drc on run 68; whole sign-off on run 66; timing group on run 61 | met |
 | Antenna | nothing over the ratio | runs 68, 66 and 61: pass | sign-off on run 68 (without drc); whole sign-off on runs 66 and 61 | met |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench of de27821 | met |
-| Testbench | every run passes, under 40 s | 17 of 17 items; under 40 s in CI's sign-off run on 6c760f2 (no over-40 s note), 46 to 62 s when the machine was loaded with layout runs | bench of 6b7cf8a | met |
+| Testbench | every run passes, under 40 s | 17 of 17 items; under 40 s in CI's sign-off run on 6c760f2 (no over-40 s note); 41 s in CI by hand on b78c3d1, with no layout run beside it; 46 to 62 s when the machine was loaded with layout runs | bench of 6b7cf8a | every run passes; the 40 s is missed by 1 s on b78c3d1's CI run |
 | Coverage | 90% of lines and branches | 99.05% lines, 97.84% branches | bench and RTL of 4b5b66d | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 17 of 20 (survivor 104, in the FIFO's run queue, caught since 6b7cf8a); 26 of 30, 16 of 20 on 4b5b66d | CI's sign-off run on 6c760f2 | met |
 | Overlay path after lines ended early, FIFO overflow and pipeline reset | no value lost, 30 to 33 cycles, every line in its place, pins in slot timing | bench tests backlog, overlay_reset, burst_latency and burst_framing pass; after 107 one-pixel lines that overflow the FIFO the latency returns only after about 64 lines | bench of 6b7cf8a; `make check-burst_recovery` | met, except the recovery after an overflowing burst |
