@@ -104,6 +104,7 @@ module bfd_core (
   logic         label_miss;
   logic         pixel_drop;
   logic [5:0]   pixel_drop_count;
+  logic         row_end_hold;
   logic [4:0]   queue_level;
   logic [63:0]  queue_head;
   logic         queue_pop;
@@ -188,6 +189,7 @@ module bfd_core (
     .fifo_last        (fifo_last),
     .fifo_age         (fifo_age),
     .ovl_pop          (ovl_pop),
+    .row_end_hold     (row_end_hold),
     .fifo_pop         (fifo_pop),
     .win_valid        (win_valid),
     .win_first        (win_first),
@@ -283,6 +285,7 @@ module bfd_core (
     .label_miss    (label_miss),
     .pixel_drop    (pixel_drop),
     .pixel_drop_count (pixel_drop_count),
+    .row_end_hold  (row_end_hold),
     .bist          (bist),
     .bist_fail     (bist_fail_bits[13:6])
   );

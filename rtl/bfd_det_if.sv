@@ -106,10 +106,10 @@ module bfd_det_if (
     logic        first;
     logic        ends;
     logic [10:0] length;
-    logic [7:0]  count;
+    logic [15:0] count;
   } run_t;
 
-  localparam int ENTRY_BITS = 37;
+  localparam int ENTRY_BITS = 45;
   localparam int RUNS       = 4;
 
   run_t        queue [RUNS];
@@ -138,7 +138,7 @@ module bfd_det_if (
 
   function automatic logic joins(input run_t tail, input run_t segment);
     return tail.first & segment.first & (tail.ends == segment.ends) &
-           (tail.length == segment.length) & (tail.count != 8'hff);
+           (tail.length == segment.length) & (tail.count != 16'hffff);
   endfunction
 
   assign pending = queued + 3'(open_valid);
@@ -151,7 +151,7 @@ module bfd_det_if (
     if (queued != 3'd0) begin
       head_run = queue[0];
     end else begin
-      head_run = '{first: open_first, ends: 1'b0, length: open_length, count: 8'd0};
+      head_run = '{first: open_first, ends: 1'b0, length: open_length, count: 16'd0};
     end
   end
 
@@ -183,19 +183,19 @@ module bfd_det_if (
     if (accept && !attach) begin
       if (open_valid_next && capture_start) begin
         closed_valid     = 1'b1;
-        closed_run       = '{first: open_first_next, ends: 1'b0, length: open_length_next, count: 8'd0};
+        closed_run       = '{first: open_first_next, ends: 1'b0, length: open_length_next, count: 16'd0};
         open_first_next  = 1'b1;
         open_length_next = 11'd0;
       end else if (open_valid_next) begin
         open_length_next = open_length_next + 11'd1;
         if (at_last) begin
           closed_valid    = 1'b1;
-          closed_run      = '{first: open_first_next, ends: 1'b1, length: open_length_next, count: 8'd0};
+          closed_run      = '{first: open_first_next, ends: 1'b1, length: open_length_next, count: 16'd0};
           open_valid_next = 1'b0;
         end
       end else if (at_last) begin
         closed_valid = 1'b1;
-        closed_run   = '{first: 1'b0, ends: 1'b1, length: 11'd0, count: 8'd0};
+        closed_run   = '{first: 1'b0, ends: 1'b1, length: 11'd0, count: 16'd0};
       end else begin
         open_valid_next  = 1'b1;
         open_first_next  = capture_start;
@@ -209,8 +209,8 @@ module bfd_det_if (
         tail_run = queue_next[queued_next - 3'd1];
       end
       if ((queued_next != 3'd0) && (joins(tail_run, closed_run) || (queued_next == 3'(RUNS)))) begin
-        if (tail_run.count != 8'hff) begin
-          queue_next[queued_next - 3'd1].count = tail_run.count + 8'd1;
+        if (tail_run.count != 16'hffff) begin
+          queue_next[queued_next - 3'd1].count = tail_run.count + 16'd1;
         end
       end else begin
         queue_next[queued_next] = closed_run;
@@ -473,8 +473,8 @@ module bfd_det_if (
   logic        head_last;
 
   always_ff @(posedge head_clk) begin
-    head_run_ends   <= fetch_entry[34];
-    head_run_length <= fetch_entry[33:23];
+    head_run_ends   <= fetch_entry[42];
+    head_run_length <= fetch_entry[41:31];
     head_real       <= fetch_entry[14];
     head_pixel      <= fetch_entry[13:2];
     head_first      <= fetch_entry[1];
@@ -497,24 +497,24 @@ module bfd_det_if (
   // by segment, ahead of the entry's own pixel
   logic        in_run;
   logic [10:0] segment_left;
-  logic [7:0]  count_left;
+  logic [15:0] count_left;
   logic        run_over;
   logic        present_update;
 
-  assign run_over       = (segment_left == 11'd0) & (count_left == 8'd0);
+  assign run_over       = (segment_left == 11'd0) & (count_left == 16'd0);
   assign head_done      = head_pop & (in_run ? (run_over & ~head_real) : 1'b1);
   assign present_update = head_load | (head_pop & ~head_done);
 
   always_ff @(posedge clk) begin
     if (present_update) begin
       if (head_load) begin
-        in_run       <= fetch_entry[36];
-        segment_left <= fetch_entry[33:23];
-        count_left   <= fetch_entry[22:15];
-        if (fetch_entry[36]) begin
+        in_run       <= fetch_entry[44];
+        segment_left <= fetch_entry[41:31];
+        count_left   <= fetch_entry[30:15];
+        if (fetch_entry[44]) begin
           fifo_pixel <= 12'd0;
-          fifo_first <= fetch_entry[35];
-          fifo_last  <= fetch_entry[34] & (fetch_entry[33:23] == 11'd0);
+          fifo_first <= fetch_entry[43];
+          fifo_last  <= fetch_entry[42] & (fetch_entry[41:31] == 11'd0);
         end else begin
           fifo_pixel <= fetch_entry[13:2];
           fifo_first <= fetch_entry[1];
@@ -524,9 +524,9 @@ module bfd_det_if (
         segment_left <= segment_left - 11'd1;
         fifo_first   <= 1'b0;
         fifo_last    <= head_run_ends & (segment_left == 11'd1);
-      end else if (count_left != 8'd0) begin
+      end else if (count_left != 16'd0) begin
         segment_left <= head_run_length;
-        count_left   <= count_left - 8'd1;
+        count_left   <= count_left - 16'd1;
         fifo_first   <= 1'b1;
         fifo_last    <= head_run_ends & (head_run_length == 11'd0);
       end else begin

@@ -36,7 +36,8 @@ module bfd_label_runs (
   output logic [10:0] scan_column,
 
   output logic        pixel_drop,
-  output logic [5:0]  pixel_drop_count
+  output logic [5:0]  pixel_drop_count,
+  output logic        row_end_hold
 );
 
   // --------------------------------------------------------------------------
@@ -138,6 +139,11 @@ module bfd_label_runs (
 
   assign marker_add       = (drop_entry || discard) && flt_last;
   assign marker_add_first = drop_entry ? pixel_entry[19] : cut_first;
+
+  // The window holds back its steps while 32 or more row ends are owed.
+  // Rows already past the window add at most a few more, so the count
+  // stays well below its limit of 63.
+  assign row_end_hold = marker_count[5];
 
   genvar entry_index;
   generate

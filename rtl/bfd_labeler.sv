@@ -24,6 +24,7 @@ module bfd_labeler
   output logic         label_miss,
   output logic         pixel_drop,
   output logic [5:0]   pixel_drop_count,
+  output logic         row_end_hold,
 
   input  bist_bus_t    bist,
   output logic [7:0]   bist_fail
@@ -94,7 +95,8 @@ module bfd_labeler
     .scan_valid    (scan_valid),
     .scan_column   (scan_column),
     .pixel_drop    (pixel_drop),
-    .pixel_drop_count (pixel_drop_count)
+    .pixel_drop_count (pixel_drop_count),
+    .row_end_hold  (row_end_hold)
   );
 
   // --------------------------------------------------------------------------

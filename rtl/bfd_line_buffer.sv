@@ -18,6 +18,7 @@ module bfd_line_buffer #(
   input  logic               fifo_last,
   input  logic [4:0]         fifo_age,
   input  logic               ovl_pop,
+  input  logic               row_end_hold,
   output logic               fifo_pop,
   output logic               win_valid,
   output logic               win_first,
@@ -104,22 +105,28 @@ module bfd_line_buffer #(
 
   assign head_ready = fifo_valid & (fifo_age >= HOLD);
 
-  // Values issued and not yet released by the overlay, against its rate
-  // buffer of RATE_DEPTH. Steps wait only while the buffer is about to
-  // fill, which takes a backlog that a burst of lines ended early leaves.
+  // Steps wait while RATE_DEPTH values are issued and not yet released by
+  // the overlay, and while the labeler owes 32 row ends (row_end_hold,
+  // taken a cycle late across the floorplan). Only a burst of lines ended
+  // early leaves a backlog that brings either about.
+  logic labeler_hold;
+
   assign issue = step & (column >= 12'd2) & (row_count >= 3'd2);
-  assign room  = (outstanding != 5'(RATE_DEPTH));
+  assign room  = (outstanding != 5'(RATE_DEPTH)) & ~labeler_hold;
 
   always_ff @(posedge clk or negedge rst_n_core) begin
     if (!rst_n_core) begin
-      release_pop <= 1'b0;
-      outstanding <= 5'd0;
+      release_pop  <= 1'b0;
+      outstanding  <= 5'd0;
+      labeler_hold <= 1'b0;
     end else if (!local_rst_n) begin
-      release_pop <= 1'b0;
-      outstanding <= 5'd0;
+      release_pop  <= 1'b0;
+      outstanding  <= 5'd0;
+      labeler_hold <= 1'b0;
     end else begin
-      release_pop <= ovl_pop;
-      outstanding <= outstanding + 5'(issue) - 5'(release_pop);
+      release_pop  <= ovl_pop;
+      outstanding  <= outstanding + 5'(issue) - 5'(release_pop);
+      labeler_hold <= row_end_hold;
     end
   end
 
