@@ -80,7 +80,7 @@
       "+test=random +seed=39",
       "+test=random +seed=47",
       "+test=wrap",
-      "+test=backlog+overlay_reset+burst_latency+burst_framing"
+      "+test=backlog+overlay_reset+burst_latency+burst_framing+burst_row_ends"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,7 +13,7 @@ BENCH_VERILATOR = nice -n 10 verilator --binary --timing --timescale 1ns/1ps -Wn
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
   --x-initial unique --x-assign unique -j $(BENCH_THREADS) --top-module $(BENCH_TOP) -o bench
 
-.PHONY: check-burst_recovery
+.PHONY: check-bursts check-burst_recovery
 
 # ----------------------------------------------------------------------------
 # Bench
@@ -26,18 +26,30 @@ $(BENCH_SIM): $(BENCH_MODELS) $(DESIGN_RTL) $(DESIGN_BENCH)
 	$(BENCH_VERILATOR) --Mdir $(@D) $^ > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Recovery after a burst that overflows the FIFO
+# Bursts of lines ended early
 # ----------------------------------------------------------------------------
 
-# Every line that lost pixels keeps its values and window steps, so the
-# backlog of 107 one-pixel lines outlasts the 48 full lines of the run, and
-# this target fails while that stands.
-check-burst_recovery: $(BENCH_SIM)
-	@$(BENCH_SIM) +verilator+seed+1 +test=burst_recovery +period_ns=8.333 > $(BENCH_BUILD)/burst_recovery.log 2>&1; \
-	figure=$$(grep -o "RECOVERY .*" $(BENCH_BUILD)/burst_recovery.log | sed 's/^RECOVERY //'); \
-	if grep -q "^BENCH PASS" $(BENCH_BUILD)/burst_recovery.log; then \
-	  echo "PASS burst_recovery"; \
-	else \
-	  echo "FAIL burst_recovery: $${figure:-no figure, see $(BENCH_BUILD)/burst_recovery.log}"; \
-	  exit 1; \
-	fi
+# Runs too long for the sign-off list, each printed as PASS or FAIL with its
+# wall time. A run that times out or ends without BENCH PASS fails.
+BURST_RUNS    ?= burst_recovery burst_lost_lines burst_lost_lengths
+BURST_TIMEOUT ?= 300
+
+check-bursts: $(BENCH_SIM)
+	@failed=0; \
+	for run in $(BURST_RUNS); do \
+	  log=$(BENCH_BUILD)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  timeout $(BURST_TIMEOUT) $(BENCH_SIM) +verilator+seed+1 +test=$$run +period_ns=8.333 > $$log 2>&1; \
+	  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+	  figure=$$(grep -o "RECOVERY .*" $$log | sed 's/^RECOVERY /, /'); \
+	  if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+	    echo "PASS $$run ($$seconds s$$figure)"; \
+	  else \
+	    echo "FAIL $$run ($$seconds s): $$(grep -m1 "ERROR\|%Error" $$log || echo "no verdict, see $$log")"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+check-burst_recovery:
+	@$(MAKE) --no-print-directory check-bursts BURST_RUNS=burst_recovery

@@ -428,6 +428,8 @@ class bfd_tb_env;
       return;
     end
 
+    if (row_mode && spare_rate_row >= 0)
+      spare_rate_slot(pins.ovl_valid, now);
     if (!pins.ovl_valid) begin
       if (pins.ovl_line_start || pins.ovl_data != 0)
         fail($sformatf("empty overlay slot drives line_start %0b data %0d", pins.ovl_line_start, pins.ovl_data));
@@ -544,6 +546,8 @@ class bfd_tb_env;
   int    recovered_row    = -1;
   int    lossy_mismatches = 0;
   string lossy_example    = "";
+  int    spare_rate_row   = -1;
+  int    spare_rate_slots = 0;
 
   function void rows_reset();
     pin_row          = -1;
@@ -560,6 +564,8 @@ class bfd_tb_env;
     recovered_row    = -1;
     lossy_mismatches = 0;
     lossy_example    = "";
+    spare_rate_row   = -1;
+    spare_rate_slots = 0;
     model_row_values.delete();
     row_latency.delete();
     row_mismatches.delete();
@@ -684,6 +690,26 @@ class bfd_tb_env;
       judged_row++;
       judge_row(judged_row);
     end
+  endfunction
+
+  // From the second value of row spare_rate_row on, a backlog drains at
+  // the overlay's own rate: while the next value is past its latency
+  // bound, no slot may be empty. The first value of that row waits for the
+  // window, which takes the line after a line ended early only once word 0
+  // of the stored rows is read (5.2).
+  function void spare_rate_slot(bit valid, real now);
+    overlay_expect_t next_value;
+    if (overlay_expected.size() == 0)
+      return;
+    next_value = overlay_expected[0];
+    if (next_value.row < spare_rate_row || (next_value.row == spare_rate_row && next_value.column == 0))
+      return;
+    if (now <= next_value.nominal_ns + 0.001)
+      return;
+    spare_rate_slots++;
+    if (!valid)
+      fault("spare", $sformatf("empty overlay slot while (%0d, %0d) is %0.2f cycles past its bound",
+                               next_value.row, next_value.column, (now - next_value.nominal_ns) / clk_period));
   endfunction
 
   // The values of row r are timed from pixels of line r + 2, which the
@@ -2828,7 +2854,6 @@ class bfd_tb_env;
   localparam int FRAMING_LINES   = 12;
   localparam int FRAMING_GAP_PCT = 10;
   localparam int FRAMING_GAP_MAX = 3;
-  localparam int RECOVERY_LINES  = 48;
 
   // CONTRAST_FLOOR at the top of its range fixes RECIP, so a pixel lost at
   // a full FIFO changes the five rows whose window holds it and no later
@@ -2853,6 +2878,17 @@ class bfd_tb_env;
   task send_burst(int first_line, int count);
     for (int line = first_line; line < first_line + count; line++)
       send_row(line, 1);
+  endtask
+
+  // one-pixel lines of any value
+  task send_random_burst(int count);
+    beat_t beat;
+    beat.valid      = 1;
+    beat.line_start = 1;
+    repeat (count) begin
+      beat.pixel = 12'(random.range(0, 4095));
+      beats.push_back(beat);
+    end
   endtask
 
   // The FIFO may overflow, and the backlog drains from first_row on
@@ -2990,51 +3026,240 @@ class bfd_tb_env;
   // Test: burst_recovery
   // ==========================================================================
 
-  // The same after 107 one-pixel lines, which overflow the FIFO, with 48
-  // full lines after them. Every line that lost pixels keeps all its values
-  // and their window steps, so the backlog can be far larger than the FIFO
-  // and the rate buffer hold, and this run fails while it drains.
-  task test_burst_recovery();
-    int    first_full;
-    int    last_row;
-    int    back_row;
-    int    wrong_rows;
-    string wrong;
+  // 107 one-pixel lines overflow the FIFO, and full lines follow back to
+  // back. Every line that lost pixels keeps its values and window steps,
+  // so the backlog drains only at the overlay's spare rate (11.2): from
+  // the second value of the first full row on, no slot may be empty while
+  // a value is past its bound. Every line keeps its row, and once the
+  // backlog is gone every value is exact and within 30 to 33 cycles.
+  localparam int RECOVERY_BURST  = 107;
+  localparam int RECOVERY_STRICT = 12;
 
-    first_full = 113;
+  task test_burst_recovery();
+    int first_full;
+    int drain;
+
+    first_full = 6 + RECOVERY_BURST;
+    drain      = burst_drain_lines(RECOVERY_BURST);
     burst_config(255, 8);
     burst_start();
     send_rows(0, 6, BURST_LENGTH);
-    send_burst(6, 107);
+    spare_rate_row = first_full - 2;
     lossy_after(first_full);
-    backlog_until(first_full + DRAIN_LINES);
-    send_rows(first_full, RECOVERY_LINES, BURST_LENGTH);
+    backlog_until(first_full + drain);
+    send_burst(6, RECOVERY_BURST);
+    send_rows(first_full, drain + RECOVERY_STRICT, BURST_LENGTH);
     settle_rows("107 one-pixel lines", 1);
 
-    // rows of the full lines after the burst, less the last two, which no
-    // later line completes
-    last_row   = first_full + RECOVERY_LINES - 3;
-    back_row   = -1;
-    wrong_rows = 0;
-    for (int row = first_full; row <= last_row; row++) begin
-      if (row_outside.exists(row) || !row_latency.exists(row))
-        back_row = -1;
-      else if (back_row < 0)
-        back_row = row;
-      if (!row_matches.exists(row) || row_matches[row] != BURST_LENGTH)
-        wrong_rows++;
-    end
-    wrong = $sformatf("%0d of %0d rows after the burst with wrong or missing values", wrong_rows,
-                      last_row - first_full + 1);
-    if (back_row >= 0)
-      note($sformatf("RECOVERY latency within %0d to %0d cycles from row %0d (%0d lines after the burst), %s",
-                     LAT_MIN, LAT_MIN + LAT_SPREAD, back_row, back_row - first_full, wrong));
-    else if (row_latency.exists(last_row))
-      note($sformatf("RECOVERY latency not back within %0d to %0d cycles by row %0d (up to %0.1f cycles there), %s",
-                     LAT_MIN, LAT_MIN + LAT_SPREAD, last_row, row_latency[last_row], wrong));
+    if (spare_rate_slots == 0)
+      fail("bench: 107 one-pixel lines: no value past its bound after the burst");
+    if (recovered_row >= 0)
+      note($sformatf("RECOVERY backlog gone at row %0d, %0d lines after the burst, %0d allowed, %0d slots past the bound",
+                     recovered_row, recovered_row + 2 - first_full, drain, spare_rate_slots));
     else
-      note($sformatf("RECOVERY latency not back within %0d to %0d cycles by row %0d, %s",
-                     LAT_MIN, LAT_MIN + LAT_SPREAD, last_row, wrong));
+      note($sformatf("RECOVERY backlog not gone %0d lines after the burst", drain + RECOVERY_STRICT));
+  endtask
+
+  // ==========================================================================
+  // Test: burst_row_ends
+  // ==========================================================================
+
+  // One-pixel lines on consecutive edges reach the labeler faster than it
+  // turns its rows round, so once its buffer is full it loses rows whole
+  // and owes their ends (8.4). Pixels of any value give it runs, closings
+  // and new labels to work through, and a burst of ROW_ENDS_BURST lines
+  // then leaves more than 63 row ends owed at once, about a fifth more
+  // lines than the fewest that do on the RTL of 674ea22. The lines after
+  // the idle edges lose nothing, and the record of a vertical ridge among
+  // them must be the model's, ROW included.
+  localparam int ROW_ENDS_BURST = 700;
+  localparam int ROW_ENDS_LINES = 18;
+
+  task test_burst_row_ends();
+    int first_full;
+
+    first_full = 6 + ROW_ENDS_BURST;
+    burst_config(12, 1);
+    image.vertical(24, first_full + 6, first_full + 11, RIDGE);
+    burst_start();
+    collect_records();
+    send_rows(0, 6, BURST_LENGTH);
+    lossy_after(first_full);
+    backlog_until(first_full + 4);
+    send_random_burst(ROW_ENDS_BURST);
+    push_idle(burst_drain_edges(ROW_ENDS_BURST));
+    send_rows(first_full, ROW_ENDS_LINES, BURST_LENGTH);
+    settle_rows("one-pixel lines owing row ends", 1);
+    records_from_row("one-pixel lines owing row ends", first_full + 2, 1);
+  endtask
+
+  // ==========================================================================
+  // Test: burst_lost_lines
+  // ==========================================================================
+
+  // 12,000 one-pixel lines on consecutive edges. The window falls behind
+  // by thousands of lines, which wait in the FIFO entries and in the four
+  // runs ahead of them as lines lost whole (4.2). Near the end of the
+  // burst more lines are lost while the window works through one entry
+  // than four runs of 256 hold. Every line must still give its own row,
+  // and the full lines after the idle edges must give exact rows and the
+  // ridge's record with its own ROW.
+  localparam int LOST_LINES_BURST = 12000;
+  localparam int LOST_LINES_AFTER = 20;
+
+  task test_burst_lost_lines();
+    int first_full;
+
+    first_full = 6 + LOST_LINES_BURST;
+    burst_config(12, 8);
+    image.horizontal(first_full + 6, 6, 22, RIDGE);
+    burst_start();
+    collect_records();
+    send_rows(0, 6, BURST_LENGTH);
+    lossy_after(first_full);
+    backlog_until(first_full + 4);
+    send_burst(6, LOST_LINES_BURST);
+    push_idle(burst_drain_edges(LOST_LINES_BURST));
+    send_rows(first_full, LOST_LINES_AFTER, BURST_LENGTH);
+    settle_rows("12,000 one-pixel lines", 1);
+    records_from_row("12,000 one-pixel lines", first_full + 2, 1);
+  endtask
+
+  // ==========================================================================
+  // Test: burst_lost_lengths
+  // ==========================================================================
+
+  // 10,000 one-pixel lines, then full lines each followed by idle edges.
+  // The full lines arrive while the FIFO still holds the backlog of the
+  // burst, so they are lost whole. Lines of only two lengths are lost, so
+  // each full line must keep its row and its 64 values (4.2). Full lines
+  // after the backlog has drained must give exact rows and the ridge's
+  // record with its own ROW.
+  localparam int LOST_LENGTHS_BURST = 10000;
+  localparam int LOST_LENGTHS_FULL  = 40;
+  localparam int LOST_LENGTHS_IDLE  = 300;
+  localparam int LOST_LENGTHS_AFTER = 20;
+
+  task test_burst_lost_lengths();
+    int first_full;
+    int last_first;
+    int drain;
+
+    first_full = 6 + LOST_LENGTHS_BURST;
+    last_first = first_full + LOST_LENGTHS_FULL;
+    burst_config(12, 8);
+    image.horizontal(last_first + 6, 6, 22, RIDGE);
+    burst_start();
+    collect_records();
+    send_rows(0, 6, BURST_LENGTH);
+    lossy_after(first_full);
+    backlog_until(last_first + 4);
+    send_burst(6, LOST_LENGTHS_BURST);
+    for (int line = first_full; line < last_first; line++) begin
+      send_row(line, BURST_LENGTH);
+      push_idle(LOST_LENGTHS_IDLE);
+    end
+
+    // The full lines leave the backlog at the overlay's rate, 1.5 cycles a
+    // value, and bring edges of their own towards its drain
+    drain = burst_drain_edges(LOST_LENGTHS_BURST) - LOST_LENGTHS_FULL * (BURST_LENGTH + LOST_LENGTHS_IDLE) +
+            int'($ceil(LOST_LENGTHS_FULL * BURST_LENGTH * 1.5 * clk_period / DET_PERIOD));
+    push_idle(drain);
+    send_rows(last_first, LOST_LENGTHS_AFTER, BURST_LENGTH);
+    settle_rows("10,000 one-pixel lines, then full lines lost whole", 1);
+    records_from_row("10,000 one-pixel lines, then full lines lost whole", last_first + 2, 1);
+  endtask
+
+  // ==========================================================================
+  // Backlog of a burst
+  // ==========================================================================
+
+  // A one-pixel line takes the window about six cycles (5.2).
+  // BURST_LINE_CYCLES allows eight, for a window that the labeler holds
+  // back while it owes row ends and for margin. A burst of n lines on
+  // consecutive edges, which arrive 1.6 cycles apart, therefore leaves at
+  // most n x (8 - 1.6) cycles of work behind it.
+  localparam int BURST_LINE_CYCLES = 8;
+
+  function real burst_backlog_cycles(int lines);
+    return lines * (BURST_LINE_CYCLES - DET_PERIOD / clk_period);
+  endfunction
+
+  // Idle edges in which the window works that backlog off, with 64 more
+  // for the synchronizers and the last rows of the pipeline
+  function int burst_drain_edges(int lines);
+    return int'($ceil(burst_backlog_cycles(lines) * clk_period / DET_PERIOD)) + 64;
+  endfunction
+
+  // Full lines sent back to back instead, after which the overlay has sent
+  // the backlog at its spare rate of 64 x 1.5 x (80/75 - 1) = 6.4 cycles a
+  // line (11.2)
+  function int burst_drain_lines(int lines);
+    return int'($ceil(burst_backlog_cycles(lines) / (BURST_LENGTH * (DET_PERIOD / clk_period - 1.5)))) + 1;
+  endfunction
+
+  // Reads the queue out and holds the records anchored from first_row on
+  // to the model's, one for one. Those of earlier rows may differ, since
+  // the FIFO and the labeler lost pixels of the burst.
+  task records_from_row(string where, int first_row, int least);
+    logic [63:0] record;
+    logic [63:0] expected [$];
+    logic [63:0] read [$];
+    bit   [15:0] value;
+    int          match;
+
+    poller_pause();
+    forever begin
+      reg_read(REG_QUEUE_LEVEL, value);
+      if (value == 0)
+        break;
+      repeat (value) begin
+        read_record(record);
+        records_collected.push_back(record);
+      end
+    end
+    foreach (record_expected[index])
+      if (record_expected[index].record[26:11] >= first_row)
+        expected.push_back(record_expected[index].record);
+    foreach (records_collected[index])
+      if (records_collected[index][26:11] >= first_row)
+        read.push_back(records_collected[index]);
+    if (expected.size() < least)
+      fail($sformatf("bench: %s: %0d records of the model from row %0d on, expected %0d or more", where,
+                     expected.size(), first_row, least));
+
+    foreach (expected[index]) begin
+      match = -1;
+      foreach (read[position])
+        if (match < 0 && read[position] == expected[index])
+          match = position;
+      if (match >= 0) begin
+        note($sformatf("%s: record %s", where, record_text(expected[index])));
+        read.delete(match);
+        continue;
+      end
+
+      // the same record in another row
+      foreach (records_collected[position])
+        if (match < 0 && {records_collected[position][63:27], records_collected[position][10:0]} ==
+                         {expected[index][63:27], expected[index][10:0]})
+          match = position;
+      if (match >= 0)
+        fail($sformatf("%s: record %s read with ROW %0d", where, record_text(expected[index]),
+                       records_collected[match][26:11]));
+      else
+        fail($sformatf("%s: record %s never read", where, record_text(expected[index])));
+    end
+    foreach (read[index])
+      fail($sformatf("%s: record %s read, none expected from row %0d on", where, record_text(read[index]),
+                     first_row));
+
+    reg_read(REG_QUEUE_DROP, value);
+    note($sformatf("%s: %0d records read, %0d of them from row %0d on, QUEUE_DROP %0d", where,
+                   records_collected.size(), expected.size(), first_row, value));
+    records_collect = 0;
+    records_compare = 1;
+    record_expected.delete();
   endtask
 
   // ==========================================================================
@@ -3247,22 +3472,25 @@ class bfd_tb_env;
         next_part(parts[index]);
       part_name = parts[index];
       case (parts[index])
-        "workload":       test_workload();
-        "staircase":      test_staircase();
-        "lines":          test_lines();
-        "resets":         test_resets();
-        "exhaust":        test_exhaust();
-        "overflow":       test_overflow();
-        "mbist":          test_mbist();
-        "spi":            test_spi();
-        "random":         test_random();
-        "wrap":           test_wrap();
-        "backlog":        test_backlog();
-        "overlay_reset":  test_overlay_reset();
-        "burst_latency":  test_burst_latency();
-        "burst_framing":  test_burst_framing();
-        "burst_recovery": test_burst_recovery();
-        default:          fail($sformatf("unknown test %s", parts[index]));
+        "workload":           test_workload();
+        "staircase":          test_staircase();
+        "lines":              test_lines();
+        "resets":             test_resets();
+        "exhaust":            test_exhaust();
+        "overflow":           test_overflow();
+        "mbist":              test_mbist();
+        "spi":                test_spi();
+        "random":             test_random();
+        "wrap":               test_wrap();
+        "backlog":            test_backlog();
+        "overlay_reset":      test_overlay_reset();
+        "burst_latency":      test_burst_latency();
+        "burst_framing":      test_burst_framing();
+        "burst_recovery":     test_burst_recovery();
+        "burst_row_ends":     test_burst_row_ends();
+        "burst_lost_lines":   test_burst_lost_lines();
+        "burst_lost_lengths": test_burst_lost_lengths();
+        default:              fail($sformatf("unknown test %s", parts[index]));
       endcase
     end
     finish_run();
