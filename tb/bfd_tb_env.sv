@@ -3076,7 +3076,9 @@ class bfd_tb_env;
   localparam int ROW_ENDS_LINES = 18;
 
   task test_burst_row_ends();
-    int first_full;
+    int        first_full;
+    bit [15:0] status;
+    bit [15:0] dropped;
 
     first_full = 6 + ROW_ENDS_BURST;
     burst_config(12, 1);
@@ -3091,6 +3093,12 @@ class bfd_tb_env;
     send_rows(first_full, ROW_ENDS_LINES, BURST_LENGTH);
     settle_rows("one-pixel lines owing row ends", 1);
     records_from_row("one-pixel lines owing row ends", first_full + 2, 1);
+
+    reg_read(REG_STATUS, status);
+    reg_read(REG_PIXEL_DROP, dropped);
+    note($sformatf("one-pixel lines owing row ends: PIXEL_DROP %0d", dropped));
+    if (!status[5])
+      fail("bench: one-pixel lines owing row ends: STATUS.PIX_LOSS clear, no row end was owed");
   endtask
 
   // ==========================================================================
@@ -3168,6 +3176,10 @@ class bfd_tb_env;
     send_rows(last_first, LOST_LENGTHS_AFTER, BURST_LENGTH);
     settle_rows("10,000 one-pixel lines, then full lines lost whole", 1);
     records_from_row("10,000 one-pixel lines, then full lines lost whole", last_first + 2, 1);
+
+    // the values of the last full line lost whole wait behind the backlog
+    if (!row_late.exists(last_first - 3))
+      fail("bench: 10,000 one-pixel lines, then full lines lost whole: the last full line came after the backlog");
   endtask
 
   // ==========================================================================
