@@ -3107,11 +3107,13 @@ class bfd_tb_env;
 
   // 12,000 one-pixel lines on consecutive edges. The window falls behind
   // by thousands of lines, which wait in the FIFO entries and in the four
-  // runs ahead of them as lines lost whole (4.2). Near the end of the
-  // burst more lines are lost while the window works through one entry
-  // than four runs of 256 hold. Every line must still give its own row,
-  // and the full lines after the idle edges must give exact rows and the
-  // ridge's record with its own ROW.
+  // runs ahead of them as lines lost whole (4.2). Each entry carries the
+  // lines lost while the window worked through an earlier one, so the runs
+  // grow through the burst, and near its end more lines are lost during
+  // one entry than four runs of 256 hold. A burst of 10,000 lines stays
+  // below that. Every line must still give its own row, and the full
+  // lines after the idle edges must give exact rows and the ridge's
+  // record with its own ROW.
   localparam int LOST_LINES_BURST = 12000;
   localparam int LOST_LINES_AFTER = 20;
 
