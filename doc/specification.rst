@@ -234,30 +234,40 @@ pointers, each synchronized by two stages. An entry holds a pixel with
 its first and last marks and may carry a run of lost pixels ahead of
 it. A pixel that finds the FIFO full is dropped and sets
 STATUS.FIFO_OVF. The framing counts it as accepted, and its marks are
-kept in a run: up to 256 segments of equal length, each a line of its
-own when the run starts with a first pixel. Four closed runs and the
-open segment wait for a free entry. Each free entry takes the oldest of
-them ahead of the next pixel, and a pixel that arrives while more than
-one waits joins them. The window takes a run as pixels of value zero,
-so a line that lost pixels keeps its place and its length. Its values
-are wrong, and so can be those of later rows whose windows or contrast
-estimates (section 6) take it in.
+kept in a run: up to 65,536 segments of equal length, each a line of
+its own when the run starts with a first pixel. Four closed runs and
+the open segment wait for a free entry. Each free entry takes the
+oldest of them ahead of the next pixel, and a pixel that arrives while
+more than one waits joins them. The window takes a run as pixels of
+value zero, so a line that lost pixels keeps its place and its length.
+Its values are wrong, and so can be those of later rows whose windows
+or contrast estimates (section 6) take it in.
 
-Lines lost whole keep their lengths while their runs fit. A line that
-finds the four runs taken by lines of other lengths is counted into the
-newest run, so it keeps its place and takes that run's length. This
-takes lines of five or more lengths lost in one burst.
+A line lost whole joins the newest waiting run if that run holds whole
+lines with the same length and the same end (marked last, or ended
+early) and fewer than 65,536 of them. Otherwise it starts a run of its
+own, and the lost part of a line that kept some pixels always does.
+Only when four runs already wait is a line lost whole that cannot join
+counted into the newest run instead. It then keeps its place and takes
+that run's length, and if that run already holds 65,536 segments the
+line is not kept, so every later row moves up by one. A new run starts
+at every change of kind among the lost lines and after every 65,536
+lines of one kind, so four runs wait only after three such starts while
+one entry is in the window. In the unit bench of the FIFO, with
+the window taking a one-pixel line every six or seven cycles, a burst
+of 1,000,000 one-pixel lines at the full detector rate keeps every line
+and the length of the full lines after it.
 
-The entry is 37 bits wide. The following table gives its fields.
+The entry is 45 bits wide. The following table gives its fields.
 
 ========= ====== ==================================================
 Bits      Field  Content
 ========= ====== ==================================================
-36        run    a run of lost pixels comes ahead of the pixel
-35        first  the run starts with a first pixel
-34        ends   each segment of the run ends with a last pixel
-33 to 23  length pixels in a segment, less one
-22 to 15  count  segments in the run, less one
+44        run    a run of lost pixels comes ahead of the pixel
+43        first  the run starts with a first pixel
+42        ends   each segment of the run ends with a last pixel
+41 to 31  length pixels in a segment, less one
+30 to 15  count  segments in the run, less one
 14        pixel  the entry holds a pixel (bits 13 to 0)
 13 to 2   value  pixel value
 1         first  first pixel of a line
@@ -300,6 +310,10 @@ columns. After a line ended early, or one shorter than five pixels, it
 first waits for word 0 of the stored rows, so such a line costs the
 window about six cycles: a run of one-pixel lines at the full detector
 rate fills the FIFO, and overflows it (STATUS.FIFO_OVF) if long enough.
+
+The window holds back its steps while sixteen values wait for the
+overlay (11.2) and while the labeler owes 32 or more row ends (8.4).
+Only a burst of lines ended early brings either about.
 
 5.3 Border replication
 ----------------------
@@ -580,8 +594,8 @@ of its row.
 8.4 Union work and pixel buffer
 -------------------------------
 
-The labeler never holds the pixel stream. Its 32-entry pixel buffer
-absorbs the lag of the merge side behind the stream, and the lag is
+The labeler holds the pixel stream only while it owes 32 row ends
+(below). Its 32-entry pixel buffer absorbs the lag of the merge side behind the stream, and the lag is
 bounded for the images described in this section. Other legal images
 can fill the buffer. Pixels are then lost, and the loss is always
 reported (STATUS.PIX_LOSS, PIXEL_DROP).
@@ -765,8 +779,13 @@ first lost column. Its end goes into the buffer as soon as an entry is
 free, ahead of every later entry, as a background pixel marked last at
 that column. A row that arrives while the end of an earlier row is
 still waiting for an entry is lost whole and kept as a row of one
-background pixel. Rows are thus never joined, shifted or skipped, and
-the row index stays with the image. The lost part of a row reads as
+background pixel. Up to 63 row ends can wait. From 32 on, the window
+holds back its steps (5.2), and the rows already past it add only a
+few, so no row end is lost. A long burst of lines ended early gets
+there, because each of its rows costs the labeler a turnaround longer
+than the six cycles in which the window delivers it. The backlog then
+waits in the FIFO and its runs (4.2). Rows are thus never joined,
+shifted or skipped, and the row index stays with the image. The lost part of a row reads as
 background: the previous-row runs right of the cut become closing
 candidates at the row end, and components below the cut start as new
 components. The row end then walks every previous-row run right of the
@@ -1070,7 +1089,8 @@ their release, so no value is lost. Only a burst of lines ended early
 holds the window back.
 
 A burst of lines ended early leaves a backlog, because each of its lines
-costs the window about six cycles (5.2). Values after it leave later
+costs the window about six cycles (5.2), and in a long burst the
+labeler's turnaround (8.4). Values after it leave later
 than the range above until the backlog has drained, by 64 x 1.5 x
 (80/75 - 1) = 6.4 cycles a 64-pixel line. A burst that overflows the
 FIFO leaves the most: the lines that lost pixels still send all their

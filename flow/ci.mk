@@ -12,7 +12,7 @@ CHECK_FLOORPLAN  = openroad -exit -no_init -no_splash flow/check_floorplan.tcl
 # Bad inputs of the floorplan check, each with the item that it must fail
 FLOORPLAN_CASES := floorplan_flipped_macro:macro_orientation floorplan_cell_in_keep_out:keep_out
 
-.PHONY: ci ci-function ci-place ci-early ci-floorplan check-floorplan check-floorplan-bad
+.PHONY: ci ci-function ci-bursts ci-place ci-early ci-floorplan check-floorplan check-floorplan-bad
 
 # ----------------------------------------------------------------------------
 # CI
@@ -27,6 +27,7 @@ ci:
 	  else echo "ci: FAIL $$1"; failed=$$((failed + 1)); return 1; fi; \
 	}; \
 	step ci-function; \
+	step ci-bursts; \
 	if step ci-place; then \
 	  step ci-early; \
 	  step ci-floorplan; \
@@ -41,6 +42,11 @@ ci:
 # minutes at four threads); coverage runs the bench once more.
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff-ci
+
+# Bench runs too long for the sign-off list, and the FIFO's unit bench
+ci-bursts:
+	$(MAKE) --no-print-directory check-bursts
+	$(MAKE) --no-print-directory unit-fifo
 
 # CI judges constraints, macros and supplies on the placed database, not
 # slack, so it skips the setup repair that takes half the placement time.

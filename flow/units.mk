@@ -5,6 +5,7 @@
 UNIT_DIR   ?= build/units
 UNIT_RTL   ?= rtl
 UNIT_SEEDS ?= 1 2 3 4
+UNIT_BURST ?= 1000000
 
 UNIT_VERILATOR = verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
@@ -43,7 +44,10 @@ unit-records-order: unit-records
 # Detector FIFO framing through overflow
 # ----------------------------------------------------------------------------
 
-# Mixed runs count lines of other lengths without failing on them
+# Mixed runs count lines of other lengths without failing on them. The burst
+# runs send UNIT_BURST one-pixel lines between full lines, with the window
+# taking a line ended early in six or seven cycles, and fail on any line
+# out of place or of another length.
 
 unit-fifo:
 	@mkdir -p $(UNIT_DIR)
@@ -57,5 +61,11 @@ unit-fifo:
 	  grep -h "^line\|^pixel" $$log | head -5; \
 	  grep -h -o "UNIT .*" $$log | head -1 || echo "seed $$seed: no result"; \
 	done; done; \
-	echo "unit-fifo: $$failed of $$(( 2 * $(words $(UNIT_SEEDS)) )) runs failed"; \
+	for pace in 6 7; do \
+	  log=$(UNIT_DIR)/fifo.burst.pace$$pace.log; \
+	  $(UNIT_DIR)/fifo/fifo_tb +burst=$(UNIT_BURST) +pace=$$pace > $$log 2>&1 || failed=$$((failed + 1)); \
+	  grep -h "^line\|^pixel" $$log | head -5; \
+	  grep -h -o "UNIT .*" $$log | head -1 || echo "burst, pace $$pace: no result"; \
+	done; \
+	echo "unit-fifo: $$failed of $$(( 2 * $(words $(UNIT_SEEDS)) + 2 )) runs failed"; \
 	test $$failed -eq 0

@@ -64,16 +64,25 @@ module bfd_det_if_tb;
   // ==========================================================================
 
   // Takes the head once it is HOLD cycles old, every cycle or, in slow
-  // phases, about one cycle in seven, so that the FIFO fills
+  // phases, about one cycle in seven, so that the FIFO fills. With a pace,
+  // each first pixel costs that many cycles more, as a line ended early
+  // costs the window (specification 5.2).
   int   seed;
   bit   uniform;
+  int   pace = 0;
+  int   pause = 0;
   logic slow = 1'b0;
   logic take = 1'b1;
 
   assign fifo_pop = fifo_valid & (fifo_age >= 5'(HOLD)) & take;
 
   always @(posedge clk) begin
-    take <= slow ? ($urandom % 7 == 0) : 1'b1;
+    if (fifo_pop && fifo_first) begin
+      pause = pace;
+    end else if (pause > 0) begin
+      pause--;
+    end
+    take <= (pause == 0) && (slow ? ($urandom % 7 == 0) : 1'b1);
   end
 
   // ==========================================================================
@@ -137,11 +146,18 @@ module bfd_det_if_tb;
     int mismatches;
     int length_misses;
     int next_pixel;
+    int burst;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     uniform = $test$plusargs("uniform");
+    if (!$value$plusargs("burst=%d", burst)) begin
+      burst = 0;
+    end
+    if (!$value$plusargs("pace=%d", pace)) begin
+      pace = 0;
+    end
     void'($urandom(seed));
 
     #50 rst_n_core = 1'b1;
@@ -149,8 +165,15 @@ module bfd_det_if_tb;
     #40 det_rst_n  = 1'b1;
     repeat (3) @(posedge det_clk);
 
-    // With +uniform, the lines ended early in a block share one length
-    for (int block = 0; block < 40; block++) begin
+    // One burst of one-pixel lines between full lines, or random blocks.
+    // With +uniform, the lines ended early in a block share one length.
+    if (burst > 0) begin
+      uniform = 1'b1;
+      repeat (6) send_line(LINE_LENGTH);
+      repeat (burst) send_line(1);
+      repeat (10) send_line(LINE_LENGTH);
+    end
+    for (int block = 0; block < (burst > 0 ? 0 : 40); block++) begin
       int short_length;
       int early_length;
 
@@ -180,6 +203,9 @@ module bfd_det_if_tb;
     det_line_start = 1'b1;
     sent_pixels.push_back(int'(det_pixel));
     idle(4000);
+    while (fifo_valid) begin
+      idle(1000);
+    end
 
     // Every line in its place, and with its length unless lines of mixed
     // lengths were lost (specification 4.2)
@@ -220,7 +246,7 @@ module bfd_det_if_tb;
     end
     $display("UNIT PASS bfd_det_if: %0d lines in place, %0d with another length, %0d of %0d pixels written (seed %0d, %s)",
              sent_length.size(), length_misses, framed_pixels.size(), sent_pixels.size(), seed,
-             uniform ? "uniform" : "mixed");
+             burst > 0 ? $sformatf("burst of %0d, pace %0d", burst, pace) : uniform ? "uniform" : "mixed");
     $finish;
   end
 
