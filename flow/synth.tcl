@@ -94,14 +94,44 @@ set prefix_patterns {}
 for {set line $prefix_first} {$line <= $prefix_last} {incr line} {
   lappend prefix_patterns "=bfd_label_records*/a:src=$prefix_file:$line.*"
 }
+# The record unit's one-stage products are kept off it too, and each is
+# mapped in a pass of its own below. Within the whole unit their depth
+# follows the unit's deepest path, which moves with unrelated logic: the RTL
+# of bad6d49 changed only other units and gave the 16x16 product of
+# sum_fix_6 and the 16x4 products of count_column_part_5 ripple chains 35
+# gates deep (-3.4 ns at placement, against -2.1 ns for run 68's netlist).
+# Their cells carry no source line, so each product is found as the input
+# cone of its register up to the registers before it, and marked.
 synth -top bfd_chip -run fine:check -noabc
 set prefix_count [tee -q -s result.string select -count {*}$prefix_patterns]
 puts "synth: fast_sum lines $prefix_first to $prefix_last of $prefix_file: $prefix_count"
 if {![regexp {^(\d+) objects} $prefix_count -> prefix_objects] || $prefix_objects < 1000} {
   error "synth: the record unit's prefix sums were not found ($prefix_count)"
 }
+
+set register_types {$_DFF_P_ $_DFF_N_ $_DFF_PN0_ $_DFF_PN1_ $_DFF_NN0_ $_DFF_NN1_ $_DFFE_PP_ $_DFFE_PN_
+  $_DFFE_PN0P_ $_DFFE_PN1P_ $_DFFE_PP0P_ $_DFFE_PP1P_ $_SDFF_PP0_ $_SDFF_PP1_ $_SDFFE_PP0P_ $_SDFFE_PP1P_
+  $_SDFFCE_PP0P_ $_SDFFCE_PP1P_ $_DLATCH_P_ $_DLATCH_N_}
+set register_stops ""
+foreach type $register_types {
+  append register_stops ":-$type"
+}
+set product_registers {column_square_5 count_column_part_5 sum_fix_6 square_part_6 square_high_6}
+set product_index 0
+foreach register $product_registers {
+  incr product_index
+  select -set product =bfd_label_records*/w:$register* %ci2 %ci*$register_stops
+  set product_count [tee -q -s result.string select -count @product t:\$_*DFF* %d t:\$_DLATCH* %d]
+  puts "synth: product $register: $product_count"
+  if {![regexp {^(\d+) objects} $product_count -> product_objects] || $product_objects < 40} {
+    error "synth: the record unit's product $register was not found ($product_count)"
+  }
+  setattr -set record_product $product_index @product
+}
+select -clear
+
 select *
-select -del {*}$prefix_patterns
+select -del {*}$prefix_patterns =bfd_label_records*/a:record_product
 abc
 select -clear
 opt -fast
@@ -152,6 +182,18 @@ set prefix_cells [tee -q -s result.string select -count %]
 puts "synth: prefix sum cells mapped apart: $prefix_cells"
 abc -script $abc_script -liberty $stdcell_lib {*}$dont_use_args \
   -constr $abc_constraints -D $period_ps
+set product_index 0
+foreach register $product_registers {
+  incr product_index
+  select =bfd_label_records*/a:record_product=$product_index
+  set product_count [tee -q -s result.string select -count %]
+  puts "synth: product $register mapped apart: $product_count"
+  if {![regexp {^(\d+) objects} $product_count -> product_objects] || $product_objects < 40} {
+    error "synth: the record unit's product $register lost its mark ($product_count)"
+  }
+  abc -script $abc_script -liberty $stdcell_lib {*}$dont_use_args \
+    -constr $abc_constraints -D $period_ps
+}
 select -clear
 abc -script $abc_script -liberty $stdcell_lib {*}$dont_use_args \
   -constr $abc_constraints -D $period_ps
