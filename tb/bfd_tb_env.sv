@@ -3068,10 +3068,9 @@ class bfd_tb_env;
   // turns its rows round, so once its buffer is full it loses rows whole
   // and owes their ends (8.4). Pixels of any value give it runs, closings
   // and new labels to work through, and a burst of ROW_ENDS_BURST lines
-  // then leaves more than 63 row ends owed at once, about a fifth more
-  // lines than the fewest that do on the RTL of 674ea22. The lines after
-  // the idle edges lose nothing, and the record of a vertical ridge among
-  // them must be the model's, ROW included.
+  // would leave more than 63 row ends owed at once if the window were not
+  // held back. The lines after the idle edges lose nothing, and the record
+  // of a vertical ridge among them must be the model's, ROW included.
   localparam int ROW_ENDS_BURST = 700;
   localparam int ROW_ENDS_LINES = 18;
 
@@ -3109,9 +3108,9 @@ class bfd_tb_env;
   // by thousands of lines, which wait in the FIFO entries and in the four
   // runs ahead of them as lines lost whole (4.2). Each entry carries the
   // lines lost while the window worked through an earlier one, so the runs
-  // grow through the burst, and near its end more lines are lost during
-  // one entry than four runs of 256 hold. A burst of 10,000 lines stays
-  // below that. Every line must still give its own row, and the full
+  // grow through the burst, and near its end several hundred lines are
+  // lost while the window works through one entry. Every line must still
+  // give its own row, and the full
   // lines after the idle edges must give exact rows and the ridge's
   // record with its own ROW.
   localparam int LOST_LINES_BURST = 12000;
