@@ -94,8 +94,9 @@ set prefix_patterns {}
 for {set line $prefix_first} {$line <= $prefix_last} {incr line} {
   lappend prefix_patterns "=bfd_label_records*/a:src=$prefix_file:$line.*"
 }
-# The record unit's one-stage products are kept off it too, and each is
-# mapped in a pass of its own below. Within the whole unit their depth
+# The record unit's one-stage products, and the sums that take their
+# results, are kept off it too, and each is mapped in a pass of its own
+# below. Within the whole unit their depth
 # follows the unit's deepest path, which moves with unrelated logic: the RTL
 # of bad6d49 changed only other units and gave the 16x16 product of
 # sum_fix_6 and the 16x4 products of count_column_part_5 ripple chains 35
@@ -116,7 +117,7 @@ set register_stops ""
 foreach type $register_types {
   append register_stops ":-$type"
 }
-set product_registers {column_square_5 count_column_part_5 sum_fix_6 square_part_6 square_high_6}
+set product_registers {column_square_5 count_column_part_5 sum_fix_6 square_part_6 square_high_6 count_column_6 square_fix_7}
 set product_index 0
 foreach register $product_registers {
   incr product_index
@@ -171,6 +172,11 @@ puts $constraints_file "set_load 6.0"
 close $constraints_file
 
 set abc_script "+strash;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
+# The products and the sums after them are mapped without the script's
+# -B 0.9 (ABC's delay multiplier in gate selection): after the clock tree's
+# repair that gave -0.147 ns against -0.315 ns for the products alone and
+# -0.876 ns for the products with it (runs 73, 71 and 70).
+set product_script "+strash;dch;map;topo;stime,-c;upsize,-c;dnsize,-c"
 # The record unit's prefix sums are mapped in a pass of their own first.
 # The mapper takes one module at a time and gives every path up to that
 # module's deepest for area; within the whole record unit it built the sums
@@ -191,7 +197,7 @@ foreach register $product_registers {
   if {![regexp {^(\d+) objects} $product_count -> product_objects] || $product_objects < 40} {
     error "synth: the record unit's product $register lost its mark ($product_count)"
   }
-  abc -script $abc_script -liberty $stdcell_lib {*}$dont_use_args \
+  abc -script $product_script -liberty $stdcell_lib {*}$dont_use_args \
     -constr $abc_constraints -D $period_ps
 }
 select -clear
