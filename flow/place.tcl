@@ -128,16 +128,25 @@ set macro_halo 10.0
 # The write-back correction (stages 5 to 7 of the record pipeline: W*AX,
 # W*AX^2 and N*AX with their sums) with the multipliers that feed it, in
 # channel A against rec1's pin edge at the west end of the record column,
-# where its inputs (carried_q of stage READ+1) mostly stand: 2,590 cells of
-# 37,200 um2 at synthesis in 96,000 um2, 20 um off the macro's halo.
+# where its inputs (carried_q of stage READ+1) mostly stand, 240 um high and
+# 20 um off the macro's halo. Its width holds the cells at 39%, at least
+# 400 um: 2,590 cells of 37,200 um2 at synthesis once filled 96,000 um2.
+# With the products mapped apart (run 71) the fixed 400 um box held 54% at
+# placement, and global route overflowed over its north half (133).
+set correction_density 0.39
 if {"correction" in $fences} {
   lassign [sram_bbox rec1] x0 y0 x1 y1
   set seeds [fence_registers $records {column_square_5 wrap_count_5 wrap_column_5 count_column_part_5
     sum_fix_6 square_part_6 square_high_6 square_fix_7 wrap_column_6 count_column_6 wrap_column_7 count_column_7}]
+  set correction_cells [fence_fanin $seeds]
+  set correction_area [fence_cell_area $correction_cells]
+  set correction_width [expr {max(400.0, $correction_area / ($correction_density * 240.0))}]
+  puts [format "Correction fence: %d cells, %.0f um2, %.1f um wide" [llength $correction_cells] \
+    $correction_area $correction_width]
   set fence_x [expr {$x0 + $macro_halo + 20}]
   set fence_y [expr {$y1 + $macro_halo + 20}]
-  fence_create record_correction [list $fence_x $fence_y [expr {$fence_x + 400}] [expr {$fence_y + 240}]] \
-    [fence_fanin $seeds]
+  fence_create record_correction [list $fence_x $fence_y [expr {$fence_x + $correction_width}] [expr {$fence_y + 240}]] \
+    $correction_cells
 }
 
 # The op queue's back entry and its clock gate, in channel B beside the
