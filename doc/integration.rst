@@ -382,6 +382,22 @@ estimate, and the analog pads with none.
 9 Known limitations
 ===================
 
+The RTL on main is not that of the hand-off database. The mends of the
+detector FIFO, window and overlay (4266564, 34bc333) and of long bursts
+of lines ended early (bad6d49) change the FIFO entry to 45 bits, the
+overlay's rate buffer to 16 values, and let the labeler hold the window
+while it owes 32 row ends. Run 59 carries the defects that they remove:
+overlay values lost after lines ended early, overlay pins that change
+at any clk edge on a pipeline reset, a FIFO age that wraps, lines lost
+or joined on a FIFO overflow, and rows that move after long bursts of
+lines ended early. No layout of the mended RTL has passed a whole
+sign-off yet, so run 59 stays the hand-off database, and a board that
+can send lines ended early in bursts (a faulty detector) should expect
+those defects from it. With the mended RTL, lost lines of several kinds
+in one burst can take the length of another lost line, and a lost line
+is not kept once four runs wait and the newest holds 65,536 segments
+(specification 4.2).
+
 The chip is not signed off. The whole sign-off on run 59 ended
 SIGNOFF OPEN, with 29 checks passed, DRC and LVS among them, and the
 routing item open on the row below. Release 1.0 is commit 93de962;

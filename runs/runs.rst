@@ -96,6 +96,12 @@ No.   Run                 Commit       Stage       WNS (ns)  TNS (ns)   Hold (ns
 66    tie-pins-far-gates  099734c      final       -0.518    -5.38      +0.041     0         0        69,221 cells
 67    shared-ties         a370df8      final       -0.938    -261.35    -0.597     0         0        69,221 cells
 68    close-rounds        aa93156      final       +0.0135   0.00       +0.0406    0         0        69,221 cells
+69    burst-mend          bad6d49 (af) placement   -3.431    -120.39    -0.216     --        --       69,900 cells
+70    products-apart      1ab788a      repair      -0.876    -27.6      --         --        --       70,742 cells
+71    products-no-b       (af)         global rt.  -0.315    -2.1       --         133       --       71,642 cells
+72    booth-products      (af)         placement   -5.915    -124.26    -0.213     --        --       72,201 cells
+73    products-sums       3672d58      global rt.  -0.147    -0.5       --         106       --       71,730 cells
+74    correction-fence    7ccd823      ECO         -1.303    -3.29      -0.205     0         0        71,730 cells
 ===== =================== ============ =========== ========= ========== ========== ========= ======== ============
 
 (a) with ``ORIENTATIONS`` set to 6; the commit holds 4.
@@ -268,13 +274,18 @@ to 35 in ``routed_chip_7.rst``, runs 36 to 38 in ``routed_chip_8.rst``, runs
 36e and 39 to 48 in ``routed_chip_9.rst``, runs 49 to 59 in
 ``routed_chip_10.rst``, run 60 and the release bars in
 ``release_run.rst``, runs 61 to 63 in ``rebuild.rst``, runs 64 to 67
-in ``fifo_overlay_mend.rst``.
+in ``fifo_overlay_mend.rst``, runs 69 to 74 in ``burst_mend.rst``.
 
 Runs 59 to 63 give sign-off's figures (timing group, extracted
 parasitics) in place of the placement estimates. Run 61a is run 61's
 first ECO, with the test-mode cells counted at the old table. (ad) Run 62
 wrote the same global-route, detailed-route and ECO databases as run 61.
-(ae) Run 64 is a clean build of 1c4a10a, made again
+(af) Runs 69, 71 and 72 used the flow of the commit before with the
+synthesis change described in ``burst_mend.rst``, section 3; run 69 is
+8f5b140's flow on bad6d49. Runs 70, 71 and 73 give the repair stage's
+slack after the clock tree, and runs 71 and 73 stopped in global route
+on their overflow. Run 74's figures are its ECO's, extracted; its
+first closing round was stopped (``burst_mend.rst``, section 5). (ae) Run 64 is a clean build of 1c4a10a, made again
 for the clock skew check; its netlist is run 61's, and sign-off was
 not run on it. Run 65 stopped in the ECO on its closing electrical check
 (76 pins); its slack is the ECO's after sizing, slow corner, extracted.

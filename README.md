@@ -13,9 +13,9 @@ previous part. `ORIENTATIONS` is 4, chosen at the first synthesis
 
 ![routed chip](runs/bfd_chip_routed.png)
 
-The picture is the routed chip of run 68 (`runs/fifo_overlay_mend.rst`,
-section 7), the mended RTL's best layout, drawn by
-`flow/layout_picture.tcl`: pad ring, SRAM
+The picture is the routed chip of run 74 after its ECO
+(`runs/burst_mend.rst`, section 5), the layout of the RTL on main, drawn
+by `flow/layout_picture.tcl`: pad ring, SRAM
 rows with their pins facing the logic channels, the monitor keep-out in
 the south-west corner, and the signal routing. The routed clock trunk
 and upper tree levels of run 61 are in `runs/clock_tree_routed.png`
@@ -23,9 +23,38 @@ and upper tree levels of run 61 are in `runs/clock_tree_routed.png`
 
 ## State
 
-The design is **not signed off**. main holds the mended RTL of the
-detector FIFO, window and overlay (4266564, 34bc333;
-`runs/fifo_overlay_mend.rst`), and its best layout is run 68: run 66's
+The design is **not signed off**. main holds the RTL of bad6d49: the
+mends of the detector FIFO, window and overlay (4266564, 34bc333;
+`runs/fifo_overlay_mend.rst`) and of long bursts of lines ended early
+(`runs/burst_mend.rst`). Its layout is run 74, a clean checkout of
+7ccd823 built through the ECO. Synthesis now maps the record unit's
+products and the sums after them apart (3672d58), and the write-back
+correction fence is sized for its cells (7ccd823), because runs 69 to
+73 on the same RTL missed setup by up to 4.56 ns after the clock tree
+or overflowed in global route (`runs/burst_mend.rst`, sections 3 and
+4). On 27 December run 74 gave, by its own stage reports (slow corner for
+setup, fast for hold, flow constraints): placement -0.618 ns on the
+worst register path (an estimate; run 68's netlist -2.069 ns), -0.076
+ns after the tree's repair, global route without overflow and -0.714
+ns after its repair (run 68: -1.978 ns), detailed route with no
+violation, and the ECO from -2.346 to -1.303 ns of setup (extracted;
+one endpoint of the record unit, `count_column_part_5[0][37]`, through
+slow edges across the wider fence, the next at -0.361 ns) and hold at
+-0.205 ns (three `label_runs` endpoints, `open_count` to `spare_run`).
+The ECO left eleven `label_runs` registers (`spare_run[66]` to
+`[76]`) with their clocks at 3.33 to 3.62 ns against 2.42 ns for the
+earliest register, a register skew of 1.202 ns, and those are the
+hold misses. The first closing round (`flow/close.tcl`), which delays
+early sinks up to the latest register clock, set out to delay 5,355
+sinks (17 on run 68) and was stopped, so run 74 has no closing round,
+final database, GDS or views yet. The next steps are to find why the
+ECO made those clocks late and to bound the closing round's target,
+then close, sign off and run `make ir` and `make checks`. No sign-off item has been run on run 74, so the mended
+RTL has no sign-off figure yet. A whole sign-off on run 74 (about 3.5 h,
+drc most of it) is the next step.
+
+The figures below for runs 66 and 68 are those of the RTL before
+bad6d49 (that of 34bc333). Its best layout is run 68: run 66's
 routed database (run 65's netlist through the flow of 099734c) taken
 through the two closing rounds of aa93156 (`flow/close.tcl`, `make
 close`; `runs/fifo_overlay_mend.rst`, section 7). The rounds read the
@@ -95,12 +124,25 @@ fill on run 66, the mended RTL's layout (3 of 3, 27 December).
   99.05% of lines and 97.84% of branches, mutants 26 of 30 and 17 of
   20 (CI's sign-off run on 6c760f2). `make unit-fifo` holds the
   FIFO's framing to its lines through overflow.
-- After a burst of 107 one-pixel lines that overflows the FIFO, values
-  come back to 30 to 33 cycles only after the backlog has drained at
-  6.4 cycles a 64-pixel line: about 64 lines, not a few
-  (`make check-burst_recovery`, a listed miss). Lines that lose pixels
-  keep their lengths, so their values and window steps stay in the
-  backlog.
+- Two defects after long bursts of lines ended early are mended in
+  bad6d49, each with a bench run that fails on 674ea22 and passes on
+  bad6d49 (9b8dd6f to 44bfd2a; `runs/burst_mend.rst`). The labeler's
+  count of owed row ends wrapped after about 450 one-pixel lines, and
+  every later record was 64 rows low; now the window holds back its
+  steps while 32 row ends are owed (`test=burst_row_ends`, in the
+  sign-off list). The FIFO's lost-line runs dropped lines once four runs
+  held 256 segments, and a full line lost after them took their length;
+  now a run holds 65,536 segments (the entry is 45 bits), and
+  specification 4.2 states exactly when a lost line takes the newest
+  run's length and when it is not kept (`test=burst_lost_lines` with
+  12,000 one-pixel lines, `test=burst_lost_lengths`, in `make
+  check-bursts`). `make unit-fifo` keeps every line and length through
+  a burst of 1,000,000 one-pixel lines. After 107 one-pixel lines that
+  overflow the FIFO, the backlog drains at the overlay's spare rate, as
+  specification 11.2 states, and `test=burst_recovery` now holds that
+  (backlog gone 73 lines after the burst) and passes, so its listed
+  miss is withdrawn. CI runs `make check-bursts` and `make unit-fifo`
+  (step `ci-bursts`).
 - The clock skew check extracts each corner as sign-off does, with
   maximum RC at the slow corner (6c760f2). On run 64, a clean build of
   1c4a10a whose netlist is run 61's, it reads 0.587 ns slow and 0.317
@@ -171,11 +213,11 @@ The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining; 63,608 with F2, F3 and F5 fixed; 65,163 with the prefix sums mapped apart; 69,221 with the FIFO, window and overlay mended | runs 2, 15, 31, 52 and 65 | off by 116%, estimate corrected |
+| Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining; 63,608 with F2, F3 and F5 fixed; 65,163 with the prefix sums mapped apart; 69,221 with the FIFO, window and overlay mended; 71,730 with the burst mends (45-bit FIFO entries) and the record unit's products mapped apart | runs 2, 15, 31, 52, 65 and 74 | off by 124%, estimate corrected |
 | Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass (66,094 cells at synthesis) | whole sign-off on run 59 | met |
 | A clean checkout builds the same chip | same netlist and databases on every run | five syntheses at once and runs 61 to 63: one netlist (2b176632684a0b14); placement, routes and ECO the same at four and six threads | runs 61 to 63, 1881f75 | met on this machine |
-| Routed setup, every mode, slow corner | no negative slack | mended RTL, run 68: met in every mode and corner (worst register path +0.0135 ns, `wrap_count_5[2]` to `sum_fix_6[15]`; a scan lockup latch at 0.000 ns by time borrowing); run 66: -0.518 ns, 17 endpoints of the record unit's accumulate loop (func and mbist; TNS -5.377 ns), every other mode and corner met; run 67: -0.938 ns at its ECO's end; old RTL, run 61: met (worst register path +0.065 ns); run 63: +0.099 ns; run 59: +0.087 ns | sign-off without drc on run 68; whole sign-off on run 66; timing group on runs 61, 63 and 59 | met on run 68, not yet in a whole sign-off |
-| Routed hold and removal, every mode and corner | no negative slack | mended RTL, run 68: +0.0406 ns (fast corner); run 66: +0.0408 ns; old RTL, run 61: +0.0425 ns (an SRAM data input, fast corner); run 63: +0.026 ns; run 61 before the test-cell fix: -0.0011 ns; run 59: +0.0024 ns | sign-off without drc on run 68; whole sign-off on run 66; timing group on runs 61 and 63 | met |
+| Routed setup, every mode, slow corner | no negative slack | RTL of bad6d49, run 74: no sign-off run; the ECO's own extracted figure -1.303 ns (func, one endpoint); RTL of 34bc333, run 68: met in every mode and corner (worst register path +0.0135 ns, `wrap_count_5[2]` to `sum_fix_6[15]`; a scan lockup latch at 0.000 ns by time borrowing); run 66: -0.518 ns, 17 endpoints of the record unit's accumulate loop (func and mbist; TNS -5.377 ns), every other mode and corner met; run 67: -0.938 ns at its ECO's end; old RTL, run 61: met (worst register path +0.065 ns); run 63: +0.099 ns; run 59: +0.087 ns | run 74's stage reports; sign-off without drc on run 68; whole sign-off on run 66; timing group on runs 61, 63 and 59 | open on run 74; met on run 68, the RTL before bad6d49 |
+| Routed hold and removal, every mode and corner | no negative slack | RTL of bad6d49, run 74: no sign-off run; the ECO's own figure -0.205 ns (fast); RTL of 34bc333, run 68: +0.0406 ns (fast corner); run 66: +0.0408 ns; old RTL, run 61: +0.0425 ns (an SRAM data input, fast corner); run 63: +0.026 ns; run 61 before the test-cell fix: -0.0011 ns; run 59: +0.0024 ns | run 74's stage reports; sign-off without drc on run 68; whole sign-off on run 66; timing group on runs 61 and 63 | open on run 74; met on run 68 |
 | Overlay outputs, every mode | met | no overlay output fails (runs 25 to 63) | timing group on run 61 | met |
 | Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | mended RTL, run 68: 55.4% (cells 1,760,739 um2); run 66: 55.4% (cells 1,759,750 um2); run 67 (shared ties, taken out): 55.1%; old RTL, run 61: 53.3% | checks utilization on runs 68, 66 and 67, and on run 61 | open on the mended RTL: four layouts, best 55.1% |
 | Clock insertion from the clk pad, routed | 3.5 ns | mended RTL, run 68: 3.130 ns; run 66: 3.131 ns (slow, sign-off's extraction); old RTL, run 61: 2.919 ns (run 59: 2.916) | checks clock_skew | met |
@@ -189,10 +231,11 @@ The following table gives the targets against the measured results.
 | Electrical (slew, capacitance, fanout) | every pin within limits | mended RTL, run 68: 37 of 37 (the closing rounds have no closing check of their own in every mode; sign-off's item is the judge); run 66: 37 of 37, the ECO's closing check 0 pins in 12 sessions (run 65: 76 pins, the tie across rec1 and one gate copy, both mended in 099734c); run 61: 37 of 37; the other machine's build of 8f2409c: 25 of 37 (one clock net at 12 loads) | sign-off without drc on run 68; whole sign-off on run 66; timing group on run 61 | met |
 | Antenna | nothing over the ratio | runs 68, 66 and 61: pass | sign-off on run 68 (without drc); whole sign-off on runs 66 and 61 | met |
 | Throughput, 2,048-pixel line | 2,080 cycles | `FIGURE line_cycles 2050` | bench of de27821 | met |
-| Testbench | every run passes, under 40 s | 17 of 17 items; under 40 s in CI's sign-off run on 6c760f2 (no over-40 s note); 41 s in CI by hand on b78c3d1, with no layout run beside it; 46 to 62 s when the machine was loaded with layout runs | bench of 6b7cf8a | every run passes; the 40 s is missed by 1 s on b78c3d1's CI run |
+| Testbench | every run passes, under 40 s | 17 of 17 items with `burst_row_ends` in the last entry (about 0.5 s more); 45 s in the sign-off run on 1ab788a with two layout runs beside it; 39.3 and 42.7 s for the list run alone on bad6d49, the machine shared; 41 s in CI by hand on b78c3d1 | bench of 44bfd2a | every run passes; the 40 s is not met on a quiet machine either (41 s on b78c3d1) |
 | Coverage | 90% of lines and branches | 99.05% lines, 97.84% branches | bench and RTL of 4b5b66d | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 17 of 20 (survivor 104, in the FIFO's run queue, caught since 6b7cf8a); 26 of 30, 16 of 20 on 4b5b66d | CI's sign-off run on 6c760f2 | met |
-| Overlay path after lines ended early, FIFO overflow and pipeline reset | no value lost, 30 to 33 cycles, every line in its place, pins in slot timing | bench tests backlog, overlay_reset, burst_latency and burst_framing pass; after 107 one-pixel lines that overflow the FIFO the latency returns only after about 64 lines | bench of 6b7cf8a; `make check-burst_recovery` | met, except the recovery after an overflowing burst |
+| Overlay path after lines ended early, FIFO overflow and pipeline reset | no value lost, 30 to 33 cycles, every line in its place, pins in slot timing; after a burst the backlog drains at the overlay's spare rate (specification 11.2) | bench tests backlog, overlay_reset, burst_latency, burst_framing and burst_recovery pass (backlog gone 73 lines after 107 one-pixel lines) | bench of 44bfd2a; `make check-bursts` | met |
+| Rows after long bursts of lines ended early | every line in its own row, records with their ROW (specification 4.2, 8.4) | 700 one-pixel lines: records at their ROW (`burst_row_ends`); 12,000: one row per line (`burst_lost_lines`); 10,000, then full lines lost whole: each keeps its 64 values (`burst_lost_lengths`); unit bench: 1,000,000 lines keep place and length | bench of 44bfd2a on bad6d49; `make unit-fifo` | met; 4.2's stated limit for lost lines of several kinds stands |
 | Labeler pixel buffer (specification 8.4) | no loss on legal images | bound of 27 entries under the conditions of 8.4; denser legal images can lose pixels, always reported; some images inside the conditions of 8.4 passed the bound in the virus trials (not traced) | `runs/label_buffer_search.rst`, `runs/power_virus.rst` | open |
 | Power virus is the worst bench run | more power than every run, in total and in the labeler | run 61's netlist: 144.82 mW against 140.89 mW (`test=exhaust`), labeler 50.27 against 49.67 mW (run 59's the same to 0.01 mW); it misses pads and top, overlay, clock tree and SPI registers by 0.02 to 0.94 mW | `runs/power_virus.rst`, sections 3 and 10, bench of 65732a4 | met in total and labeler |
 | Virus alias links per labelled row | near the bound of 8.4, 170 a row | 27 to 32 a row, mean 29.9 (every other run 7 at most); an image at 130 a row drew 113 mW | `runs/power_virus.rst` | open: links near the bound lower the labeler's power |
@@ -201,8 +244,8 @@ The following table gives the targets against the measured results.
 | IR at clock buffers and gates, 1.25 times | 18 mV | run 68: 14.13 mV (VDD), 12.33 mV (VSS); run 66: 14.13 mV (VDD, a tree buffer of the vertical region), 12.32 mV (VSS); run 61: 14.38 mV (buffer), 13.48 mV (gate) | checks clock_ir on runs 68, 66 and 61 | met |
 | DC current density of the grid, 1.25 times virus power | at most the kit's limit on every layer and via | runs 68 and 66: VDD worst 0.364, VSS 0.347 (both Metal1 cell pins); run 61: VDD worst 0.325 (Metal1 cell pin), VSS 0.422 (Metal1 rail); rings 0.130, straps 0.094, SRAM straps 0.153, via arrays 0.124, SRAM pins 0.100 at most | `make em` in checks on runs 68, 66 and 61 (`runs/em.rst`, section 14, for run 61) | met |
 | Supply pad currents, 1.25 times virus power | within the kit's limit | run 61: VDD pads 12.8 to 32.4 mA (136.2 mA in all), straps 0.043 and joint vias 0.025 of the limit at most | `make em` on run 61 | met |
-| DRC and LVS | nothing found, pass | mended RTL, run 68: lvs 25 of 25, drc not run; run 66: drc 3 of 3 (12,290 s; the 3.4 um Metal4 fill passes), lvs 25 of 25; run 61: lvs 25 of 25, drc one window under the Metal4 density minimum; run 59: drc 0 violations, lvs 25 of 25 | sign-off on run 68 (without drc); whole sign-off on runs 66, 61 and 59 | met on run 66; drc not run on run 68 |
-| Full sign-off, four modes, three corners | SIGNOFF PASS | mended RTL, run 68: SIGNOFF PARTIAL (drc, goals, faults and the four RTL checks not run), 22 passed, routing open on its tool row; run 66: SIGNOFF FAIL, 28 passed, slack failed (setup -0.518 ns), routing open on its tool row, drc passed; run 61: SIGNOFF FAIL, 28 passed, drc failed on M4Fil.h, routing open on its tool row; run 59: SIGNOFF OPEN, 29 passed, only the routing tool row open | sign-off without drc on run 68; whole sign-off on runs 66, 61 and 59 | open (no whole run on run 68; tool row) |
+| DRC and LVS | nothing found, pass | RTL of bad6d49, run 74: not run (detailed route 0 violations); RTL of 34bc333, run 68: lvs 25 of 25, drc not run; run 66: drc 3 of 3 (12,290 s; the 3.4 um Metal4 fill passes), lvs 25 of 25; run 61: lvs 25 of 25, drc one window under the Metal4 density minimum; run 59: drc 0 violations, lvs 25 of 25 | sign-off on run 68 (without drc); whole sign-off on runs 66, 61 and 59 | met on run 66; not run on run 74 |
+| Full sign-off, four modes, three corners | SIGNOFF PASS | RTL of bad6d49, run 74: not run; RTL of 34bc333, run 68: SIGNOFF PARTIAL (drc, goals, faults and the four RTL checks not run), 22 passed, routing open on its tool row; run 66: SIGNOFF FAIL, 28 passed, slack failed (setup -0.518 ns), routing open on its tool row, drc passed; run 61: SIGNOFF FAIL, 28 passed, drc failed on M4Fil.h, routing open on its tool row; run 59: SIGNOFF OPEN, 29 passed, only the routing tool row open | sign-off without drc on run 68; whole sign-off on runs 66, 61 and 59 | open (no sign-off on run 74; tool row) |
 
 ### Sign-off runs on runs 27 to 63 and the mended RTL
 
@@ -286,7 +329,14 @@ its findings L1 to L11 and their state are in `doc/design_review.rst`.
 
 ### What is closed
 
-On the mended RTL: the four mends with their bench tests (each fails on
+On the RTL of bad6d49: the two burst mends with their bench runs (each
+fails on 674ea22), the FIFO unit bench's burst of 1,000,000 lines, the
+rewritten burst recovery run (the backlog drains as specification 11.2
+states), the specification text for the runs and the labeler's hold,
+the record unit's products mapped apart in synthesis and the fence
+sized for them (run 74 routed without overflow or violation), and
+lock, design, bench, coverage and mutants in sign-off (on 1ab788a).
+On the RTL of 34bc333: the four mends with their bench tests (each fails on
 1c4a10a), the FIFO's unit bench, the clock skew check at sign-off's
 extraction, the narrowed routing pending row, and the corrected
 documents. On its best layout, run 68 (sign-off without drc, `make ir`
@@ -322,15 +372,13 @@ hold share, routing layers, scan shift, reset X, pinout, views, IR at
 
 ### What is open
 
-- No whole sign-off has run on run 68, the layout that meets setup, so
-  the mended RTL is not signed off: drc was not run on it (3 h 25 min on
-  run 66, more than the session had left), nor the record. Run 68 adds
-  52 cells to run 66 in its first closing round and none in its second
-  (one pin swap, and the trunk's ruled nets routed again), so drc on it is expected
-  to find what it found on run 66, nothing; that is not shown. The
-  whole run on run 66 failed on setup (-0.518 ns on 17 endpoints of the
-  record unit's accumulate loop), which run 68 meets (+0.0135 ns worst
-  register path).
+- No sign-off item has run on run 74, the layout of the RTL on main
+  (bad6d49), so that RTL is not signed off; its layout figures are the
+  flow's own (State). The whole sign-off on it (about 3.5 h) and `make
+  ir` and `make checks` are the next step. Run 68, the best layout of
+  the RTL before bad6d49, had no whole sign-off either (drc, goals,
+  faults and the record were not run on it); the whole run on run 66
+  failed on setup (-0.518 ns), which run 68 met (+0.0135 ns).
 - The closing rounds (`flow/close.tcl`) judge their edits in a session
   whose new nets are not yet extracted, so it reads each new clock
   buffer at about 0.098 ns where it takes 0.145 to 0.159 ns routed; the
@@ -342,9 +390,11 @@ hold share, routing layers, scan shift, reset X, pinout, views, IR at
   (`duplicates`); moving those into one file sourced by both would
   change the ECO stage's stamp and rerun it, and was left.
 - Utilization is 55.4% on runs 66 and 68 against 52% (+- 2); run 67's shared
-  ties gave 55.1%, and are out again with its layout. The detector
-  interface is 117,859 um2 at synthesis against 49,843 before the mends
-  (run 65's report), most of it the 37-bit entries' registers, and the
+  ties gave 55.1%, and are out again with its layout. Run 74 was not
+  measured; its placement estimate is 51.0% (run 68: 50.5%), and its
+  detector interface is 136,588 um2 at synthesis with 45-bit entries,
+  against 117,859 um2 with 37-bit ones (run 65's report) and 49,843
+  before the mends, so it is expected to end higher than 55.4%. The
   die goal (11,350,161 um2) does not let the die grow. What would take the area back, neither tried: smaller leaf
   buffers in the clock tree (3,461 sg13g2_buf_16, 157,000 um2 on run
   65, every tree level the same size), and a FIFO entry that carries a
@@ -355,16 +405,16 @@ hold share, routing layers, scan shift, reset X, pinout, views, IR at
   earliest sink again after its capture delays, and that is not mended
   in the ECO). Run 68's closing rounds put those registers behind two
   buffers each, and the check reads 0.572 ns slow and 0.305 ns fast.
-- After a burst of lines ended early that overflows the FIFO, the
-  latency returns to 30 to 33 cycles only once the backlog has drained,
-  about 64 lines after 107 one-pixel lines, and those lines lose pixels
-  meanwhile (`make check-burst_recovery`, in `signoff/pending`). Every
-  line that lost pixels keeps its length and its window steps, so this
-  cannot be shorter than the overlay's spare 6.4 cycles a line allows.
-- Lines of five or more lengths lost whole in one burst: beyond four
-  waiting runs a lost line takes the newest run's length (specification
-  4.2); the unit bench's mixed runs show 0 to 2 such lines in 500 to 900.
-- Coverage leaves one branch of the FIFO's run queue (a run of 256
+- Lost lines of several kinds in one burst: once four runs wait, a lost
+  line that cannot join the newest takes its length (specification 4.2
+  states when). Lost lines of two lengths in alternation reach it (400
+  one-pixel lines, then ten pairs of a full and a one-pixel line: row
+  419 carries 64 values where one was sent); no bench run holds this
+  case. A lost line that finds four runs waiting and the newest full
+  (65,536 segments) is not kept, which lines of one kind reach only with
+  more than 262,144 of them waiting at once; the unit bench's burst of
+  1,000,000 one-pixel lines does not reach it.
+- Coverage leaves one branch of the FIFO's run queue (a run of 65,536
   segments) unreached.
 
 - Setup keeps +0.065 ns on run 61's worst register path (an SRAM read of
@@ -448,9 +498,16 @@ Known weaknesses, from probes, checks and reading:
   against 237,329 um2), the filter bank (5,001 against 4,968 cells), the
   contrast unit and the scorer all map to other cells (run 64 against
   run 65's reports), so each RTL change draws the critical paths anew;
-  the record unit's accumulate loop went from met to -0.518 ns that way.
-  The cause was not traced further than Yosys's generated names, which
-  set the mapper's order and move with the whole design.
+  the record unit's accumulate loop went from met to -0.518 ns that way,
+  and with bad6d49 its products became ripple chains 35 gates deep
+  (-4.56 ns after the tree, run 69). The cause was not traced further
+  than Yosys's generated names, which set the mapper's order and move
+  with the whole design. The products and the sums after them are now
+  mapped apart, found as the input cones of seven named registers
+  (`flow/synth.tcl`, `runs/burst_mend.rst`, section 3); synthesis stops
+  with an error if a cone has fewer than 40 cells (seen to stop on a
+  register name that matched no wire). Other units' paths
+  are still drawn anew by each change.
 - The ECO judges its skew room from the earliest register clock before
   its capture delays, and does not read it again after them: on run 66
   a leaf that lost seven loads to capture delays clocked its other four
@@ -504,8 +561,8 @@ Known weaknesses, from probes, checks and reading:
   the bench cannot plant from the pins), 24 and 25 (no pin changes under
   the specified inputs and resets). Mutant 1 (bit 3 of the labeler's
   count of owed row ends) is caught by the owed row-end burst of
-  `test=lines`, which owes 17 at most, so a count that reaches 32 is
-  still untested. Mutant 14 (labeler forward address) is now caught by a
+  `test=lines`, which owes 17 at most; `test=burst_row_ends` brings the
+  count to 32, where the window is held back. Mutant 14 (labeler forward address) is now caught by a
   directed section of `test=staircase`, arches under one bar, as well as
   by the random seeds 39 and 47; the union-table bypass fires only twice
   in that section, so a change of the labeler's timing can move it off.
@@ -582,7 +639,7 @@ Build directory: `build/` (make it a link to a folder under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks `lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: sign-off checks `lock,design,bench,coverage,mutants`, `make check-bursts` and `make unit-fifo`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | flow stages; each saves a database under `build/flow/`, logs its sha256 in `build/flow/fingerprints.txt` and is redone only when the content of its inputs changes; `NUM_THREADS` (6) sets the threads, `ROUTE_THREADS` those of global route, detailed route and the ECO |
 | `make stitch`, `make cts`, `make repair`, `make grt`, `make route`, `make eco`, `make close`, `make final` | the stages after placement, up to `build/flow/6_final.odb`; `make close` runs the two closing rounds of `flow/close.tcl` on the ECO's routed and extracted database (late launch and capture clocks, early clock sinks, slow edges, sizing; each round routed and extracted again) |
 | `make gds`, `make views` | the GDS with seal ring and fill, and the hand-off views in `build/views/` (GDS, LEF, Liberty and SPEF for each corner, netlist with and without supplies, constraints for each mode) |
@@ -594,6 +651,6 @@ Build directory: `build/` (make it a link to a folder under
 | `make eco-bad` | the ECO on the routed database in a copy whose mode constraints cap fanout at 6; passes only if the ECO fails on fanout |
 | `make check-floorplan-bad` | shows that the floorplan check fails on damaged databases |
 | `make units` | the unit benches: the record merge pipeline (`unit-records`) and the detector FIFO's framing through overflow (`unit-fifo`) |
-| `make check-burst_recovery` | the chip bench's run of 107 one-pixel lines that overflow the FIFO, held to a return within a few lines; fails on the mended RTL and is a listed miss |
+| `make check-bursts` | the chip bench's runs too long for the sign-off list: `burst_recovery` (107 one-pixel lines, drain at the overlay's spare rate), `burst_lost_lines` (12,000 one-pixel lines) and `burst_lost_lengths` (10,000, then full lines lost whole); `make check-burst_recovery` runs the first alone |
 
 `make ci` is what `.ci/run` calls.
