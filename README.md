@@ -216,7 +216,7 @@ The following table gives the targets against the measured results.
 | Size at first synthesis | about 32,000 cells (4 to 8 orientations) | 54,050 cells at 4 orientations; 59,120 after pipelining; 63,608 with F2, F3 and F5 fixed; 65,163 with the prefix sums mapped apart; 69,221 with the FIFO, window and overlay mended; 71,730 with the burst mends (45-bit FIFO entries) and the record unit's products mapped apart | runs 2, 15, 31, 52, 65 and 74 | off by 124%, estimate corrected |
 | Sign-off size limit | at most 96,000 cells, buffers and ties aside | pass (66,094 cells at synthesis) | whole sign-off on run 59 | met |
 | A clean checkout builds the same chip | same netlist and databases on every run | five syntheses at once and runs 61 to 63: one netlist (2b176632684a0b14); placement, routes and ECO the same at four and six threads | runs 61 to 63, 1881f75 | met on this machine |
-| Routed setup, every mode, slow corner | no negative slack | RTL of bad6d49, run 74: no sign-off run; the ECO's own extracted figure -1.303 ns (func, one endpoint); RTL of 34bc333, run 68: met in every mode and corner (worst register path +0.0135 ns, `wrap_count_5[2]` to `sum_fix_6[15]`; a scan lockup latch at 0.000 ns by time borrowing); run 66: -0.518 ns, 17 endpoints of the record unit's accumulate loop (func and mbist; TNS -5.377 ns), every other mode and corner met; run 67: -0.938 ns at its ECO's end; old RTL, run 61: met (worst register path +0.065 ns); run 63: +0.099 ns; run 59: +0.087 ns | run 74's stage reports; sign-off without drc on run 68; whole sign-off on run 66; timing group on runs 61, 63 and 59 | open on run 74; met on run 68, the RTL before bad6d49 |
+| Routed setup, every mode, slow corner | no negative slack | RTL of bad6d49, run 74: no sign-off run; the ECO's own extracted figure -1.303 ns (func; TNS -3.29 ns; the worst three in the record unit's count_column_part_5); RTL of 34bc333, run 68: met in every mode and corner (worst register path +0.0135 ns, `wrap_count_5[2]` to `sum_fix_6[15]`; a scan lockup latch at 0.000 ns by time borrowing); run 66: -0.518 ns, 17 endpoints of the record unit's accumulate loop (func and mbist; TNS -5.377 ns), every other mode and corner met; run 67: -0.938 ns at its ECO's end; old RTL, run 61: met (worst register path +0.065 ns); run 63: +0.099 ns; run 59: +0.087 ns | run 74's stage reports; sign-off without drc on run 68; whole sign-off on run 66; timing group on runs 61, 63 and 59 | open on run 74; met on run 68, the RTL before bad6d49 |
 | Routed hold and removal, every mode and corner | no negative slack | RTL of bad6d49, run 74: no sign-off run; the ECO's own figure -0.205 ns (fast); RTL of 34bc333, run 68: +0.0406 ns (fast corner); run 66: +0.0408 ns; old RTL, run 61: +0.0425 ns (an SRAM data input, fast corner); run 63: +0.026 ns; run 61 before the test-cell fix: -0.0011 ns; run 59: +0.0024 ns | run 74's stage reports; sign-off without drc on run 68; whole sign-off on run 66; timing group on runs 61 and 63 | open on run 74; met on run 68 |
 | Overlay outputs, every mode | met | no overlay output fails (runs 25 to 63) | timing group on run 61 | met |
 | Utilization (cells and SRAMs over core less keep-out) | 52% (+- 2) | mended RTL, run 68: 55.4% (cells 1,760,739 um2); run 66: 55.4% (cells 1,759,750 um2); run 67 (shared ties, taken out): 55.1%; old RTL, run 61: 53.3% | checks utilization on runs 68, 66 and 67, and on run 61 | open on the mended RTL: four layouts, best 55.1% |
