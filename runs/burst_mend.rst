@@ -184,9 +184,13 @@ across the fence, now 552.9 um wide:
 The ECO left the clocks of ``spare_run[66]`` to ``[76]`` of
 ``label_runs`` at 3.33 to 3.62 ns (slow corner, no derate), about 0.6
 ns after every other register, which gives the hold misses and a
-register skew of 1.202 ns. Why the ECO made them late was not traced.
+register skew of 1.202 ns. They were late before it: on the routed
+database the ECO read ``spare_run`` clocks of 3.14 to 3.60 ns under the
+tree of two clock-gate copies (``clock_gate_copy_109`` and ``_110``),
+against its limit of 3.073 ns, moved 21 of them up a level and left six
+(FLW-0079). Why that branch of the tree is late was not traced.
 The first closing round takes the latest register clock as the target
 for early sinks, so it set out to delay 5,355 sinks (17 on run 68) and
 was stopped at 16:00. The round's target needs a bound of its own, and
-the late clocks need mending in the ECO, before run 74 can close. No
+the late branch needs mending, before run 74 can close. No
 sign-off item was run on it.

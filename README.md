@@ -47,9 +47,12 @@ earliest register, a register skew of 1.202 ns, and those are the
 hold misses. The first closing round (`flow/close.tcl`), which delays
 early sinks up to the latest register clock, set out to delay 5,355
 sinks (17 on run 68) and was stopped, so run 74 has no closing round,
-final database, GDS or views yet. The next steps are to find why the
-ECO made those clocks late and to bound the closing round's target,
-then close, sign off and run `make ir` and `make checks`. No sign-off item has been run on run 74, so the mended
+final database, GDS or views yet. Those registers were late before the
+ECO already: it read `spare_run` clocks of 3.14 to 3.60 ns under two
+clock-gate copies of `label_runs`, against its limit of 3.073 ns, moved
+21 of them up a level and left six (FLW-0079). The next steps
+are to mend that branch of the tree and to bound the closing round's
+target, then close, sign off and run `make ir` and `make checks`. No sign-off item has been run on run 74, so the mended
 RTL has no sign-off figure yet. A whole sign-off on run 74 (about 3.5 h,
 drc most of it) is the next step.
 
